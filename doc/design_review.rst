@@ -1,0 +1,71 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed before any design work by reading and hand calculation, without running a
+flow. A second reading of the plan against the requirements added the cases C1 to C6. Each row
+gives the failing case found, its severity, the fix now in the specification, and the test or run
+that must show the fix. Run names refer to the testbench runs listed in the verification document.
+
+======  ========  ================================================  ===============================================  ==========================================
+case    severity  failing case                                      fix                                              covered by
+======  ========  ================================================  ===============================================  ==========================================
+R1      high      Tail stages holding only a subtraction, a         The latency is the balanced stage count N, at    stage-balance report at placement,
+                  saturation and a bare output register fall        most 21. Subtraction and saturation feed the     latency check in every vector run
+                  far below the 55% stage floor.                    register that drives ``out_tdata``, and no
+                                                                    stage only holds a value.
+R2      medium    Counting from the edge that launches the SRAM     The buffer read is the edge at which the SRAM    latency check, stage-balance report
+                  address gave 22 edges, and the address register   samples its address, and the address is formed
+                  was an empty stage.                               from the accumulator register directly.
+R3      medium    Stage 1 came to about 45% and ``|x|^2`` in one    The first sums and differences move into stage   stage-balance report
+                  stage to about 1.1 ns at LVT.                     1, and ``|x|^2`` takes two stages.
+R4      high      A legal lead never re-centred after a lead        Each branch has an aligned bit, cleared by       ``lead`` and ``startup`` runs
+                  write, and transmit samples before the first      reset, a lead write and a range error. The next
+                  receive sample gave the wrong lead.               receive sample of an unaligned branch
+                                                                    re-centres it.
+R5      high      Windows read before they were written fed SRAM    A window-valid bit travels with each sample,     ``startup`` run, gate simulation from
+                  power-up contents into the taps, power and        and an invalid window gives zero.                random starts
+                  update.
+R6      medium    A core reset in the return half of a write        The core-side handshake flip-flops take no       ``core_reset_csr`` run
+                  repeated the write after reset.                   core reset, done clears only when the
+                                                                    synchronized request falls, and no access
+                                                                    starts in core reset.
+R7      medium    Register writes while frozen pulsed the update    The update pipeline has its own gate, closed     ``freeze`` and ``freeze_directed`` runs
+                  pipeline's gate, and a stale update landed on     for the whole freeze. The coefficient gate
+                  another coefficient.                              opens for a commit or a write, and updates in
+                                                                    flight at freeze are dropped.
+R8      medium    With zero running power after reset, the          The step is normalized by the leading one of     ``startup`` and ``workload`` runs
+                  first normalized step was far beyond the          the largest of the running power, the
+                  stability limit.                                  instantaneous power and a floor.
+R9      low       A history of the previous pair gave the wrong     The history keeps the two odd-indexed samples    ``rate`` run at a negative offset
+                  ``x[n-1]`` when an even position repeated.        of the previous window.
+R10     low       Saturating the position stuck it at 511.99976     The position rounds half up with carry and       ``rate`` run across the half point and
+                  instead of carrying into the pointer.             wraps modulo 512.                                the wrap
+R11     low       The kit's single-port model of the SRAM ORs a     The project's own 1R1W model with the            ``workload`` run longer than one wrap,
+                  write into the old word.                          Liberty's pins, write mask tied to ones.         sign-off macros check
+R12     low       Changing ``TAPS`` after freeze moves the area     ``TAPS`` is set once from the first synthesis    first synthesis record
+                  by about 7%.                                      and fixed before freeze.
+R13     low       A 150 by 94 um core gave 54%, not 56%.            The core is sized from cells, taps and macros    floorplan check at placement
+                                                                    at 56% and 1.6:1.
+R14     low       Asynchronous assertion cannot come from           Assertion is synchronous, on the third clock     reset runs
+                  synchronous-reset flip-flops behind a             edge with the port low.
+                  synchronizer.
+C1      high      The coefficient gate opens only for a commit or   All three adaptation gates are open while the    ``reset_core`` run (frozen and unfrozen),
+                  a write, so a core reset could not clear the      core reset is asserted.                          gate simulation from random starts
+                  coefficients, and a frozen loop kept its state.
+C2      high      With no power floor, a low transmit level and     A programmable floor per term (``PFLOOR``,       ``lowpower`` run
+                  an uplink residual drove updates of about 0.5     reset 2^10) joins the maximum that sets the
+                  per step.                                         normalization.
+C3      medium    Updates in flight at freeze were held by the      The valid bits run on the free clock and clear   ``freeze_directed`` run
+                  closed gate and committed after release, and      while frozen. Each branch's first correlator
+                  the correlator kept a stale ``y[n-1]``.           sample after rate freeze is skipped.
+C4      medium    A frozen rate loop kept adding the last           While rate freeze is set the accumulators add    ``freeze`` run
+                  proportional term, so the read position drifted.  only the nominal step and the integral term.
+C5      high      A window was marked valid once the branch had     A window is valid only when all four samples     ``startup`` run with the lead at 256 and
+                  written as many samples as its lead, although     were written since reset (full bit, or lead at   transmit one sample ahead
+                  it could still need unwritten samples.            most ``wptr - 1``), tracked by good bits on the
+                                                                    history entries.
+C6      medium    The outcome of a request held high across a       ``csr_req`` high after the reset starts a new    ``csr_reset`` run
+                  register port reset was undefined, so the         access, which is acknowledged, and an
+                  requester and the block could deadlock.           interrupted write may be performed twice.
+======  ========  ================================================  ===============================================  ==========================================

@@ -1,0 +1,159 @@
+==========================
+Niesen-PIMC interface
+==========================
+
+This document gives what is seen at the ports and registers of ``pimc``, fully enough to verify
+the block from. The arithmetic and the pipeline timing are in the Niesen-PIMC specification.
+
+Ports
+=====
+
+================  =====  ======  =========  ====  =================================================
+port              dir    width   clock      edge  function
+================  =====  ======  =========  ====  =================================================
+``clk``           in     1                  S     core clock, 1.0 GHz
+``rst_n``         in     1       ``clk``    S     core reset, active low, synchronized inside
+``cfg_clk``       in     1                  S     register port clock, 100 MHz
+``cfg_rst_n``     in     1       cfg_clk    S     register port reset, active low, synchronized
+``tx_tdata``      in     32      ``clk``    W     transmit sample, Q in 31:16 and I in 15:0, Q1.15
+``tx_tvalid``     in     1       ``clk``    W     transmit sample valid
+``tx_tuser``      in     1       ``clk``    W     transmit sample branch
+``rx_tdata``      in     32      ``clk``    W     receive sample, same format
+``rx_tvalid``     in     1       ``clk``    W     receive sample valid
+``rx_tuser``      in     1       ``clk``    W     receive sample branch
+``out_tdata``     out    32      ``clk``    E     cancelled sample, same format
+``out_tvalid``    out    1       ``clk``    E     cancelled sample valid
+``out_tuser``     out    1       ``clk``    E     cancelled sample branch
+``csr_req``       in     1       cfg_clk    S     register request
+``csr_we``        in     1       cfg_clk    S     write when high, read when low
+``csr_addr``      in     16      cfg_clk    S     register word address
+``csr_wdata``     in     32      cfg_clk    S     write data
+``csr_ack``       out    1       cfg_clk    S     register acknowledge
+``csr_rdata``     out    32      cfg_clk    S     read data, valid while ``csr_ack`` is high
+``scan_en``       in     1       ``clk``    S     scan shift enable, low in functional mode
+``scan_in``       in     16      ``clk``    S     scan chain inputs
+``scan_out``      out    16      ``clk``    S     scan chain outputs, low until scan is stitched
+================  =====  ======  =========  ====  =================================================
+
+Edges are those of the layout (W west, E east, S south).
+
+Streams
+=======
+
+The three streams are AXI4-Stream without TREADY. The block accepts a sample at every ``clk``
+edge at which TVALID is high and the core is out of reset, and never stalls. The transmit and
+receive streams are independent, and either can carry a sample in every cycle. Samples of the
+two branches can arrive in any order.
+
+Each accepted receive sample produces exactly one cancelled sample, with the same branch on
+``out_tuser``, 23 cycles after the edge that accepted it. Cancelled samples leave in the order in
+which the receive samples arrived. ``out_tvalid`` is high for one cycle per sample, and
+``out_tdata`` and ``out_tuser`` hold their last values in the other cycles. After reset
+``out_tvalid``, ``out_tuser`` and ``out_tdata`` are low.
+
+Transmit samples are written into the branch's buffer and produce no output of their own.
+Transmit samples must already be shifted by the duplex offset.
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``cfg_clk``.
+
+1. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable.
+2. The block performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read.
+3. The requester lowers ``csr_req``.
+4. The block lowers ``csr_ack``. A new request can then be raised.
+
+``csr_we``, ``csr_addr`` and ``csr_wdata`` must stay stable while ``csr_req`` is high. An
+unmapped address reads zero, ignores writes and is still acknowledged. Writes to read-only
+registers and read-only fields are ignored. A write takes effect in the core at one edge, and an
+access takes about two ``cfg_clk`` cycles in each direction of the crossing, so ``csr_ack``
+rises 4 to 6 ``cfg_clk`` cycles after ``csr_req``. ``csr_rdata`` is captured when ``csr_ack``
+rises and holds until the next acknowledge. A write returns zero on it, and a register port reset
+clears it.
+
+Register map
+============
+
+Addresses are word addresses. Fields not listed read zero.
+
+=========  ================  ======  ==========  ==============================================
+address    name              access  reset       fields
+=========  ================  ======  ==========  ==============================================
+0x0000     ``ID``            RO      0x50494D43  block identifier
+0x0001     ``CONFIG``        RO      see text    7:0 ``TAPS``, 15:8 ``N`` (21)
+0x0004     ``CONTROL``       RW      0x00000000  0 ``COEF_FREEZE``, 1 ``RATE_FREEZE``
+0x0005     ``STATUS``        RW1C    0x00000000  0 ``LEAD_ERR0``, 1 ``LEAD_ERR1`` (write 1 to
+                                                 clear), 4 ``ALIGNED0``, 5 ``ALIGNED1`` (RO)
+0x0008     ``STEP``          RW      0x00000004  3:0 ``STEP``, the update step is 2^-STEP
+0x0009     ``PFLOOR``        RW      0x00000A0A  4:0 ``PFLOOR0``, 12:8 ``PFLOOR1``, power floor
+                                                 exponents of terms 0 and 1
+0x000A     ``RATE_GAIN``     RW      0x00001810  5:0 ``KP``, 13:8 ``KI``, loop filter shifts
+0x000B     ``NOMINAL_STEP``  RW      0x00800000  31:0 accumulator step, 2^23 per sample
+0x0010     ``LEAD0``         RW      0x00000100  8:0 programmed read lead of branch 0
+0x0011     ``LEAD1``         RW      0x00000100  8:0 programmed read lead of branch 1
+0x0014     ``CORR0``         RO      0x00000000  31:0 loop filter output of branch 0
+0x0015     ``CORR1``         RO      0x00000000  31:0 loop filter output of branch 1
+0x0016     ``INTEG0``        RO      0x00000000  31:0 integral term of branch 0
+0x0017     ``INTEG1``        RO      0x00000000  31:0 integral term of branch 1
+0x0100 +   ``COEF``          RW      0x00000000  23:0 coefficient, two's complement, read
+                                                 sign-extended to 32 bits
+=========  ================  ======  ==========  ==============================================
+
+The coefficient address is ``0x0100 + 32 * branch + 8 * term + 2 * tap + part``, with ``part`` 0
+for the real and 1 for the imaginary half. Term 0 is ``x|x|^2`` and term 1 is ``x|x|^4``.
+Addresses with ``tap >= TAPS`` or ``2 * tap + part >= 8`` are unmapped.
+
+``CONFIG`` reads ``TAPS`` in bits 7:0 and the latency ``N`` in bits 15:8, 0x00001502 with
+``TAPS`` at 2.
+
+Requests that meet
+==================
+
+Where a register access and the datapath use one register in the same cycle, the outcome is as
+follows.
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+coefficient write and an update committing  the write wins, and the update is lost
+to the same coefficient at the same edge
+coefficient write and an update to another  both take effect
+coefficient at the same edge
+coefficient read and an update at the same  the read returns the value before the update
+edge
+``COEF_FREEZE`` set with updates in flight  the updates in flight are dropped, and none is
+                                            applied after freeze is cleared
+``RATE_FREEZE`` set with a correlator       the sample is dropped, the loop holds ``integ``
+sample in flight                            and the accumulators add ``NOMINAL_STEP + integ``
+``RATE_FREEZE`` cleared                     each branch's first correlator sample afterwards
+                                            is skipped
+lead write and a re-centring of the same    the aligned bit stays clear, and the next sample
+branch in the same cycle                    of the branch re-centres on the new lead
+lead write while the branch is aligned      the aligned bit clears, and the next sample of the
+                                            branch re-centres on the new lead
+``STATUS`` write of 1 and a new lead error  the error bit stays set
+at the same edge
+core reset during a request, before the     the access is performed once the core leaves
+core has performed it                       reset, and acknowledged once
+core reset after the core performed the     the access is not repeated, and ``csr_ack`` rises
+access, ``csr_req`` still high              once
+register port reset before ``csr_ack``      ``csr_ack`` stays low, the core finishes any
+                                            access it has started, and a ``csr_req`` still
+                                            high after the reset starts a new access, so an
+                                            interrupted write can be performed twice
+register port reset with ``csr_ack`` high   ``csr_ack`` falls, and a ``csr_req`` still high
+                                            after the reset starts a new access
+access in the first ``cfg_clk`` cycle       accepted and performed normally
+after the register port reset ends
+access in the first cycle after the core    performed in the first core cycle out of reset,
+reset ends                                  and returns the reset values
+==========================================  ==================================================
+
+Resets
+======
+
+A reset port sampled low for one edge is enough. Core registers take their reset values at the
+third ``clk`` edge with ``rst_n`` low, and the first stream sample accepted after a reset is the
+one presented at the second edge after ``rst_n`` is first sampled high. The register port behaves
+alike on ``cfg_clk``. Both clocks must run during either reset.

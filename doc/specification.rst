@@ -1,0 +1,461 @@
+=====================================
+Niesen-PIMC specification
+=====================================
+
+Niesen-PIMC cancels passive intermodulation (PIM) in the receive path of an FDD radio unit.
+The block resamples the transmit signal onto the receive sample grid, forms the third- and
+fifth-order basis terms, filters each term with an adaptive FIR filter, and subtracts the
+estimate from the received signal. A rate loop tracks the drift of up to 100 ppm between the
+transmit and receive converters. Two receive branches are interleaved at 491.52 MS/s each, one
+complex sample per cycle in total, and every unit is time-shared by them.
+
+The block is one flat hard macro called ``pimc`` at every level: module, sign-off level and
+layout. It runs at 1.0 GHz on the ASAP7 kit and holds about 50,000 cells and four
+``fakeregfile_128x64`` SRAM macros. Ports and registers are given in the Niesen-PIMC interface
+document. This document fixes the arithmetic, the pipeline timing that the reference model
+follows, the clocks, the floorplan and the sign-off targets.
+
+Notation
+========
+
+Samples are complex, with I and Q processed alike. A value named in integer units is the
+two's-complement integer held by the register. The following operators are used throughout.
+
+=====================  ===============================================================
+operator               meaning
+=====================  ===============================================================
+``rnd(v, k)``          ``floor((v + 2^(k-1)) / 2^k)`` for k > 0, and ``v`` for k = 0
+                       (round half up, also for negative values)
+``satW(v)``            ``v`` clipped to the signed W-bit range ``[-2^(W-1), 2^(W-1)-1]``
+``lead1(v)``           ``floor(log2(v))`` for v >= 1, the position of the leading one
+``a mod m``            the non-negative remainder
+=====================  ===============================================================
+
+Every requantization of data rounds half up and saturates, so the RTL is bit-exact against
+the reference model in ``model/``. The read position is the one exception: it rounds half up,
+carries into the read pointer and wraps modulo 512.
+
+Clocks, resets and modes
+========================
+
+=============  ==========================  ==============================  ==================================
+port           kind                        ``func`` mode                   ``shift`` mode
+=============  ==========================  ==============================  ==================================
+``clk``        core clock                  1000 ps                         10 ns, the tester's shift clock
+``cfg_clk``    register port clock         10 ns, asynchronous to ``clk``  10 ns, same source and edge as
+                                                                           ``clk``
+``rst_n``      core reset, active low      synchronous, see below          held inactive
+``cfg_rst_n``  register port reset, low    as ``rst_n``, on ``cfg_clk``    held inactive
+=============  ==========================  ==============================  ==================================
+
+ASAP7 has no scan flip-flop with an asynchronous reset, so every flip-flop has a synchronous
+reset or none. Each reset port drives only a two-flip-flop synchronizer (``pimc_sync``) in its
+own domain, and the synchronizer's output is the domain's reset. When ``rst_n`` is sampled low
+at a ``clk`` edge E, the core registers take their reset values at edge E+2, the third edge with
+the port low. When ``rst_n`` is first sampled high at edge E, edge E+2 is the first edge of
+normal operation, and a stream sample presented at that edge is accepted. Both clocks must run
+during reset.
+
+The modes are ``func`` (``scan_en`` low, clocks asynchronous) and ``shift`` (``scan_en`` high,
+both clock ports from one tester clock). In ``shift`` the two domains are timed together and a
+lockup latch joins them in the scan chain.
+
+Core reset alone
+----------------
+
+A core reset clears the datapath valid bits, the coefficients, the round-robin counters, the
+power estimates, the tap delay lines, the phase accumulators, the rate loop, the buffer pointers,
+the history good bits and the registers.
+``out_tvalid`` falls at the edge at which the reset is taken, and samples in flight are lost.
+Both input streams are ignored while the core is in reset. All three adaptation clock gates are
+open while the core reset is asserted, so the gated registers take their reset values whatever
+the freeze bits say.
+
+No register access starts while the core is in reset. A request that arrives during a core
+reset is performed once the core leaves it. The core-side handshake flip-flops (request
+synchronizer, done level and held read data) take no core reset, so an access that completed
+before a core reset is acknowledged once and never repeated.
+
+Register port reset alone
+-------------------------
+
+A register port reset drops ``csr_ack`` and abandons any request in flight, and ``csr_req`` is
+ignored while the reset is asserted. The core finishes an access that it has started and returns
+to idle, and the datapath keeps running. If ``csr_req`` is still high when the reset ends, it
+starts a new access, which is performed and acknowledged. A write interrupted by a register port
+reset can therefore be performed twice.
+
+Data path
+=========
+
+================  ====================  ===================================================
+unit              module                contents
+================  ====================  ===================================================
+elastic buffer    ``pimc_buffer``       write word assembly, four SRAM banks, read window
+resampler         ``pimc_farrow``       cubic Lagrange interpolator in Farrow form
+basis generator   ``pimc_basis``        ``x|x|^2`` and ``x|x|^4``
+adaptive filter   ``pimc_fir``          ``TAPS`` complex taps per term and branch
+coefficient       ``pimc_nlms``         power-normalized LMS, one coefficient per sample
+update
+rate estimator    ``pimc_rate``         correlator, loop filter, phase accumulators
+register port     ``pimc_csr``          handshake crossing, register file
+wrappers          ``pimc_ram``,         SRAM, ICG cell, two-stage synchronizer
+                  ``pimc_clock_gate``,
+                  ``pimc_sync``
+================  ====================  ===================================================
+
+Sample formats
+--------------
+
+Stream TDATA holds I in bits 15:0 and Q in bits 31:16, each Q1.15. TUSER is the branch, 0 or 1.
+A sample is accepted at every ``clk`` edge at which TVALID is high and the core is out of reset.
+The two streams are independent, and each can carry one sample per cycle. Samples of the two
+branches arrive interleaved in any order, and every unit uses the state of the sample's own
+branch.
+
+Elastic buffer
+--------------
+
+Each branch owns two ``fakeregfile_128x64`` macros, an even-word bank and an odd-word bank, with
+both ports on ``clk``. A 64-bit word holds two consecutive transmit samples of one branch, the
+even-indexed sample in bits 31:0. The branch's write pointer ``wptr`` (9 bits) counts its
+transmit samples modulo 512. Sample index ``i`` lives in word ``w = i >> 1``, in bank ``w mod 2``
+at bank address ``w >> 1``.
+
+A transmit sample accepted at edge T is handled at edge T+1. An even-indexed sample is held in
+the branch's pair register. An odd-indexed sample is written together with the held one as one
+word. ``wptr`` advances at edge T+1. A per-branch full bit is set when ``wptr`` wraps to 0 and
+stays set until reset.
+
+The read position of a branch is its 32-bit phase accumulator ``acc`` (9 integer bits and 23
+fraction bits) rounded to 12 fraction bits::
+
+    r   = ((acc + 2^10) >> 11) mod 2^21
+    n   = r[20:12]          read pointer
+    mu  = r[11:0]           fractional phase, unsigned Q0.12
+
+The cubic window of position ``n`` is the samples ``x[n-1], x[n], x[n+1], x[n+2]``, called
+``xm, x0, x1, x2``. Each read fetches words ``n >> 1`` and ``(n >> 1) + 1`` (modulo 256), one
+from each bank of the branch. For odd ``n`` they hold the whole window. For even ``n`` they hold
+``x0`` to ``x2`` and ``x[n+3]``, and ``xm`` comes from the branch's history register, which keeps
+the two odd-indexed samples of the branch's previous window. When the previous read was at
+``n - 2``, ``xm`` is the second of them, and otherwise the first.
+
+The edge at which a bank samples its read address is the buffer read, called R below. The
+address is formed from the accumulator register alone, so R is the first edge after the
+accumulator update.
+
+Read lead and alignment
+-----------------------
+
+The lead of a read is ``L = (wptr - n) mod 512``, formed from ``wptr`` as it stands after edge
+R-1. The legal range is 8 to 504. The lower bound keeps the fetched words at least one word
+behind the word being written at edge R, and the upper bound keeps the oldest fetched sample
+from being overwritten.
+
+Each branch has an aligned bit and a programmed lead (``LEAD0``, ``LEAD1``). The aligned bit is
+cleared by reset, by a write to the branch's lead register, and by a read whose lead is outside
+the legal range. A range error also sets the branch's sticky ``LEAD_ERR`` status bit. Both take
+effect at edge R of the failing read. The next receive sample of a branch whose aligned bit is
+clear re-centres it. Its accumulator update loads::
+
+    acc = ((wptr - LEADb) mod 512) * 2^23
+
+with ``wptr`` as it stands after edge R-2, sets the aligned bit, and marks the window invalid.
+A lead register write or a range error at the same edge as a re-centring leaves the aligned bit
+clear, so the next sample of the branch re-centres again. A re-centring read is lead-checked like
+any other.
+
+Window validity
+---------------
+
+A fetched sample is good when the read's lead is legal and all four window samples have been
+written since reset, that is, the full bit is set or ``L <= wptr - 1``. Each of the two history
+entries carries a good bit, which reset clears. Every read loads the history with its window's
+odd-indexed samples and their good bits: for odd ``n`` these are ``x0`` and ``x2``, both fetched,
+and for even ``n`` they are ``xm`` and ``x1``. The good bit of ``xm`` is that of the entry it came
+from, and only while the read pointer moved by 0, 1 or 2 samples, because after a larger move
+the entry holds another sample.
+
+A window-valid bit travels with each sample. The window of a read is valid when all of the
+following hold.
+
+* The read is not a re-centring.
+* The fetched samples are good.
+* The read pointer moved by 0, 1 or 2 samples from the branch's previous read.
+* For even ``n``, the history entry that gives ``xm`` is good.
+
+An invalid window gives an interpolated sample of zero, so its basis terms, tap delay entries,
+power contribution and coefficient update are all zero, and the rate correlator skips the
+sample and the branch's next one. Random SRAM contents at power-up can therefore never reach
+the output.
+
+Resampler
+---------
+
+The interpolator is a cubic Lagrange polynomial between ``x0`` and ``x1``, evaluated in Horner
+form, separately for I and Q. The differences are formed exactly::
+
+    a3 = -xm + 3*x0 - 3*x1 + x2
+    a2 = 3*xm - 6*x0 + 3*x1
+    a1 = -2*xm - 3*x0 + 6*x1 - x2
+
+The Lagrange constants carry two fraction bits below the sample LSB, and the division by six is
+a multiplication by 43691 / 2^16::
+
+    c3 = rnd(a3 * 43691, 16)
+    c2 = rnd(a2 * 43691, 16)
+    c1 = rnd(a1 * 43691, 16)
+    v3 = sat21(rnd(c3 * mu, 12) + c2)
+    v2 = sat21(rnd(v3 * mu, 12) + c1)
+    v1 = rnd(v2 * mu, 12)
+    y  = sat16(rnd(4 * x0 + v1, 2))
+    x  = sat12(rnd(y, 4))
+
+``x`` is the resampled transmit sample in Q1.11. For an invalid window ``x`` is zero.
+
+Basis generator
+---------------
+
+From ``x = (xi, xq)``, each 12-bit::
+
+    s   = xi^2 + xq^2
+    p2  = min(2047, rnd(s, 11))
+    b3  = (sat12(rnd(xi * p2, 11)), sat12(rnd(xq * p2, 11)))
+    p4  = min(2047, rnd(p2 * p2, 11))
+    b5  = (sat12(rnd(xi * p4, 11)), sat12(rnd(xq * p4, 11)))
+
+``b3`` is term 0 (``x|x|^2``) and ``b5`` is term 1 (``x|x|^4``), both Q1.11. ``p2`` and ``p4``
+saturate at 2047/2048, just below full scale.
+
+Adaptive filter
+---------------
+
+Each branch has ``TAPS`` complex coefficients per term, ``TAPS`` being 1 to 3 and set to 2.
+Tap ``k`` of term ``t`` multiplies ``b_t[n-k]``, the basis value of the branch's k-th previous
+receive sample, so each branch keeps a tap delay line of ``TAPS - 1`` entries per term. The line
+shifts on every receive sample of its branch, and an invalid window shifts in zero.
+
+Coefficients are held at 24 bits, ``c24``, with a value of ``c24 / 2^25``. The multipliers take
+the coefficient rounded to 12 bits, with a value of ``c12 / 2^13``::
+
+    c12 = sat12(rnd(c24, 12))
+    Sre = sum over t, k of (c12re * bre - c12im * bim)
+    Sim = sum over t, k of (c12re * bim + c12im * bre)
+    y   = (sat16(rnd(Sre, 9)), sat16(rnd(Sim, 9)))
+    e   = (sat16(rxi - yre), sat16(rxq - yim))
+
+``y`` is the estimate in Q1.15 and ``e`` is the residual, which is the sample sent on
+``out_tdata`` with the receive sample's branch on ``out_tuser``.
+
+Coefficient update
+------------------
+
+One coefficient of the sample's branch is updated for each receive sample while the coefficient
+freeze bit is clear, in round-robin order. The branch's counter ``j`` runs from 0 to
+``2 * TAPS - 1`` and selects term ``t = j / TAPS`` and tap ``k = j mod TAPS``. A sample takes the
+counter's value, and advances it, only while the coefficient freeze bit is clear, so the counter
+holds while adaptation is frozen. With ``bs = b_t[n-k]``, the
+basis value that multiplied the selected coefficient::
+
+    EBre = ere * bsre + eim * bsim
+    EBim = eim * bsre - ere * bsim
+    q    = bsre^2 + bsim^2
+    P    = max(p[t], q, 2^PFLOORt)
+    sh   = lead1(P) + STEP
+    D    = (sat24(rnd(EBre * 2^21, sh)), sat24(rnd(EBim * 2^21, sh)))
+    c24  = sat24(c24 + D)
+
+This is ``c += mu * e * conj(b) / P`` with ``mu = 2^-STEP`` and ``P`` taken at its leading one.
+Taking the largest of the running power, the instantaneous power and a programmed floor keeps
+the first updates after reset at or below the programmed step, and keeps updates small when the
+transmit power is low and the residual still holds the uplink signal. For an invalid window ``D``
+is zero.
+
+The increment is added to the coefficient as it stands at the commit edge, so two updates of one
+coefficient never overwrite each other. A sample with an invalid window still takes and advances
+the counter, and its update changes nothing.
+
+Each branch has a running power ``p[t]`` per term, in the units of ``q``. On every receive sample
+of the branch, including one with an invalid window (``q0`` is then zero), with ``q0`` the
+instantaneous power of the sample's own basis value::
+
+    p[t] = p[t] + rnd(q0 - p[t], 4)
+
+The power estimates are never gated and keep running while adaptation is frozen.
+
+Rate estimator
+--------------
+
+The correlator forms ``r = ere * dre + eim * dim`` with ``d = y - yprev``, the first difference of
+the estimate between the sample and the branch's previous correlated sample. The loop filter has
+shift gains ``KP`` and ``KI``::
+
+    integ = sat32(integ + rnd(r, KI))
+    prop  = sat32(rnd(r, KP))
+    corr  = sat32(integ + prop)
+
+``corr`` is formed from the new ``integ``. A sample is skipped, with ``integ``, ``prop`` and
+``corr`` unchanged, when its window is invalid,
+when the branch's previous correlated sample had an invalid window, or when it is the branch's
+first sample after reset or after the rate freeze bit is cleared. ``yprev`` and its valid bit are
+updated on every correlated sample, skipped or not.
+
+Each branch's phase accumulator adds the step on every receive sample of the branch::
+
+    acc = (acc + NOMINAL_STEP + c) mod 2^32
+
+where ``c`` is ``corr`` while the rate freeze bit is clear and ``integ`` while it is set. A
+frozen loop therefore keeps the integral term that matches the converter ratio and drops the
+proportional term of the last residual. The nominal step is 2^23 for equal rates, and 100 ppm is
+839 LSBs.
+
+Pipeline timing
+===============
+
+Buffer read to cancelled output is ``N = 21`` cycles for both branches, counted from edge R to
+the edge that loads the register driving ``out_tdata``. A receive sample accepted at edge E is
+added to its accumulator at edge E+1, read at R = E+2 and sent at E+23, so port-to-port latency
+is 23 cycles. The receive sample waits in a delay line of matching depth. Throughput is one
+sample per cycle for every value of ``TAPS``.
+
+The feedback paths are fixed in cycles, because the bit-exact result of an adaptive loop depends
+on when each update becomes visible. "After edge X" means the register value between edge X and
+edge X+1. All times are relative to the sample's own buffer read R.
+
+=====================================  ===========  =============================================
+event                                  edge         note
+=====================================  ===========  =============================================
+accumulator update                     R-1          uses ``corr`` or ``integ`` after edge R-2,
+                                                    and the freeze bit after edge R-2
+lead check, aligned and error update   R            from ``acc`` and ``wptr`` after edge R-1
+coefficients taken by the filter       R+13         ``c24`` after edge R+13
+round-robin counter taken, advanced    R+15         only if coefficient freeze is clear after
+                                                    edge R+14
+power estimate update                  R+16
+residual in the output register        R+21         edge R+N
+update issued                          R+22         only if the counter was taken and
+                                                    coefficient freeze is clear after edge R+21,
+                                                    ``p[t]`` taken after edge R+21
+update committed                       R+26         dropped if coefficient freeze is set after
+                                                    any edge from R+22 to R+25
+correlator sample, ``yprev`` update    R+22         only if rate freeze is clear after edge R+21
+loop filter update                     R+25         dropped if rate freeze is set after any edge
+                                                    from R+22 to R+24
+=====================================  ===========  =============================================
+
+A coefficient read by the filter in the cycle of its own update is therefore the old value. A
+register write to a coefficient wins over an update that commits to the same coefficient at the
+same edge, and the update is lost.
+
+The planned stage cut of the multiplier chain is below. Every register-to-register stage on the
+path from edge R to the output register must have its worst path between 55% and 100% of the
+period at the slow corner. The measured stage-balance report replaces this table once the
+placed design meets it.
+
+========  ==========================================================================
+stage     work
+========  ==========================================================================
+1         SRAM read, bank and window select, history, first sums and differences
+2         Lagrange constants by shift and add
+3 to 4    ``v3 = c3 * mu + c2``
+5 to 6    ``v2 = v3 * mu + c1``
+7 to 8    ``v1``, ``y`` and ``x``
+9 to 10   ``s`` and ``p2``
+11 to 12  ``x * p2`` and ``p2 * p2``
+13 to 14  ``x * p4``, tap delay lines
+15 to 16  coefficient by basis products
+17 to 18  adder tree over terms and taps
+19 to 20  rounding and saturation of the estimate
+21        subtraction from the receive sample and saturation
+========  ==========================================================================
+
+The branch tag, the fractional phase and the 12-bit coefficients reach hundreds of multiplexer
+and partial-product inputs. Their registers are copied in the RTL, one copy per group of loads,
+so that no register on these nets drives more than 24 sinks after placement. A sink is a cell
+input reached through buffers and inverters only.
+
+Adaptation clock gates
+======================
+
+Three clock gates (``pimc_clock_gate``, an ICG cell with its test enable on ``scan_en``) serve
+adaptation. The valid bits of the gated pipelines run on the free clock and are cleared while
+their freeze bit is set, so an update in flight when freeze is set is dropped, and none is
+applied after freeze is released.
+
+==================  ===========================================  ======================================
+gate                registers                                    enable
+==================  ===========================================  ======================================
+update              coefficient update pipeline, counters        coefficient freeze clear, or core reset
+coefficient         coefficient registers                        an update commits, a register write to
+                                                                 a coefficient, or core reset
+rate                correlator and loop filter                   rate freeze clear, or core reset
+==================  ===========================================  ======================================
+
+The phase accumulators and the power estimates are never gated, so the read pointer keeps
+moving with the frozen step.
+
+Register port crossing
+======================
+
+The register file lives in the core domain. The ``csr_*`` inputs are captured in ``cfg_clk``
+registers. The request level crosses into ``clk`` through ``pimc_sync``, and the held address
+and data cross as data qualified by it. The core performs one access in the cycle after the
+synchronized request rises, unless the core is in reset, and holds its read data. A done level
+returns through ``pimc_sync`` into ``cfg_clk``, where the read data is captured and ``csr_ack``
+raised. Done clears only when the synchronized request falls. Every crossing is a two-flip-flop
+synchronizer or data qualified by one.
+
+Scan and test
+=============
+
+Full scan with ASAP7 mux-D scan flip-flops is inserted and stitched by the project's own OpenDB
+script, in 16 chains whose lengths lie within 5% of each other. The ``cfg_clk`` flip-flops sit
+at the head of one chain behind a lockup latch (``DLLx1``), and no chain ends on a synchronizer's
+first stage. ASAP7 scan flip-flops have only an inverted output, so the chains invert. The SRAMs
+are not in the chains. ``scan_in`` and ``scan_out`` are declared in the RTL, with the outputs
+tied low until stitching.
+
+Floorplan
+=========
+
+The outline is a rectangle at 1.6:1, long side east-west. The core is sized so that standard
+cells, taps and macros after scan insertion fill 56% of it at placement, on the 0.27 um row and
+0.054 um site grid. It is fixed at RTL freeze and never grown.
+
+The data flow runs west to east. Branch 0's two macros sit in the north-west corner and branch
+1's in the south-west corner. Each pair faces one channel with its pin edges, one macro of the
+pair mirrored, so write and read logic sit between them. The transmit and receive pins are in
+the middle of the west edge between the pairs, and the cancelled output in the middle of the
+east edge. The register port, clocks, resets and scan pins are on the south edge, east of the
+south-west pair. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 that cross the macros' M4 supply
+pins, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Static drop stays
+within 3% per rail with each SRAM drawn at 2 mW. LVT is the base flavour, SLVT is limited to
+32% of the cells, and RVT may take non-critical paths.
+
+Targets
+=======
+
+=====================================  =================================================
+target                                 value
+=====================================  =================================================
+core clock                             1.0 GHz at SS, 0.63 V, 100 C, 5% OCV
+hold                                   met at SS and FF
+clock uncertainty                      30 ps setup, 8 ps hold
+configuration clock                    100 MHz, asynchronous
+transmit input delay                   400 ps
+receive input delay                    450 ps
+output delay                           450 ps
+register port delay                    4.5 ns in and out
+scan ports                             45% of the period
+port driver and load                   ``BUFx4_ASAP7_75t_L``, 10 fF
+SLVT share                             at most 32% of cells
+latency, buffer read to output         21 cycles or fewer, equal for both branches
+stage balance                          55% to 100% of the period at SS
+fanout on the named nets               at most 24 sinks per register after placement
+utilization                            56%
+static IR drop                         3% per rail, each SRAM at 2 mW
+throughput                             1.0 sample per cycle
+=====================================  =================================================

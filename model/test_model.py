@@ -1,0 +1,217 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack,
+                        coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_RATE_GAIN, ADDR_STATUS)
+
+
+def test_rnd_half_up():
+    cases = [(3, 1, 2), (-3, 1, -1), (5, 2, 1), (6, 2, 2), (-6, 2, -1), (-2, 2, 0), (-10, 2, -2),
+             (-11, 2, -3), (7, 0, 7), (-7, 0, -7), ((1 << 40) - (1 << 19), 20, 1 << 20)]
+    for v, k, expected in cases:
+        assert rnd(v, k) == expected, (v, k, rnd(v, k), expected)
+
+
+def test_sat_edges():
+    assert sat(32767, 16) == 32767
+    assert sat(32768, 16) == 32767
+    assert sat(-32768, 16) == -32768
+    assert sat(-32769, 16) == -32768
+    assert sat(2048, 12) == 2047
+    assert sat(-(1 << 40), 24) == -(1 << 23)
+    assert lead1(1) == 0
+    assert lead1(1023) == 9
+    assert lead1(1024) == 10
+
+
+def test_pack_round_trip():
+    for word in (0x00000000, 0x80007FFF, 0x7FFF8000, 0xFFFFFFFF, 0x12345678):
+        assert pack(unpack(word)) == word
+    assert unpack(0x8000FFFF) == (-1, -32768)
+
+
+def test_interpolate_exact_at_zero_phase():
+    rng = random.Random(1)
+    for _ in range(2000):
+        window = [rng.randint(-32768, 32767) for _ in range(4)]
+        assert interpolate(*window, 0) == window[1], window
+
+
+def test_interpolate_cubic():
+    rng = random.Random(2)
+    for _ in range(300):
+        a = [rng.uniform(-1, 1) for _ in range(4)]
+        scale = 30000 / sum(abs(c) * 8 for c in a)
+        a = [c * scale for c in a]
+
+        def cubic(t):
+            return a[0] + a[1] * t + a[2] * t * t + a[3] * t * t * t
+
+        window = [round(cubic(t)) for t in (-1, 0, 1, 2)]
+        for mu in range(0, 4096, 97):
+            t = mu / 4096
+            # the window itself carries up to half an LSB of rounding, amplified by the
+            # Lagrange weights (at most 1.25 in sum of magnitudes between the centre samples)
+            assert abs(interpolate(*window, mu) - cubic(t)) <= 1.5, (window, mu)
+
+
+def test_basis_against_float():
+    rng = random.Random(3)
+    for _ in range(2000):
+        x = (rng.randint(-1400, 1400), rng.randint(-1400, 1400))
+        b3, b5 = basis(x)
+        value = complex(*x) / 2048
+        m2 = abs(value) ** 2
+        if m2 >= 2047 / 2048:
+            continue
+        for got, want in ((b3, value * m2), (b5, value * m2 * m2)):
+            assert abs(got[0] - want.real * 2048) <= 2.5, (x, got, want)
+            assert abs(got[1] - want.imag * 2048) <= 2.5, (x, got, want)
+
+
+def test_basis_saturates_power():
+    b3, b5 = basis((-2048, -2048))
+    assert b3 == (-2047, -2047)
+    assert b5 == (-2046, -2046)
+
+
+def test_update_against_float():
+    rng = random.Random(4)
+    for _ in range(500):
+        model = Pimc()
+        model.step_shift = rng.randint(0, 8)
+        sample = Sample(0, (0, 0), 0)
+        sample.window_valid = True
+        bs = (rng.randint(-2047, 2047), rng.randint(-2047, 2047))
+        sample.taps = [[bs, (0, 0)], [(0, 0), (0, 0)]]
+        sample.residual = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+        sample.index = 0
+        model.pwr[0][0] = rng.randint(0, 1 << 22)
+        model.issue(sample)
+        t, k, d_re, d_im = sample.update
+        largest = max(model.pwr[0][0], bs[0] ** 2 + bs[1] ** 2, 1 << 10)
+        normalized = 2.0 ** (largest.bit_length() - 1) / 2 ** 22
+        change = (2.0 ** -model.step_shift * complex(*sample.residual) / 2 ** 15
+                  * complex(*bs).conjugate() / 2 ** 11 / normalized)
+        limit = (1 << 23) - 0.5
+        assert (t, k) == (0, 0)
+        assert abs(d_re - max(-limit, min(limit, change.real * 2 ** 25))) <= 0.5
+        assert abs(d_im - max(-limit, min(limit, change.imag * 2 ** 25))) <= 0.5
+
+
+def test_latency_and_order():
+    for taps in (1, 2, 3):
+        rng = random.Random(5)
+        model = Pimc(taps)
+        for _ in range(4):
+            model.step(0)
+        model.write_register(ADDR_LEAD[0], 20)
+        model.write_register(ADDR_LEAD[1], 20)
+        accepted = []
+        beats = []
+        for cycle in range(4, 1500):
+            rx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
+            tx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
+            beat = model.step(1, tx, rx, cycle)
+            if rx and cycle >= 6:
+                accepted.append((cycle, rx[0]))
+            if beat:
+                beats.append((cycle, beat))
+        for cycle in range(1500, 1530):
+            beat = model.step(1)
+            if beat:
+                beats.append((cycle, beat))
+        assert len(beats) == len(accepted)
+        for (cycle, beat), (accept, branch) in zip(beats, accepted):
+            assert beat[2] == accept and beat[0] == branch
+            assert cycle - accept == 23
+
+
+def test_reset_timing():
+    model = Pimc()
+    for _ in range(4):
+        model.step(0)
+    model.write_register(ADDR_LEAD[0], 0x40)
+    levels = [1, 1, 1, 0, 1, 1, 1, 1]
+    beats = []
+    for cycle, level in enumerate(levels):
+        beat = model.step(level, None, (0, 0x00010001), cycle)
+        assert beat is None
+    for cycle in range(len(levels), 40):
+        beat = model.step(1, None, None, cycle)
+        if beat:
+            beats.append(beat[2])
+    # low at edge 3 resets at edge 5, high again at edge 4 accepts from edge 6
+    assert beats == [6, 7]
+    assert model.read_register(ADDR_LEAD[0]) == 0x100
+
+
+def test_zero_phase_read_through_model():
+    rng = random.Random(6)
+    model = Pimc()
+    for _ in range(4):
+        model.step(0)
+    for _ in range(2):
+        model.step(1)
+    lead = 50
+    model.write_register(ADDR_LEAD[0], lead)
+    model.write_register(ADDR_RATE_GAIN, 0x3F3F)
+    model.write_register(ADDR_CONTROL, 1)
+    coef = (rng.randint(-(1 << 23), (1 << 23) - 1), rng.randint(-(1 << 23), (1 << 23) - 1))
+    model.write_register(coef_address(0, 0, 0, 0), coef[0])
+    model.write_register(coef_address(0, 0, 0, 1), coef[1])
+    tx = [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(400)]
+    beats = []
+    for cycle in range(400 + 30):
+        tx_word = (0, pack(tx[cycle])) if cycle < 400 else None
+        rx_word = (0, 0) if 150 <= cycle < 400 else None
+        beat = model.step(1, tx_word, rx_word, cycle)
+        if beat:
+            beats.append(beat)
+    assert len(beats) == 250
+    c12 = [sat(rnd(c, 12), 12) for c in coef]
+    for j, (branch, data, cycle) in enumerate(beats[1:], 1):
+        n = 150 - lead + j
+        x = tuple(sat(rnd(v, 4), 12) for v in tx[n])
+        b3 = basis(x)[0]
+        y = (sat(rnd(c12[0] * b3[0] - c12[1] * b3[1], 9), 16),
+             sat(rnd(c12[0] * b3[1] + c12[1] * b3[0], 9), 16))
+        assert unpack(data) == (sat(-y[0], 16), sat(-y[1], 16)), (j, cycle)
+    assert model.read_register(ADDR_STATUS) == 0x10
+
+
+def test_coefficient_map():
+    for taps in (1, 2, 3):
+        model = Pimc(taps)
+        mapped = set()
+        for b in range(2):
+            for t in range(2):
+                for k in range(taps):
+                    for part in range(2):
+                        address = coef_address(b, t, k, part)
+                        value = (address * 0x9E3779) & 0xFFFFFF
+                        model.write_register(address, value | 0x5A000000)
+                        mapped.add(address)
+        for address in range(0x0F0, 0x150):
+            got = model.read_register(address)
+            if address in mapped:
+                value = (address * 0x9E3779) & 0xFFFFFF
+                assert got == (value | 0xFF000000 if value & 0x800000 else value), hex(address)
+            else:
+                assert got == 0, hex(address)
+
+
+if __name__ == '__main__':
+    failed = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith('test_') and callable(test):
+            try:
+                test()
+                print('pass ' + name)
+            except AssertionError as error:
+                failed += 1
+                print('FAIL %s %s' % (name, error))
+    sys.exit(1 if failed else 0)
