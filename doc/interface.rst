@@ -46,7 +46,7 @@ receive streams are independent, and either can carry a sample in every cycle. S
 two branches can arrive in any order.
 
 Each accepted receive sample produces exactly one cancelled sample, with the same branch on
-``out_tuser``, 23 cycles after the edge that accepted it. Cancelled samples leave in the order in
+``out_tuser``, 22 cycles after the edge that accepted it. Cancelled samples leave in the order in
 which the receive samples arrived. ``out_tvalid`` is high for one cycle per sample, and
 ``out_tdata`` and ``out_tuser`` hold their last values in the other cycles. After reset
 ``out_tvalid``, ``out_tuser`` and ``out_tdata`` are low.
@@ -81,7 +81,7 @@ Addresses are word addresses. Fields not listed read zero.
 address    name              access  reset       fields
 =========  ================  ======  ==========  ==============================================
 0x0000     ``ID``            RO      0x50494D43  block identifier
-0x0001     ``CONFIG``        RO      see text    7:0 ``TAPS``, 15:8 ``N`` (21)
+0x0001     ``CONFIG``        RO      see text    7:0 ``TAPS``, 15:8 ``N`` (20)
 0x0004     ``CONTROL``       RW      0x00000000  0 ``COEF_FREEZE``, 1 ``RATE_FREEZE``
 0x0005     ``STATUS``        RW1C    0x00000000  0 ``LEAD_ERR0``, 1 ``LEAD_ERR1`` (write 1 to
                                                  clear), 4 ``ALIGNED0``, 5 ``ALIGNED1`` (RO)
@@ -104,8 +104,8 @@ The coefficient address is ``0x0100 + 32 * branch + 8 * term + 2 * tap + part``,
 for the real and 1 for the imaginary half. Term 0 is ``x|x|^2`` and term 1 is ``x|x|^4``.
 Addresses with ``tap >= TAPS`` or ``2 * tap + part >= 8`` are unmapped.
 
-``CONFIG`` reads ``TAPS`` in bits 7:0 and the latency ``N`` in bits 15:8, 0x00001502 with
-``TAPS`` at 2.
+``CONFIG`` reads ``TAPS`` in bits 7:0 and the latency ``N`` in bits 15:8, 0x00001401 with
+``TAPS`` at 1.
 
 Requests that meet
 ==================

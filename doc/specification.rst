@@ -231,7 +231,8 @@ saturate at 2047/2048, just below full scale.
 Adaptive filter
 ---------------
 
-Each branch has ``TAPS`` complex coefficients per term, ``TAPS`` being 1 to 3 and set to 2.
+Each branch has ``TAPS`` complex coefficients per term. ``TAPS`` can be 1 to 3 and is set to 1,
+the value that brings the first synthesis nearest 50,000 cells.
 Tap ``k`` of term ``t`` multiplies ``b_t[n-k]``, the basis value of the branch's k-th previous
 receive sample, so each branch keeps a tap delay line of ``TAPS - 1`` entries per term. The line
 shifts on every receive sample of its branch, and an invalid window shifts in zero.
@@ -313,10 +314,10 @@ proportional term of the last residual. The nominal step is 2^23 for equal rates
 Pipeline timing
 ===============
 
-Buffer read to cancelled output is ``N = 21`` cycles for both branches, counted from edge R to
+Buffer read to cancelled output is ``N = 20`` cycles for both branches, counted from edge R to
 the edge that loads the register driving ``out_tdata``. A receive sample accepted at edge E is
-added to its accumulator at edge E+1, read at R = E+2 and sent at E+23, so port-to-port latency
-is 23 cycles. The receive sample waits in a delay line of matching depth. Throughput is one
+added to its accumulator at edge E+1, read at R = E+2 and sent at E+22, so port-to-port latency
+is 22 cycles. The receive sample waits in a delay line of matching depth. Throughput is one
 sample per cycle for every value of ``TAPS``.
 
 The feedback paths are fixed in cycles, because the bit-exact result of an adaptive loop depends
@@ -333,22 +334,24 @@ coefficients taken by the filter       R+13         ``c24`` after edge R+13
 round-robin counter taken, advanced    R+15         only if coefficient freeze is clear after
                                                     edge R+14
 power estimate update                  R+16
-residual in the output register        R+21         edge R+N
-update issued                          R+22         only if the counter was taken and
-                                                    coefficient freeze is clear after edge R+21,
-                                                    ``p[t]`` taken after edge R+21
-update committed                       R+26         dropped if coefficient freeze is set after
-                                                    any edge from R+22 to R+25
-correlator sample, ``yprev`` update    R+22         only if rate freeze is clear after edge R+21
-loop filter update                     R+25         dropped if rate freeze is set after any edge
-                                                    from R+22 to R+24
+residual in the output register        R+20         edge R+N
+update issued                          R+21         only if the counter was taken and
+                                                    coefficient freeze is clear after edge R+20,
+                                                    ``p[t]`` taken after edge R+20
+update committed                       R+25         dropped if coefficient freeze is set after
+                                                    any edge from R+21 to R+24
+correlator sample, ``yprev`` update    R+21         only if rate freeze is clear after edge R+20
+loop filter update                     R+24         dropped if rate freeze is set after any edge
+                                                    from R+21 to R+23
 =====================================  ===========  =============================================
 
 A coefficient read by the filter in the cycle of its own update is therefore the old value. A
 register write to a coefficient wins over an update that commits to the same coefficient at the
 same edge, and the update is lost.
 
-The planned stage cut of the multiplier chain is below. Every register-to-register stage on the
+The stage cut of the multiplier chain is below. The rounding and the saturation of the estimate
+share one stage, because a rounding add and a saturation alone would each leave a stage well
+below the 55% floor, so N is 20. Every register-to-register stage on the
 path from edge R to the output register must have its worst path between 55% and 100% of the
 period at the slow corner. The measured stage-balance report replaces this table once the
 placed design meets it.
@@ -364,10 +367,10 @@ stage     work
 9 to 10   ``s`` and ``p2``
 11 to 12  ``x * p2`` and ``p2 * p2``
 13 to 14  ``x * p4``, tap delay lines
-15 to 16  coefficient by basis products
-17 to 18  adder tree over terms and taps
-19 to 20  rounding and saturation of the estimate
-21        subtraction from the receive sample and saturation
+15 to 17  coefficient by basis products, real then complex
+18        adder tree over terms and taps
+19        rounding and saturation of the estimate
+20        subtraction from the receive sample and saturation
 ========  ==========================================================================
 
 The branch tag, the fractional phase and the 12-bit coefficients reach hundreds of multiplexer
@@ -452,7 +455,7 @@ register port delay                    4.5 ns in and out
 scan ports                             45% of the period
 port driver and load                   ``BUFx4_ASAP7_75t_L``, 10 fF
 SLVT share                             at most 32% of cells
-latency, buffer read to output         21 cycles or fewer, equal for both branches
+latency, buffer read to output         21 cycles or fewer, equal for both branches (20 as built)
 stage balance                          55% to 100% of the period at SS
 fanout on the named nets               at most 24 sinks per register after placement
 utilization                            56%

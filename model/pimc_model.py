@@ -54,7 +54,8 @@ def power(b):
 
 
 ID = 0x50494D43
-LATENCY = 21
+LATENCY = 20
+TAPS = 1
 TERMS = 2
 
 ADDR_ID = 0x0000
@@ -98,12 +99,12 @@ class Pimc:
     AT_FILTER = AT_READ + 14
     AT_COUNTER = AT_READ + 15
     AT_POWER = AT_READ + 16
-    AT_OUTPUT = AT_READ + 21
-    AT_ISSUE = AT_READ + 22
-    AT_LOOP = AT_READ + 25
-    AT_COMMIT = AT_READ + 26
+    AT_OUTPUT = AT_READ + LATENCY
+    AT_ISSUE = AT_OUTPUT + 1
+    AT_LOOP = AT_OUTPUT + 4
+    AT_COMMIT = AT_OUTPUT + 5
 
-    def __init__(self, taps=2):
+    def __init__(self, taps=TAPS):
         assert 1 <= taps <= 3
         self.taps = taps
         self.edge = 0

@@ -5,7 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack,
-                        coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_RATE_GAIN, ADDR_STATUS)
+                        coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_RATE_GAIN, ADDR_STATUS, LATENCY)
 
 
 def test_rnd_half_up():
@@ -127,7 +127,7 @@ def test_latency_and_order():
         assert len(beats) == len(accepted)
         for (cycle, beat), (accept, branch) in zip(beats, accepted):
             assert beat[2] == accept and beat[0] == branch
-            assert cycle - accept == 23
+            assert cycle - accept == LATENCY + 2
 
 
 def test_reset_timing():

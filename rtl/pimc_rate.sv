@@ -1,0 +1,280 @@
+module pimc_rate (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        rx_valid,
+  input  logic        rx_branch,
+  input  logic [1:0]  aligned,
+  input  logic [8:0]  recentre_pos0,
+  input  logic [8:0]  recentre_pos1,
+  input  logic [31:0] nominal_step,
+  input  logic [5:0]  kp,
+  input  logic [5:0]  ki,
+  input  logic        rate_freeze,
+  input  logic        res_valid,
+  input  logic        res_branch,
+  input  logic        res_window_valid,
+  input  logic [31:0] residual,
+  input  logic [31:0] estimate,
+  output logic [31:0] acc0,
+  output logic [31:0] acc1,
+  output logic        acc_valid,
+  output logic        acc_branch,
+  output logic        acc_recentre,
+  output logic [31:0] corr0,
+  output logic [31:0] corr1,
+  output logic [31:0] integ0,
+  output logic [31:0] integ1
+);
+
+  localparam int SELECT_GROUP = 10;
+  localparam int DIFFERENCE_COPIES = (34 + SELECT_GROUP - 1) / SELECT_GROUP;
+  localparam int INTEG_COPIES = (32 + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  logic [31:0] acc [2];
+  logic [31:0] corr [2];
+  logic [31:0] integ [2];
+  logic [8:0]  recentre_pos [2];
+
+  assign recentre_pos[0] = recentre_pos0;
+  assign recentre_pos[1] = recentre_pos1;
+  assign acc0 = acc[0];
+  assign acc1 = acc[1];
+  assign corr0 = corr[0];
+  assign corr1 = corr[1];
+  assign integ0 = integ[0];
+  assign integ1 = integ[1];
+
+  // phase accumulators
+  for (genvar b = 0; b < 2; b++) begin : g_accumulator
+    logic [31:0] correction;
+    logic [31:0] advanced;
+
+    assign correction = rate_freeze ? integ[b] : corr[b];
+    assign advanced = acc[b] + nominal_step + correction;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        acc[b] <= '0;
+      end else if (rx_valid && rx_branch == 1'(b)) begin
+        if (aligned[b]) begin
+          acc[b] <= advanced;
+        end else begin
+          acc[b] <= {recentre_pos[b], 23'd0};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_branch <= rx_branch;
+    acc_recentre <= !aligned[rx_branch];
+  end
+
+  // rate gate
+  logic rate_enable;
+  logic rate_clk;
+
+  assign rate_enable = !rate_freeze || rst;
+
+  pimc_clock_gate u_rate_gate (
+    .clk(clk),
+    .enable(rate_enable),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  // stage 21, correlator sample
+  // the difference is formed against both branches' previous estimates, so that the branch
+  // select falls on copied registers in stage 23 rather than on the filter's output register
+  logic               stage21_valid;
+  logic               stage22_valid;
+  logic               stage23_valid;
+  logic               previous_valid [2];
+  logic [31:0]        previous_estimate [2];
+  logic [31:0]        stage21_residual;
+  logic signed [16:0] stage21_difference_i [2];
+  logic signed [16:0] stage21_difference_q [2];
+  (* keep *)
+  logic [DIFFERENCE_COPIES-1:0] stage21_branch_sel;
+
+  // valid bits run on the free clock and are cleared while frozen
+  always_ff @(posedge clk) begin
+    if (rst || rate_freeze) begin
+      stage21_valid <= 1'b0;
+      stage22_valid <= 1'b0;
+      stage23_valid <= 1'b0;
+    end else begin
+      stage21_valid <= res_valid && res_window_valid && previous_valid[res_branch];
+      stage22_valid <= stage21_valid;
+      stage23_valid <= stage22_valid;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_previous
+    logic sample_here;
+
+    assign sample_here = res_valid && res_branch == 1'(b);
+
+    always_ff @(posedge clk) begin
+      if (rst || rate_freeze) begin
+        previous_valid[b] <= 1'b0;
+      end else if (sample_here) begin
+        previous_valid[b] <= res_window_valid;
+      end
+    end
+
+    always_ff @(posedge rate_clk) begin
+      if (sample_here) begin
+        previous_estimate[b] <= estimate;
+      end
+    end
+
+    always_ff @(posedge rate_clk) begin
+      stage21_difference_i[b] <= 17'($signed(estimate[15:0])) - 17'($signed(previous_estimate[b][15:0]));
+      stage21_difference_q[b] <= 17'($signed(estimate[31:16])) - 17'($signed(previous_estimate[b][31:16]));
+    end
+  end
+
+  always_ff @(posedge rate_clk) begin
+    stage21_residual <= residual;
+  end
+
+  for (genvar c = 0; c < DIFFERENCE_COPIES; c++) begin : g_stage21_branch_sel
+    (* keep *)
+    always_ff @(posedge rate_clk) begin
+      stage21_branch_sel[c] <= res_branch;
+    end
+  end
+
+  // stage 22, partial products on the two halves of the residual
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
+  logic signed [24:0] stage22_low_i;
+  logic signed [24:0] stage22_high_i;
+  logic signed [24:0] stage22_low_q;
+  logic signed [24:0] stage22_high_q;
+  logic               stage22_branch;
+
+  logic [33:0] difference_pair [2];
+  logic [33:0] difference_selected;
+
+  assign difference_pair[0] = {stage21_difference_q[0], stage21_difference_i[0]};
+  assign difference_pair[1] = {stage21_difference_q[1], stage21_difference_i[1]};
+
+  for (genvar i = 0; i < 34; i++) begin : g_difference_select
+    assign difference_selected[i] = stage21_branch_sel[i / SELECT_GROUP] ? difference_pair[1][i] : difference_pair[0][i];
+  end
+
+  assign {difference_q, difference_i} = difference_selected;
+
+  always_ff @(posedge rate_clk) begin
+    stage22_low_i <= difference_i * $signed({1'b0, stage21_residual[7:0]});
+    stage22_high_i <= difference_i * $signed(stage21_residual[15:8]);
+    stage22_low_q <= difference_q * $signed({1'b0, stage21_residual[23:16]});
+    stage22_high_q <= difference_q * $signed(stage21_residual[31:24]);
+    stage22_branch <= stage21_branch_sel[DIFFERENCE_COPIES-1];
+  end
+
+  // stage 23, correlation and gain shifts
+  // rnd(r, k) is (t >>> 1) + t[0] with t = (2 * r) >>> k, and the t[0] terms enter the
+  // loop filter adders as carries
+  logic signed [33:0] correlation;
+  logic signed [34:0] correlation_doubled;
+  logic [32:0]        proportional_doubled;
+  logic               correlation_overflow;
+  logic signed [34:0] stage23_integral_doubled;
+  logic signed [31:0] stage23_proportional;
+  logic               stage23_proportional_round;
+  (* keep *)
+  logic [INTEG_COPIES-1:0] stage23_branch_sel;
+
+  assign correlation = (34'(stage22_high_i) <<< 8) + 34'(stage22_low_i) + (34'(stage22_high_q) <<< 8) + 34'(stage22_low_q);
+  assign correlation_doubled = {correlation, 1'b0};
+  assign proportional_doubled = 33'(correlation_doubled >>> kp);
+  assign correlation_overflow = correlation[33:31] != 3'b000 && correlation[33:31] != 3'b111;
+
+  // with kp of 1 or more the proportional term always fits in 32 bits, so only kp = 0 saturates
+  always_ff @(posedge rate_clk) begin
+    stage23_integral_doubled <= correlation_doubled >>> ki;
+    if (kp == 6'd0 && correlation_overflow) begin
+      stage23_proportional <= correlation[33] ? 32'sh80000000 : 32'sh7fffffff;
+    end else begin
+      stage23_proportional <= proportional_doubled[32:1];
+    end
+    stage23_proportional_round <= proportional_doubled[0];
+  end
+
+  for (genvar c = 0; c < INTEG_COPIES; c++) begin : g_stage23_branch_sel
+    (* keep *)
+    always_ff @(posedge rate_clk) begin
+      stage23_branch_sel[c] <= stage22_branch;
+    end
+  end
+
+  // stage 24, loop filter
+  // corr saturates integ_next + proportional, formed in parallel from the unsaturated sum and
+  // from the two saturation limits plus the proportional term
+  logic [31:0]        integ_selected;
+  logic signed [33:0] integral_step;
+  logic               integral_round;
+  logic signed [35:0] integ_sum;
+  logic signed [35:0] corr_sum;
+  logic signed [35:0] corr_high_sum;
+  logic signed [35:0] corr_low_sum;
+  logic signed [31:0] integ_next;
+  logic signed [31:0] corr_next;
+
+  for (genvar i = 0; i < 32; i++) begin : g_integ_select
+    assign integ_selected[i] = stage23_branch_sel[i / SELECT_GROUP] ? integ[1][i] : integ[0][i];
+  end
+
+  assign integral_step = stage23_integral_doubled[34:1];
+  assign integral_round = stage23_integral_doubled[0];
+  assign integ_sum = 36'($signed(integ_selected)) + 36'(integral_step) + 36'(integral_round);
+  assign corr_sum = 36'($signed(integ_selected)) + 36'(integral_step) + 36'(stage23_proportional) + 36'(integral_round) + 36'(stage23_proportional_round);
+  assign corr_high_sum = 36'sh07fffffff + 36'(stage23_proportional) + 36'(stage23_proportional_round);
+  assign corr_low_sum = -36'sh080000000 + 36'(stage23_proportional) + 36'(stage23_proportional_round);
+  assign integ_next = saturate32(integ_sum);
+
+  always_comb begin
+    if (integ_sum > 36'sh07fffffff) begin
+      corr_next = saturate32(corr_high_sum);
+    end else if (integ_sum < -36'sh080000000) begin
+      corr_next = saturate32(corr_low_sum);
+    end else begin
+      corr_next = saturate32(corr_sum);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_loop
+    always_ff @(posedge rate_clk) begin
+      if (rst) begin
+        integ[b] <= '0;
+        corr[b] <= '0;
+      end else if (stage23_valid && stage23_branch_sel[INTEG_COPIES-1] == 1'(b)) begin
+        integ[b] <= integ_next;
+        corr[b] <= corr_next;
+      end
+    end
+  end
+
+  function automatic logic signed [31:0] saturate32(input logic signed [35:0] value);
+    if (value > 36'sh07fffffff) begin
+      return 32'sh7fffffff;
+    end else if (value < -36'sh080000000) begin
+      return 32'sh80000000;
+    end else begin
+      return 32'(value);
+    end
+  endfunction
+
+endmodule
