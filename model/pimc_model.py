@@ -310,6 +310,8 @@ class Pimc:
         assert None not in (xm, x0, x1, x2), 'valid window holds a sample not written since reset'
         if n % 2 == 0 and delta == 0:
             self.events['repeat_even'] += 1
+        if n % 2 == 0 and delta == 2:
+            self.events['move_two_even'] += 1
         y = [interpolate(xm[i], x0[i], x1[i], x2[i], mu) for i in range(2)]
         x = tuple(sat(rnd(v, 4), 12) for v in y)
         if -32768 in y or 32767 in y:

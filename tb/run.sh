@@ -6,7 +6,7 @@ build=${BENCH_BUILD:-build/bench}
 threads=4
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload startup lead rate saturation lowpower reset_core freeze csr_reset core_reset_csr freeze_directed)
+  runs=(workload startup lead rate ratio saturation lowpower reset_core freeze csr_reset core_reset_csr freeze_directed)
 fi
 
 # sources from design.json, with the simulation models of the macro and the clock gate cell
