@@ -555,17 +555,17 @@ def repeating(pattern, length):
 
 
 def ratio():
-    case = Vectors('ratio', 'resampling ratios of 1.5 and 0.75, moves of two samples and repeated positions')
+    case = Vectors('ratio', 'resampling ratios of 1.6 and 0.75, moves of two samples and repeated positions')
     case.reset()
     for b in range(2):
         case.write(ADDR_LEAD[b], 64)
     branches = [Branch(91, 64), Branch(92, 64, offset=-0.5)]
 
-    case.comment('three transmit samples for every two receive samples, reads move by one or two')
-    case.write(ADDR_NOMINAL_STEP, NOMINAL * 3 // 2)
+    case.comment('eight transmit samples for every five receive samples, reads move by one or two')
+    case.write(ADDR_NOMINAL_STEP, NOMINAL * 8 // 5)
     for branch in branches:
-        branch.ratio = 1.5
-    traffic(case, branches, repeating([0, None, 1, None], 2400), repeating([0, 1, 0, 1, 0, 1, None, None], 2400))
+        branch.ratio = 1.6
+    traffic(case, branches, repeating([0, None, 1, None], 2400), repeating([0, 1, 0, 1, None], 2400))
     case.read_loop()
     case.read(ADDR_STATUS)
 
