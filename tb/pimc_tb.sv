@@ -881,7 +881,7 @@ module pimc_tb;
     csr_check(INTEG0_ADDR, '0, "INTEG0 after a write, no valid window since reset");
     csr_check(INTEG1_ADDR, '0, "INTEG1 after a write, no valid window since reset");
 
-    // status with the streams idle; with no transmit samples the read position runs into the write pointer
+    // status with the streams idle, after both read positions have run into their write pointers
     set_traffic(0, 0);
     wait_clk(40);
     csr_read(STATUS_ADDR, status);
@@ -999,7 +999,7 @@ module pimc_tb;
     csr_lower();
     csr_check(STEP_ADDR, STEP_RESET, "STEP after a core reset in the second half of a read");
 
-    // core reset at every offset across a write, where the crossing decides the outcome
+    // core reset at offsets across a write, where the crossing decides the outcome
     address = coef_address(1, 1, taps - 1, 1);
     outcome_written = 0;
     outcome_reset = 0;
@@ -1129,6 +1129,15 @@ module pimc_tb;
       fail($sformatf("no coefficient of branch %0d changed %s", changed[0] ? 1 : 0, what));
   endtask
 
+  function automatic string loop_name(input int index);
+    case (index)
+      0: return "INTEG0";
+      1: return "INTEG1";
+      2: return "CORR0";
+      default: return "CORR1";
+    endcase
+  endfunction
+
   task automatic read_loop(output logic [31:0] values[4]);
     csr_read(INTEG0_ADDR, values[0]);
     csr_read(INTEG1_ADDR, values[1]);
@@ -1147,6 +1156,7 @@ module pimc_tb;
     start_up(1'b1);
     read_config();
     shared_branch = 1;
+    tx_shift = 0;
     set_traffic(1, 1);
     wait_clk(1500);
 
@@ -1156,19 +1166,30 @@ module pimc_tb;
     read_coefficients(second);
     require_change(first, second, "with adaptation running");
 
-    // coefficient freeze in mid-traffic, then writes while the traffic keeps running
-    csr_write(CONTROL_ADDR, 32'h0000_0001);
+    // coefficient freeze in mid-traffic, then writes while the traffic keeps running; three
+    // episodes, because what a faulty design leaves in a stalled pipeline depends on the cycle
+    // at which the freeze lands
     written = new[coef_count()];
-    for (int i = 0; i < coef_count(); i++) begin
-      logic [31:0] r;
-      r = random32();
-      written[i] = {{13{r[18]}}, r[18:0]};
-      csr_write(coef_address_of(i), {r[31:24], written[i][23:0]});
-      csr_check(coef_address_of(i), written[i], "coefficient written while frozen");
+    for (int episode = 0; episode < 3; episode++) begin
+      wait_clk(37 + 101 * episode);
+      csr_write(CONTROL_ADDR, 32'h0000_0001);
+      for (int i = 0; i < coef_count(); i++) begin
+        logic [31:0] r;
+        r = random32();
+        written[i] = {{13{r[18]}}, r[18:0]};
+        csr_write(coef_address_of(i), {r[31:24], written[i][23:0]});
+        csr_check(coef_address_of(i), written[i], "coefficient written while frozen");
+      end
+      check_coefficients(written, "coefficients while frozen, traffic running");
+      wait_clk(300);
+      check_coefficients(written, "coefficients later while frozen, traffic running");
+      if (episode < 2) begin
+        csr_write(CONTROL_ADDR, 32'h0000_0000);
+        wait_clk(300);
+        read_coefficients(second);
+        require_change(written, second, "after freeze released in mid-traffic");
+      end
     end
-    check_coefficients(written, "coefficients while frozen, traffic running");
-    wait_clk(500);
-    check_coefficients(written, "coefficients later while frozen, traffic running");
 
     // release with the streams idle: nothing held from before the freeze may land
     set_traffic(0, 0);
@@ -1183,33 +1204,30 @@ module pimc_tb;
     read_coefficients(second);
     require_change(written, second, "after freeze released and traffic resumed");
 
-    // rate freeze in mid-traffic
-    read_loop(loop_a);
-    wait_clk(300);
+    // rate freeze in mid-traffic, twice
+    for (int episode = 0; episode < 2; episode++) begin
+      read_loop(loop_a);
+      wait_clk(300);
+      read_loop(loop_b);
+      if (loop_a == loop_b)
+        fail("rate loop registers did not move with the loop running");
+      wait_clk(53 * episode);
+      csr_write(CONTROL_ADDR, 32'h0000_0002);
+      csr_check(CONTROL_ADDR, 32'h0000_0002, "CONTROL");
+      read_loop(loop_a);
+      wait_clk(400);
+      read_loop(loop_b);
+      wait_clk(400);
+      read_loop(loop_c);
+      for (int i = 0; i < 4; i++)
+        if (loop_a[i] !== loop_b[i] || loop_a[i] !== loop_c[i])
+          fail($sformatf("%s moved from %h to %h and %h while RATE_FREEZE was set", loop_name(i), loop_a[i],
+                         loop_b[i], loop_c[i]));
+      csr_write(CONTROL_ADDR, 32'h0000_0000);
+      wait_clk(400);
+    end
     read_loop(loop_b);
-    if (loop_a[0] === loop_b[0] && loop_a[1] === loop_b[1] && loop_a[2] === loop_b[2] && loop_a[3] === loop_b[3])
-      fail("rate loop registers did not move with the loop running");
-    csr_write(CONTROL_ADDR, 32'h0000_0002);
-    csr_check(CONTROL_ADDR, 32'h0000_0002, "CONTROL");
-    read_loop(loop_a);
-    wait_clk(400);
-    read_loop(loop_b);
-    for (int i = 0; i < 4; i++)
-      if (loop_a[i] !== loop_b[i])
-        fail($sformatf("%s moved from %h to %h while RATE_FREEZE was set", i < 2 ? "INTEG" : "CORR",
-                       loop_a[i], loop_b[i]));
-    wait_clk(400);
-    read_loop(loop_c);
-    for (int i = 0; i < 4; i++)
-      if (loop_a[i] !== loop_c[i])
-        fail($sformatf("%s moved from %h to %h while RATE_FREEZE was set", i < 2 ? "INTEG" : "CORR",
-                       loop_a[i], loop_c[i]));
-
-    // loop resumes
-    csr_write(CONTROL_ADDR, 32'h0000_0000);
-    wait_clk(400);
-    read_loop(loop_b);
-    if (loop_a[0] === loop_b[0] && loop_a[1] === loop_b[1] && loop_a[2] === loop_b[2] && loop_a[3] === loop_b[3])
+    if (loop_a == loop_b)
       fail("rate loop registers did not move after RATE_FREEZE was cleared");
 
     set_traffic(0, 0);
