@@ -102,12 +102,12 @@ module pimc_farrow
   logic [11:0] stage04_frac_phase;
   logic [11:0] stage05_frac_phase;
   logic [5:0]  stage06_frac_phase;
-  logic [5:0]  stage02_frac_phase_high [2][2];
-  logic [5:0]  stage03_frac_phase_low [2][2];
-  logic [5:0]  stage04_frac_phase_high [2][2];
-  logic [5:0]  stage05_frac_phase_low [2][2];
-  logic [5:0]  stage06_frac_phase_high [2][2];
-  logic [5:0]  stage07_frac_phase_low [2][2];
+  logic [5:0]  stage02_frac_phase_high [2][4];
+  logic [5:0]  stage03_frac_phase_low [2][4];
+  logic [5:0]  stage04_frac_phase_high [2][4];
+  logic [5:0]  stage05_frac_phase_low [2][4];
+  logic [5:0]  stage06_frac_phase_high [2][4];
+  logic [5:0]  stage07_frac_phase_low [2][4];
 
   always_ff @(posedge clk) begin
     stage01_frac_phase <= read_frac_phase;
@@ -120,7 +120,7 @@ module pimc_farrow
 
   // keep on the process stops synthesis from merging the copies
   for (genvar c = 0; c < 2; c++) begin : g_frac_phase_copy
-    for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar g = 0; g < 4; g++) begin : g_group
       logic [5:0] stage02_frac_phase_copy;
       logic [5:0] stage03_frac_phase_copy;
       logic [5:0] stage04_frac_phase_copy;
@@ -147,9 +147,12 @@ module pimc_farrow
     end
   end
 
-  // value times a phase half, each half of the value on its own phase copy
-  function automatic logic signed [34:0] phase_product(input logic signed [20:0] value, input logic [5:0] phase_upper, input logic [5:0] phase_lower);
-    return ((35'($signed(value[20:10])) * 35'($signed({1'b0, phase_upper}))) <<< 10) + 35'($signed({1'b0, value[9:0]})) * 35'($signed({1'b0, phase_lower}));
+  // value times a phase half, each quarter of the value on its own phase copy
+  function automatic logic signed [34:0] phase_product(input logic signed [20:0] value, input logic [5:0] phase [4]);
+    return ((35'($signed(value[20:15])) * 35'($signed({1'b0, phase[3]}))) <<< 15)
+      + ((35'($signed({1'b0, value[14:10]})) * 35'($signed({1'b0, phase[2]}))) <<< 10)
+      + ((35'($signed({1'b0, value[9:5]})) * 35'($signed({1'b0, phase[1]}))) <<< 5)
+      + 35'($signed({1'b0, value[4:0]})) * 35'($signed({1'b0, phase[0]}));
   endfunction
 
   // stage 1: first sums and differences
@@ -212,7 +215,7 @@ module pimc_farrow
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      stage03_v3_high[c] <= 25'(phase_product(21'(stage02_c3[c]), stage02_frac_phase_high[c][1], stage02_frac_phase_high[c][0]));
+      stage03_v3_high[c] <= 25'(phase_product(21'(stage02_c3[c]), stage02_frac_phase_high[c]));
       stage03_c3[c] <= stage02_c3[c];
       stage03_c2[c] <= 20'(c2_scaled[c] >>> 16);
       stage03_c1[c] <= 20'(c1_scaled[c] >>> 16);
@@ -229,7 +232,7 @@ module pimc_farrow
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      v3_product[c] = (33'(stage03_v3_high[c]) <<< 6) + 33'(phase_product(21'(stage03_c3[c]), stage03_frac_phase_low[c][1], stage03_frac_phase_low[c][0])) + (33'(stage03_c2[c]) <<< 12) + 33'sd2048;
+      v3_product[c] = (33'(stage03_v3_high[c]) <<< 6) + 33'(phase_product(21'(stage03_c3[c]), stage03_frac_phase_low[c])) + (33'(stage03_c2[c]) <<< 12) + 33'sd2048;
     end
   end
 
@@ -249,7 +252,7 @@ module pimc_farrow
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      stage05_v2_high[c] <= 27'(phase_product(stage04_v3[c], stage04_frac_phase_high[c][1], stage04_frac_phase_high[c][0]));
+      stage05_v2_high[c] <= 27'(phase_product(stage04_v3[c], stage04_frac_phase_high[c]));
       stage05_v3[c] <= stage04_v3[c];
       stage05_c1[c] <= stage04_c1[c];
       stage05_x0[c] <= stage04_x0[c];
@@ -264,7 +267,7 @@ module pimc_farrow
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      v2_product[c] = (35'(stage05_v2_high[c]) <<< 6) + phase_product(stage05_v3[c], stage05_frac_phase_low[c][1], stage05_frac_phase_low[c][0]) + (35'(stage05_c1[c]) <<< 12) + 35'sd2048;
+      v2_product[c] = (35'(stage05_v2_high[c]) <<< 6) + phase_product(stage05_v3[c], stage05_frac_phase_low[c]) + (35'(stage05_c1[c]) <<< 12) + 35'sd2048;
       v2_sum[c] = 23'(v2_product[c] >>> 12);
     end
   end
@@ -283,7 +286,7 @@ module pimc_farrow
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      stage07_v1_high[c] <= 27'(phase_product(stage06_v2[c], stage06_frac_phase_high[c][1], stage06_frac_phase_high[c][0]));
+      stage07_v1_high[c] <= 27'(phase_product(stage06_v2[c], stage06_frac_phase_high[c]));
       stage07_v2[c] <= stage06_v2[c];
       stage07_x0[c] <= stage06_x0[c];
     end
@@ -297,7 +300,7 @@ module pimc_farrow
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      x_sum[c] = (35'(stage07_v1_high[c]) <<< 6) + 35'(phase_product(stage07_v2[c], stage07_frac_phase_low[c][1], stage07_frac_phase_low[c][0])) + (35'(stage07_x0[c]) <<< 14) + 35'sd141312;
+      x_sum[c] = (35'(stage07_v1_high[c]) <<< 6) + 35'(phase_product(stage07_v2[c], stage07_frac_phase_low[c])) + (35'(stage07_x0[c]) <<< 14) + 35'sd141312;
       x[c] = sat12(64'(x_sum[c] >>> 18));
     end
   end

@@ -198,7 +198,7 @@ module pimc_fir
   logic signed [11:0] basis_re [PRODUCTS];
   logic signed [11:0] basis_im [PRODUCTS];
   logic signed [17:0] stage15_product_high [PRODUCTS][4];
-  logic signed [11:0] stage15_coef_round [PRODUCTS][2];
+  logic signed [11:0] stage15_coef_round [PRODUCTS][4];
   logic [5:0]         stage15_basis_low [PRODUCTS][2];
 
   always_comb begin
@@ -214,10 +214,22 @@ module pimc_fir
       stage15_product_high[i][1] <= 18'(stage14_coef_round[2*i+1][1]) * 18'($signed(basis_im[i][11:6]));
       stage15_product_high[i][2] <= 18'(stage14_coef_round[2*i][1]) * 18'($signed(basis_im[i][11:6]));
       stage15_product_high[i][3] <= 18'(stage14_coef_round[2*i+1][0]) * 18'($signed(basis_re[i][11:6]));
-      stage15_coef_round[i][0] <= stage14_coef_round[2*i][0];
-      stage15_coef_round[i][1] <= stage14_coef_round[2*i+1][0];
       stage15_basis_low[i][0] <= basis_re[i][5:0];
       stage15_basis_low[i][1] <= basis_im[i][5:0];
+    end
+  end
+
+  // coefficient copies for the low halves, one per real product
+  for (genvar i = 0; i < PRODUCTS; i++) begin : g_low_coef_copy
+    for (genvar r = 0; r < 4; r++) begin : g_product
+      logic signed [11:0] stage15_coef_round_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        stage15_coef_round_copy <= stage14_coef_round[2 * i + r % 2][0];
+      end
+
+      assign stage15_coef_round[i][r] = stage15_coef_round_copy;
     end
   end
 
@@ -228,8 +240,8 @@ module pimc_fir
     for (int i = 0; i < PRODUCTS; i++) begin
       stage16_product[i][0] <= (24'(stage15_product_high[i][0]) <<< 6) + 24'(stage15_coef_round[i][0]) * 24'($signed({1'b0, stage15_basis_low[i][0]}));
       stage16_product[i][1] <= (24'(stage15_product_high[i][1]) <<< 6) + 24'(stage15_coef_round[i][1]) * 24'($signed({1'b0, stage15_basis_low[i][1]}));
-      stage16_product[i][2] <= (24'(stage15_product_high[i][2]) <<< 6) + 24'(stage15_coef_round[i][0]) * 24'($signed({1'b0, stage15_basis_low[i][1]}));
-      stage16_product[i][3] <= (24'(stage15_product_high[i][3]) <<< 6) + 24'(stage15_coef_round[i][1]) * 24'($signed({1'b0, stage15_basis_low[i][0]}));
+      stage16_product[i][2] <= (24'(stage15_product_high[i][2]) <<< 6) + 24'(stage15_coef_round[i][2]) * 24'($signed({1'b0, stage15_basis_low[i][1]}));
+      stage16_product[i][3] <= (24'(stage15_product_high[i][3]) <<< 6) + 24'(stage15_coef_round[i][3]) * 24'($signed({1'b0, stage15_basis_low[i][0]}));
     end
   end
 

@@ -27,9 +27,10 @@ module pimc_rate (
   output logic [31:0] integ1
 );
 
-  localparam int SELECT_GROUP = 10;
-  localparam int DIFFERENCE_COPIES = (34 + SELECT_GROUP - 1) / SELECT_GROUP;
-  localparam int INTEG_COPIES = (32 + SELECT_GROUP - 1) / SELECT_GROUP;
+  localparam int DIFFERENCE_GROUP = 2;
+  localparam int INTEG_GROUP = 3;
+  localparam int DIFFERENCE_COPIES = (34 + DIFFERENCE_GROUP - 1) / DIFFERENCE_GROUP;
+  localparam int INTEG_COPIES = (32 + INTEG_GROUP - 1) / INTEG_GROUP;
 
   logic [31:0] acc [2];
   logic [31:0] corr [2];
@@ -171,7 +172,7 @@ module pimc_rate (
   assign difference_pair[1] = {stage21_difference_q[1], stage21_difference_i[1]};
 
   for (genvar i = 0; i < 34; i++) begin : g_difference_select
-    assign difference_selected[i] = stage21_branch_sel[i / SELECT_GROUP] ? difference_pair[1][i] : difference_pair[0][i];
+    assign difference_selected[i] = stage21_branch_sel[i / DIFFERENCE_GROUP] ? difference_pair[1][i] : difference_pair[0][i];
   end
 
   assign {difference_q, difference_i} = difference_selected;
@@ -234,7 +235,7 @@ module pimc_rate (
   logic signed [31:0] corr_next;
 
   for (genvar i = 0; i < 32; i++) begin : g_integ_select
-    assign integ_selected[i] = stage23_branch_sel[i / SELECT_GROUP] ? integ[1][i] : integ[0][i];
+    assign integ_selected[i] = stage23_branch_sel[i / INTEG_GROUP] ? integ[1][i] : integ[0][i];
   end
 
   assign integral_step = stage23_integral_doubled[34:1];

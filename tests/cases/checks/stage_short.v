@@ -4,7 +4,7 @@ module stage_short (clk, d, q);
   output q;
   wire first;
   wire inverted;
-  DFFHQNx1_ASAP7_75t_L stage01_sample_reg (.CLK(clk), .D(d), .QN(first));
+  DFFHQNx1_ASAP7_75t_L \u_fir.stage01_sample_reg  (.CLK(clk), .D(d), .QN(first));
   INVx1_ASAP7_75t_L u_invert (.A(first), .Y(inverted));
-  DFFHQNx1_ASAP7_75t_L stage02_sample_reg (.CLK(clk), .D(inverted), .QN(q));
+  DFFHQNx1_ASAP7_75t_L \u_fir.stage02_sample_reg  (.CLK(clk), .D(inverted), .QN(q));
 endmodule

@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN := pimc
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/$(DESIGN)
+FLOW_DIR := flow
+SDC_FILE ?= constraints/pimc_func.sdc
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+PYTHON_EXE ?= python3
+export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
+
+B := $(BUILD_DIR)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+LIB_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,\
+  $(notdir $(basename $(wildcard $(LIB_NLDM)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib.gz))) \
+  $(notdir $(wildcard $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_2*.lib))))
+LIBS := $(addprefix $(B)/lib/,$(LIB_NAMES))
+
+S := $(FLOW_DIR)/settings
+COMMON := $(S)/common.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/liberty.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_speed.script $(S)/common.tcl $(S)/synth.tcl
+FLOORPLAN_INPUTS := $(B)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(SDC_FILE)
+PDN_INPUTS := $(B)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl
+GPL_INPUTS := $(B)/3_pdn.odb $(FLOW_DIR)/global_place.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_FILE)
+DPL_INPUTS := $(B)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_FILE)
+
+.PHONY: all synth floorplan pdn global_place gpl detail_place dpl place clean FORCE
+
+all: place
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+global_place gpl: $(B)/4_gpl.odb
+detail_place dpl: $(B)/5_dpl.odb
+place: detail_place
+
+# a stage reruns when the checksum of its inputs changes, not on dates alone
+$(B)/%.inputs: FORCE
+	@mkdir -p $(B)/reports $(B)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B)/1_synth.inputs: $(SYNTH_INPUTS)
+$(B)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
+$(B)/3_pdn.inputs: $(PDN_INPUTS)
+$(B)/4_gpl.inputs: $(GPL_INPUTS)
+$(B)/5_dpl.inputs: $(DPL_INPUTS)
+
+$(B)/lib/%.lib: $(LIB_NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	@gunzip -c $< > $@
+
+$(B)/lib/asap7sc7p5t_SEQ_%.lib: $(LIB_NLDM)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(B)/logs/$(1).log 2>&1 || { tail -40 $(B)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(B)/reports/$(1).time
+endef
+
+$(B)/1_synth.v: $(B)/1_synth.inputs $(LIBS)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	$(call run_stage,1_synth,TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl)
+	@grep -E "Number of cells|Chip area" $(B)/reports/synth_stat.txt | tail -2
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
+	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
+	@cat $(B)/reports/2_floorplan.rpt
+
+$(B)/3_pdn.odb: $(B)/3_pdn.inputs
+	$(call run_stage,3_pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
+	@cat $(B)/reports/3_pdn.rpt
+
+$(B)/4_gpl.odb: $(B)/4_gpl.inputs
+	$(call run_stage,4_gpl,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
+	@cat $(B)/reports/4_gpl.rpt
+
+$(B)/5_dpl.odb: $(B)/5_dpl.inputs
+	$(call run_stage,5_dpl,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+	@cat $(B)/reports/5_dpl.rpt
+
+clean:
+	rm -rf $(B)
+
+# own checks on the placed design
+PLACED ?= $(B)/4_gpl.odb
+.PHONY: checks check-utilization check-vt check-floorplan check-fanout stage-balance check-cases
+
+checks: check-utilization check-vt check-floorplan check-fanout stage-balance
+
+check-utilization check-vt check-floorplan check-fanout: check-%:
+	@CHECK_INPUT=$(PLACED) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_$(subst vt,vt_mix,$*).tcl \
+	  > $(B)/reports/check_$*.txt 2>&1 || { grep -E "^(FAIL|  )" $(B)/reports/check_$*.txt || tail -5 $(B)/reports/check_$*.txt; exit 1; }
+	@grep -E "^PASS" $(B)/reports/check_$*.txt
+
+stage-balance:
+	@CHECK_INPUT=$(PLACED) CHECK_SDC=$(SDC_FILE) CHECK_PLACED=1 openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/report_stage_balance.tcl > $(B)/reports/stage_balance.txt 2>&1 || \
+	  { grep -E "^(FAIL|[0-9]|stage)" $(B)/reports/stage_balance.txt || tail -5 $(B)/reports/stage_balance.txt; exit 1; }
+	@grep -E "^(PASS|[0-9]|stage)" $(B)/reports/stage_balance.txt
+
+# each check must fail on its bad case
+CASES := tests/cases/checks
+check-cases:
+	@for run in "check_utilization $(CASES)/floorplan_square.def" "check_floorplan $(CASES)/floorplan_square.def" \
+	    "check_vt_mix $(CASES)/vt_slvt.v" "check_fanout $(CASES)/fanout_wide.v" \
+	    "report_stage_balance $(CASES)/stage_short.v"; do \
+	  set -- $$run; \
+	  if CHECK_INPUT=$$2 CHECK_SDC=$(CASES)/stage_short.sdc CHECK_STAGES=2 openroad -no_init -no_splash -exit scripts/$$1.tcl > /tmp/pimc_case.$$$$ 2>&1; then \
+	    echo "$$1 passed on $$2"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" /tmp/pimc_case.$$$$ || { echo "$$1 crashed on $$2"; tail -5 /tmp/pimc_case.$$$$; exit 1; }; \
+	  echo "$$1 on $$2: $$(grep '^FAIL' /tmp/pimc_case.$$$$)"; \
+	done; rm -f /tmp/pimc_case.*
+
+# the test command: model, bench and mutants, flow through global placement, early sign-off
+.PHONY: test test-model test-function test-flow
+test: test-model test-function test-flow
+
+test-model:
+	python3 model/test_model.py
+	python3 model/cases.py --check
+
+test-function:
+	signoff run signoff/pimc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+test-flow: $(B)/4_gpl.odb
+	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
+	  CHECK_INPUT=$(B)/4_gpl.odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
+	    { grep -E "^(FAIL|  )" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; exit 1; }; \
+	  grep -E "^PASS" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; \
+	done
+	@if CHECK_INPUT=$(B)/4_gpl.odb CHECK_SDC=tests/cases/checks/unmatched.sdc $(OPENROAD) scripts/check_constraints.tcl \
+	    > $(B)/reports/check_constraints_unmatched.txt 2>&1; then echo "check_constraints passed on unmatched.sdc"; exit 1; fi
+	@grep -q "constraint:.*tx_tready" $(B)/reports/check_constraints_unmatched.txt || \
+	  { echo "check_constraints did not name the unmatched port"; tail -5 $(B)/reports/check_constraints_unmatched.txt; exit 1; }
+	@echo "check_constraints on unmatched.sdc: FAIL as expected"
+	signoff run signoff/pimc.toml --early $(B)/4_gpl.odb -j $(THREADS)
+	$(MAKE) check-floorplan check-vt PLACED=$(B)/4_gpl.odb
+	$(MAKE) check-cases
+
+# placement picture, cells of each unit in their own colour
+IMAGE_DB ?= $(B)/5_dpl.odb
+IMAGE ?= $(B)/reports/layout.png
+.PHONY: image
+image:
+	@IMAGE_DB=$(IMAGE_DB) IMAGE_DEF=$(B)/image.def $(OPENROAD) $(FLOW_DIR)/write_def.tcl > $(B)/logs/image.log 2>&1
+	$(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(B)/image.def $(IMAGE)
