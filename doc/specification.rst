@@ -438,6 +438,49 @@ pins, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Stati
 within 3% per rail with each SRAM drawn at 2 mW. LVT is the base flavour, SLVT is limited to
 32% of the cells, and RVT may take non-critical paths.
 
+Derived sizes and budgets
+=========================
+
+Outline
+-------
+
+The core area is the placed area over the utilization target, at 1.6:1::
+
+    core area  = (cell area * growth + tap area + macro area) / 0.56
+
+The cell area is that of the synthesized netlist after the flip-flops are swapped for scan
+flip-flops, and the growth allows for the buffers and resizing of placement and setup repair.
+The growth was 1.11 in run 01, and the four macros take 4 x 8.36 x 33.6 = 1123.6 um2. The height
+is rounded to the 0.27 um row and the width to the 0.054 um site, and the die adds 1.35 um on each
+side for the pins. Run 02 gave a die of 174.528 by 109.080 um and a core of 171.828 by 106.380 um.
+The outline is fixed at RTL freeze.
+
+Stage budget
+------------
+
+A register-to-register stage at the slow corner has 1000 ps less 30 ps of setup uncertainty. The
+scan flip-flop's clock-to-output at SS is about 55 to 70 ps and its setup about 40 ps, and every
+cell and net delay carries the 5% late derate, which leaves about 820 ps for logic and wires. A
+stage is at 100% of the period when its worst slack is zero and at 55% when its slack is 450 ps,
+as the timer reports it with these margins included.
+
+Port budgets
+------------
+
+=================  ==============  ============================================================
+ports              outside         inside, to or from the first or last register
+=================  ==============  ============================================================
+``tx_*``           400 ps          570 ps less the setup of the input register
+``rx_*``           450 ps          520 ps less the setup of the input register
+``out_*``          450 ps          520 ps including the output register's clock-to-output
+``csr_*``          4.5 ns          5.47 ns on ``cfg_clk``
+``scan_*``         45% of 10 ns    about 5.47 ns in ``shift``
+=================  ==============  ============================================================
+
+Every stream port is registered at the port, so these budgets hold a short wire and a buffer.
+The transmit pins have the smallest budget, so they sit in the middle of the west edge next to
+the write logic between the SRAM pairs.
+
 Targets
 =======
 

@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+Each run of the flow that decided something has a record here. Timing is at the SS corner with
+5% OCV and 30 ps setup uncertainty. Until the clock tree exists, clocks are ideal and parasitics
+come from placement, and hold, overflow and DRC are not measured.
+
+=====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
+run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells       utilization   record
+=====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
+01     c6218f0  detail place  -1.1       -7.3        --    --        --   73,460      59.28%        ``01_first_placement.rst``
+02     fb1990e  detail place  0.9        0.0         --    --        --   73,258      55.58%        ``02_sized_outline.rst``
+=====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
+
+Cells count every placed instance but the taps and the macros.
