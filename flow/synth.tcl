@@ -69,8 +69,6 @@ foreach lib $cell_libs {
   }
 }
 
-# readable cell names that keep their unit's instance name through flattening
-autoname
 flatten
 splitnets
 opt_clean -purge

@@ -27,7 +27,7 @@ module pimc_rate (
   output logic [31:0] integ1
 );
 
-  localparam int DIFFERENCE_GROUP = 2;
+  localparam int DIFFERENCE_GROUP = 1;
   localparam int INTEG_GROUP = 3;
   localparam int DIFFERENCE_COPIES = (34 + DIFFERENCE_GROUP - 1) / DIFFERENCE_GROUP;
   localparam int INTEG_COPIES = (32 + INTEG_GROUP - 1) / INTEG_GROUP;
