@@ -11,6 +11,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 01     c6218f0  detail place  -1.1       -7.3        --    --        --   73,460      59.28%        ``01_first_placement.rst``
 02     fb1990e  detail place  0.9        0.0         --    --        --   73,258      55.58%        ``02_sized_outline.rst``
+03     601b7e5  detail place  -0.1       -0.1        --    --        --   73,585      55.49%        ``03_fanout_copies.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Cells count every placed instance but the taps and the macros.

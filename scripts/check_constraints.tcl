@@ -21,12 +21,21 @@ foreach line [split $messages "\n"] {
 }
 
 # every endpoint constrained, every register clocked, no loop
-utl::teeStringBegin
-check_setup -verbose
-set setup [utl::teeStringEnd]
-foreach line [split $setup "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "check_setup: $line"
+# With scan_en held at 1 OpenSTA passes no edge through the clock gates, so the registers behind
+# them and everything they feed show as unconstrained; that mode is left to signoff run --early.
+set sdc_file [open $::env(CHECK_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[regexp {set_case_analysis 1 \[get_ports scan_en\]} $sdc_text]} {
+  puts "note: check_setup not run with scan_en at 1"
+} else {
+  utl::teeStringBegin
+  check_setup -verbose
+  set setup [utl::teeStringEnd]
+  foreach line [split $setup "\n"] {
+    if {[string trim $line] ne ""} {
+      fail "check_setup: $line"
+    }
   }
 }
 
@@ -68,10 +77,22 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
   fail "$unconnected supply pins are not connected"
 }
+
+# before legalization the cells sit off the rows, so only the grid itself is traced
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set off_rows 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ([lindex [$inst getOrigin] 1] - $core_bottom) % $row_height} {
+    incr off_rows
+  }
+}
+set grid_only [expr {$off_rows ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
   if {[$block findNet $net] eq "NULL"} {
     fail "no supply net $net"
-  } elseif {[catch {check_power_grid -net $net} message]} {
+  } elseif {[catch {check_power_grid -net $net {*}$grid_only} message]} {
     fail "power grid $net: $message"
   }
 }

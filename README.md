@@ -6,31 +6,31 @@ forms the `x|x|^2` and `x|x|^4` basis terms, filters each with an adaptive NLMS 
 subtracts the estimate from the received samples, while a rate loop tracks up to 100 ppm of drift
 between the converters. Two interleaved receive branches share every unit at one complex sample
 per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard macro at 1.0 GHz with
-the project's own Yosys and OpenROAD scripts. It holds about 60,000 cells after synthesis and
+the project's own Yosys and OpenROAD scripts. It holds about 61,000 cells after synthesis and
 four `fakeregfile_128x64` SRAMs.
 
-![placed pimc, registers coloured by unit](runs/02_placed.png)
+![placed pimc, registers coloured by unit](runs/03_placed.png)
 
 The design is **not signed off**. It has been placed, and the clock tree, routing and the full
 sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures are from run 02 (commit fb1990e, `runs/02_sized_outline.rst`) at the SS corner with 5%
+Figures are from run 03 (commit 601b7e5, `runs/03_fanout_copies.rst`) at the SS corner with 5%
 OCV, placement parasitics and ideal clocks, unless the row says otherwise. TAPS is 1, the value
-that brings the first synthesis nearest 50,000 cells (60,448 cells at 1).
+that brings synthesis nearest 50,000 cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +0.9 ps worst slack after placement | placed only |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | -0.1 ps worst slack after placement | placed only |
 | hold at SS and FF | met, 8 ps uncertainty | not measured | no clock tree yet |
 | port budgets, drivers, loads, derates | as in the specification | `signoff run --early`: `sdc`, `constrained`, `exceptions` pass | early only |
-| SLVT share | at most 32% of cells | 2.6% | met at placement |
+| SLVT share | at most 32% of cells | 1.2% | met at placement |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
-| stage balance | 55% to 100% of the period at SS | 62.5% to 99.8% | met at placement |
-| fanout on the named nets | at most 24 sinks after placement | 25 on one rate-loop select copy, 583 others within | missed by one register |
-| utilization | 56% | 55.58% | met |
-| outline | 1.6:1, fixed at RTL freeze | die 174.528 x 109.080 um | not frozen |
+| stage balance | 55% to 100% of the period at SS | 58.7% to 100.0% | met at placement |
+| fanout on the named nets | at most 24 sinks after placement | worst 24, of 601 registers | met at placement |
+| utilization | 56% | 55.49% | met at placement |
+| outline | 1.6:1, fixed at RTL freeze | die 174.960 x 109.350 um | not frozen |
 | static IR drop | 3% per rail, each SRAM at 2 mW | not run | open |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
 | scan | 16 chains within 5% | flip-flops swapped to scan flip-flops, chains not stitched | open |
