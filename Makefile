@@ -27,8 +27,10 @@ FLOORPLAN_INPUTS := $(B)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_re
 PDN_INPUTS := $(B)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl
 GPL_INPUTS := $(B)/3_pdn.odb $(FLOW_DIR)/global_place.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_FILE)
 DPL_INPUTS := $(B)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_FILE)
+CTS_INPUTS := $(B)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC_FILE)
+GRT_INPUTS := $(B)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan pdn global_place gpl detail_place dpl place clean FORCE
+.PHONY: all synth floorplan pdn global_place gpl detail_place dpl place clock_tree cts global_route grt clean FORCE
 
 all: place
 synth: $(B)/1_synth.v
@@ -37,6 +39,8 @@ pdn: $(B)/3_pdn.odb
 global_place gpl: $(B)/4_gpl.odb
 detail_place dpl: $(B)/5_dpl.odb
 place: detail_place
+clock_tree cts: $(B)/6_cts.odb
+global_route grt: $(B)/7_grt.odb
 
 # a stage reruns when the checksum of its inputs changes, not on dates alone
 $(B)/%.inputs: FORCE
@@ -49,6 +53,8 @@ $(B)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(B)/3_pdn.inputs: $(PDN_INPUTS)
 $(B)/4_gpl.inputs: $(GPL_INPUTS)
 $(B)/5_dpl.inputs: $(DPL_INPUTS)
+$(B)/6_cts.inputs: $(CTS_INPUTS)
+$(B)/7_grt.inputs: $(GRT_INPUTS)
 
 $(B)/lib/%.lib: $(LIB_NLDM)/%.lib.gz
 	@mkdir -p $(@D)
@@ -86,6 +92,14 @@ $(B)/5_dpl.odb: $(B)/5_dpl.inputs
 	$(call run_stage,5_dpl,$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 	@cat $(B)/reports/5_dpl.rpt
 
+$(B)/6_cts.odb: $(B)/6_cts.inputs
+	$(call run_stage,6_cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+	@cat $(B)/reports/6_cts.rpt
+
+$(B)/7_grt.odb: $(B)/7_grt.inputs
+	$(call run_stage,7_grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+	@cat $(B)/reports/7_grt.rpt
+
 clean:
 	rm -rf $(B)
 
@@ -120,7 +134,7 @@ check-cases:
 	  echo "$$1 on $$2: $$(grep '^FAIL' /tmp/pimc_case.$$$$)"; \
 	done; rm -f /tmp/pimc_case.*
 
-# the test command: model, bench and mutants, flow through global placement, early sign-off
+# the test command: model, bench and mutants, flow through detailed placement, early sign-off
 .PHONY: test test-model test-function test-flow
 test: test-model test-function test-flow
 
@@ -131,19 +145,19 @@ test-model:
 test-function:
 	signoff run signoff/pimc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
-test-flow: $(B)/4_gpl.odb
+test-flow: $(B)/5_dpl.odb
 	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
-	  CHECK_INPUT=$(B)/4_gpl.odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
+	  CHECK_INPUT=$(B)/5_dpl.odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
 	    { grep -E "^(FAIL|  )" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; exit 1; }; \
 	  grep -E "^PASS" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; \
 	done
-	@if CHECK_INPUT=$(B)/4_gpl.odb CHECK_SDC=tests/cases/checks/unmatched.sdc $(OPENROAD) scripts/check_constraints.tcl \
+	@if CHECK_INPUT=$(B)/5_dpl.odb CHECK_SDC=tests/cases/checks/unmatched.sdc $(OPENROAD) scripts/check_constraints.tcl \
 	    > $(B)/reports/check_constraints_unmatched.txt 2>&1; then echo "check_constraints passed on unmatched.sdc"; exit 1; fi
 	@grep -q "constraint:.*tx_tready" $(B)/reports/check_constraints_unmatched.txt || \
 	  { echo "check_constraints did not name the unmatched port"; tail -5 $(B)/reports/check_constraints_unmatched.txt; exit 1; }
 	@echo "check_constraints on unmatched.sdc: FAIL as expected"
-	signoff run signoff/pimc.toml --early $(B)/4_gpl.odb -j $(THREADS)
-	$(MAKE) check-floorplan check-vt PLACED=$(B)/4_gpl.odb
+	signoff run signoff/pimc.toml --early $(B)/5_dpl.odb -j $(THREADS)
+	$(MAKE) check-floorplan check-vt PLACED=$(B)/5_dpl.odb
 	$(MAKE) check-cases
 
 # placement picture, cells of each unit in their own colour

@@ -351,27 +351,35 @@ same edge, and the update is lost.
 
 The stage cut of the multiplier chain is below. The rounding and the saturation of the estimate
 share one stage, because a rounding add and a saturation alone would each leave a stage well
-below the 55% floor, so N is 20. Every register-to-register stage on the
-path from edge R to the output register must have its worst path between 55% and 100% of the
-period at the slow corner. The measured stage-balance report replaces this table once the
-placed design meets it.
+below the 55% floor, so N is 20. Every register-to-register stage on the path from edge R to the
+output register must have its worst path between 55% and 100% of the period at the slow corner.
+The last column is the stage-balance report of run 03, after placement with ideal clocks.
 
-========  ==========================================================================
-stage     work
-========  ==========================================================================
-1         SRAM read, bank and window select, history, first sums and differences
-2         Lagrange constants by shift and add
-3 to 4    ``v3 = c3 * mu + c2``
-5 to 6    ``v2 = v3 * mu + c1``
-7 to 8    ``v1``, ``y`` and ``x``
-9 to 10   ``s`` and ``p2``
-11 to 12  ``x * p2`` and ``p2 * p2``
-13 to 14  ``x * p4``, tap delay lines
-15 to 17  coefficient by basis products, real then complex
-18        adder tree over terms and taps
-19        rounding and saturation of the estimate
-20        subtraction from the receive sample and saturation
-========  ==========================================================================
+========  ====================================================================  ========
+stage     work                                                                  run 03
+========  ====================================================================  ========
+1         SRAM read, bank and window select, history, first sums and            99.9%
+          differences
+2         Lagrange constants by shift and add                                   99.9%
+3 to 4    ``v3 = c3 * mu + c2``                                                 99.9%,
+                                                                                99.7%
+5 to 6    ``v2 = v3 * mu + c1``                                                 99.5%,
+                                                                                99.9%
+7 to 8    ``v1``, ``y`` and ``x``                                               99.7%,
+                                                                                100.0%
+9 to 10   ``s`` and ``p2``                                                      84.2%,
+                                                                                98.9%
+11 to 12  ``x * p2`` and ``p2 * p2``                                            87.2%,
+                                                                                92.2%
+13 to 14  ``x * p4``, tap delay lines                                           84.4%,
+                                                                                92.5%
+15 to 17  coefficient by basis products, real then complex                      90.4%,
+                                                                                88.0%,
+                                                                                63.1%
+18        adder tree over terms and taps                                        58.7%
+19        rounding and saturation of the estimate                               71.7%
+20        subtraction from the receive sample and saturation                    67.9%
+========  ====================================================================  ========
 
 The branch tag, the fractional phase and the 12-bit coefficients reach hundreds of multiplexer
 and partial-product inputs. Their registers are copied in the RTL, one copy per group of loads,

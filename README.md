@@ -65,9 +65,9 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, the flow through global placement with the constraint checks in both
-modes, `signoff run --early` on the placed database, the floorplan and Vt checks, and each own
-check on its bad input.
+lock,design,bench,mutants`, the flow through detailed placement with the constraint checks in
+both modes, `signoff run --early` on the placed database, the floorplan and Vt checks, and each
+own check on its bad input. It takes about 23 minutes on 15 cores.
 
 | command | does |
 |---|---|
