@@ -1,0 +1,26 @@
+foreach stage {common synth floorplan pdn place cts route} {
+  source $::env(FLOW_DIR)/settings/$stage.tcl
+}
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/report_corners.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build/6_cts.odb
+source $::env(FLOW_DIR)/liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $build/reports/7_grt.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 7_grt
+report_corners 7_grt
+write_db $build/7_grt.odb
