@@ -21,8 +21,9 @@ command                                     what it does
 ``python3 model/cases.py --check``          regenerates every case and fails on any difference
 ``tb/run.sh [RUN ...]``                     builds the bench with Verilator and runs it, printing
                                             one line per run and ``N passed, N failed``
-``signoff run signoff/pimc.toml --only      the sign-off command's lock, design, bench and mutant
-lock,design,bench,mutants``                 checks
+``make test-function``                      ``signoff run signoff/pimc.toml --only
+                                            lock,design,bench,mutants``, the sign-off command's
+                                            lock, design, bench and mutant checks
 ==========================================  =====================================================
 
 Runs
@@ -65,7 +66,18 @@ run                  contents
                      writes and read-back while frozen, release with idle streams
 ===================  =========================================================================
 
-The figures of the last bench run on the committed RTL are in the run records under ``runs/``.
+At commit 7483b12 the test command's sign-off part gave::
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 69 s
+    PASS  mutants      2 of 2 items passed, 264 s
+            note: survivor 97 (control): rtl/pimc_nlms.sv:310: u_csr.coef_freeze stuck at 0 in
+            '!coef_freeze', in the logic of u_nlms.commit
+    figures: bench_samples_per_cycle=1 bench_cycles=8137
+
+Of the 50 mutants drawn, the two earlier survivors (a one-cycle reset behind a closed gate, and a
+fault in the second history entry) were answered with the one-cycle frozen reset in
+``reset_core`` and the ratio of 1.6 in ``ratio``.
 
 Planted faults
 ==============

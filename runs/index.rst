@@ -2,9 +2,10 @@
 Runs
 ====
 
-Each run of the flow that decided something has a record here. Timing is at the SS corner with
-5% OCV and 30 ps setup uncertainty. Until the clock tree exists, clocks are ideal and parasitics
-come from placement, and hold, overflow and DRC are not measured.
+Each run of the flow that decided something has a record here. Setup is at the SS corner with
+5% OCV and 30 ps uncertainty. Runs 01 to 03 stop at placement, with ideal clocks and placement
+parasitics, so hold, overflow and DRC are not measured. Run 04 builds the clock tree and the
+global route on run 02's placement, and its hold column is the worse of SS and FF.
 
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells       utilization   record
@@ -12,6 +13,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 01     c6218f0  detail place  -1.1       -7.3        --    --        --   73,460      59.28%        ``01_first_placement.rst``
 02     fb1990e  detail place  0.9        0.0         --    --        --   73,258      55.58%        ``02_sized_outline.rst``
 03     601b7e5  detail place  -0.1       -0.1        --    --        --   73,585      55.49%        ``03_fanout_copies.rst``
+04     e333ce2  global route  -43.8      -10857.5    8.6   0         --   74,284      56.48%        ``04_clock_tree.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Cells count every placed instance but the taps and the macros.

@@ -11,8 +11,8 @@ four `fakeregfile_128x64` SRAMs.
 
 ![placed pimc, registers coloured by unit](runs/03_placed.png)
 
-The design is **not signed off**. It has been placed, and the clock tree, routing and the full
-sign-off run have not been done yet.
+The design is **not signed off**. It has been placed, a clock tree and a global route have been
+built once, and detailed routing, scan stitching and the full sign-off run have not been done yet.
 
 ## Targets and results
 
@@ -23,7 +23,8 @@ that brings synthesis nearest 50,000 cells (60,806 cells at 1, 70,379 at 2, 81,1
 | target | specification | measured | status |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | -0.1 ps worst slack after placement | placed only |
-| hold at SS and FF | met, 8 ps uncertainty | not measured | no clock tree yet |
+| hold at SS and FF | met, 8 ps uncertainty | +28.6 ps at SS, +8.6 ps at FF at global route (run 04, on run 02's placement) | met before detailed routing |
+| setup after clock tree and global route | as above | -43.8 ps, 521 endpoints, no overflow (run 04) | open |
 | port budgets, drivers, loads, derates | as in the specification | `signoff run --early`: `sdc`, `constrained`, `exceptions` pass | early only |
 | SLVT share | at most 32% of cells | 1.2% | met at placement |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
@@ -72,6 +73,7 @@ own check on its bad input. It takes about 23 minutes on 15 cores.
 | command | does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, global and detailed placement into `build/pimc/` |
+| `make cts`, `make grt` | clock tree with setup and hold repair, global route |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance |
 | `make check-cases` | each own check on its bad input, which must fail |
 | `tb/run.sh` | the bench in Verilator, outside the sign-off command |
