@@ -66,11 +66,11 @@ run                  contents
                      writes and read-back while frozen, release with idle streams
 ===================  =========================================================================
 
-At commit 7483b12 the test command's sign-off part gave::
+At commit 7483b12 the test command's sign-off part gave, from a fresh clone::
 
-    PASS  design       14 of 14 items passed, 7 s
-    PASS  bench        16 of 16 items passed, 69 s
-    PASS  mutants      2 of 2 items passed, 264 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  mutants      2 of 2 items passed, 325 s
             note: survivor 97 (control): rtl/pimc_nlms.sv:310: u_csr.coef_freeze stuck at 0 in
             '!coef_freeze', in the logic of u_nlms.commit
     figures: bench_samples_per_cycle=1 bench_cycles=8137

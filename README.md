@@ -68,7 +68,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
 lock,design,bench,mutants`, the flow through detailed placement with the constraint checks in
 both modes, `signoff run --early` on the placed database, the floorplan and Vt checks, and each
-own check on its bad input. It takes about 23 minutes on 15 cores.
+own check on its bad input. A fresh clone took 30 minutes on this machine's 15 cores with other
+jobs running beside it.
 
 | command | does |
 |---|---|
