@@ -114,5 +114,5 @@ Known gaps
 * ``cfg_clk`` runs at a fixed phase to ``clk``, so every access was acknowledged after four
   ``cfg_clk`` cycles.
 * Scan mode is not simulated by the bench, and ``scan_en`` is held low.
-* The vector runs trust the model. The model's self-checks cover the arithmetic helpers, the
+* The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency and the reset timing.
