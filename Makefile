@@ -257,6 +257,8 @@ reset-x: $(FINAL_NETLIST)
 # the whole sign-off: every stage from a clean checkout to GDS, the sign-off command, then the
 # project's own scripts on the final database; each one's last lines go into the summary
 SIGNOFF_OUT ?= build/signoff/pimc
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 SUMMARY := $(B)/reports/signoff_summary.txt
 # the inner makes are named plainly, since make -n would run a recipe line that names $(MAKE)
 .PHONY: signoff
@@ -268,7 +270,7 @@ signoff: $(B)/9_final.gds $(B)/9_final.v views
 	  [ -z "$$verdict" ] || result=$$verdict; \
 	  [ $$result = PASS ] || failed=$$((failed + 1)); \
 	  { echo "$$result  $$name"; grep -E "$${pattern:-.}" $(B)/reports/signoff_$$name.txt | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
-	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT); \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	run checks make --no-print-directory checks PLACED=$(B)/5_dpl.odb; \
 	lines=14 run clock-report make --no-print-directory clock-report; \
 	run scan-shift make --no-print-directory scan-shift; \

@@ -138,6 +138,37 @@ foreach gate [dict keys $latencies] {
     [dict get $latencies $gate] [dict get $latencies $core_clock]]
 }
 
+# The register port's crossings are timed together in shift mode, where one tester clock drives
+# both ports, and the flow SDC keeps their hold checks. Each direction's worst hold slack moves
+# by the cfg_clk tree's latency against the core tree's, so the cfg_clk root is delayed by whole
+# buffers while the crossings into the core are worse off than those out of it; hold repair
+# then mends what is left in either direction with the fewest buffers.
+proc crossing_hold {from to} {
+  set paths [find_timing_paths -path_delay min -from [all_registers -edge_triggered -clock $from] \
+    -to [get_clocks $to]]
+  if {![llength $paths]} {
+    error "no hold paths from $from to $to"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set root [[lindex [[$block findNet $crossing_delay_clock] getITerms] 0] getInst]
+lassign [$root getLocation] x y
+set count 0
+while {[set into [crossing_hold $crossing_delay_clock $core_clock]] < \
+       [set out_of [crossing_hold $core_clock $crossing_delay_clock]]} {
+  if {$count == $crossing_delay_limit} {
+    error "$crossing_delay_clock crossings still unbalanced after $count buffers"
+  }
+  puts [format "%s crossings: into %s %.1f ps, out of it %.1f ps" $crossing_delay_clock $core_clock $into $out_of]
+  insert_buffer -buffer_cell $crossing_delay_buffer -net $crossing_delay_clock \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_${crossing_delay_clock}_delay_$count -net_name clknet_${crossing_delay_clock}_delay_$count
+  incr count
+  estimate_parasitics -placement
+}
+puts [format "%s: %d delay buffers at the root; crossings into %s %.1f ps, out of it %.1f ps" \
+  $crossing_delay_clock $count $core_clock $into $out_of]
+
 report_stage 6_cts_tree
 report_corners 6_cts_tree
 

@@ -16,9 +16,12 @@ set_dont_use $dont_use_cells
 detailed_placement
 global_connect
 
-# setup repair on placed wires, then legalize what it moved
+# setup repair on placed wires, then legalize what it moved; one pass stops at the resizer's own
+# limit with endpoints left, and a second one from there takes them on with a margin
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization
+foreach margin $place_repair_margins_ps {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $max_repair_utilization
+}
 detailed_placement
 global_connect
 optimize_mirroring

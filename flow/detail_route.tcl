@@ -12,11 +12,10 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# the kit has no antenna rules and no diode cell, so there is nothing to repair before routing
+# no antenna repair or check: the kit has no antenna rules and no diode cell, so check_antennas
+# can find nothing, and on this block it takes a quarter of an hour
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build/reports/8_route.drc.rpt -verbose 1
-
-set antenna_nets [check_antennas -report_file $build/reports/8_route.antennas.txt]
 
 # signal nets of two or more pins without a wire
 set block [ord::get_db_block]
@@ -32,13 +31,12 @@ foreach net [$block getNets] {
 }
 
 set file [open $build/reports/8_route.drc.rpt]
-set markers [regexp -all -line {^violation type} [read $file]]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 
 set report [open $build/reports/8_route.rpt w]
 puts $report "router violations $markers"
 puts $report "unrouted nets $unrouted"
-puts $report "antenna violations $antenna_nets"
 close $report
 puts [exec cat $build/reports/8_route.rpt]
 

@@ -8,3 +8,6 @@ set register_masters {^(DFF|SDF)}
 set clock_delay_buffer BUFx12_ASAP7_75t_L
 set gate_balance_margin_ps 13
 set macro_clock_tap_level 2
+set crossing_delay_clock cfg_clk
+set crossing_delay_buffer BUFx4_ASAP7_75t_L
+set crossing_delay_limit 24

@@ -4,6 +4,7 @@ set clock_wire_layer M5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set setup_margin_ps 0
+set place_repair_margins_ps {0 10}
 set max_repair_utilization 70
 set scan_chain_count 16
 set scan_config_clock cfg_clk
