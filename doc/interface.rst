@@ -66,11 +66,18 @@ The register port is a four-phase handshake on ``cfg_clk``.
 
 ``csr_we``, ``csr_addr`` and ``csr_wdata`` must stay stable while ``csr_req`` is high. An
 unmapped address reads zero, ignores writes and is still acknowledged. Writes to read-only
-registers and read-only fields are ignored. A write takes effect in the core at one edge, and an
-access takes about two ``cfg_clk`` cycles in each direction of the crossing, so ``csr_ack``
-rises 4 to 6 ``cfg_clk`` cycles after ``csr_req``. ``csr_rdata`` is captured when ``csr_ack``
-rises and holds until the next acknowledge. A write returns zero on it, and a register port reset
-clears it.
+registers and read-only fields are ignored.
+
+The core performs each access at one ``clk`` edge, the third after the ``cfg_clk`` edge at which
+the block first samples ``csr_req`` high, because the request crosses through a two-flip-flop
+synchronizer. When the first ``clk`` edge after that ``cfg_clk`` edge comes too close to it for
+the synchronizer to resolve, the access moves to the fourth edge. A write takes effect at the edge
+of its access, and a read returns the registers as they stood before that edge. An access that
+meets the datapath at its edge has the outcome given in section Requests that meet, and one that
+would fall in a core reset waits for the reset to end. The crossing takes about two ``cfg_clk``
+cycles in each direction, so ``csr_ack`` rises 4 to 6 ``cfg_clk`` cycles after ``csr_req``.
+``csr_rdata`` is captured when ``csr_ack`` rises and holds until the next acknowledge. A write
+returns zero on it, and a register port reset clears it.
 
 Register map
 ============

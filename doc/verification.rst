@@ -30,9 +30,22 @@ Runs
 ====
 
 A vector run is named after its case. Each runs the block from reset, and the bench performs
-each register access after 64 idle cycles, so the adaptive loops are drained and the model's
+most register accesses after 64 idle cycles, so the adaptive loops are drained and the model's
 register accesses land at the same state. The directed runs generate their own traffic and check
 properties where the cycle of a clock-domain crossing decides the result.
+
+A case can also hold an access in flight, which is performed at a given ``clk`` edge while
+samples are in the pipeline. The model applies it at that edge with the timing and the outcome
+that the interface document gives in its sections Register port and Requests that meet. Before
+the stretch of cycles that holds the access, the bench drains the pipeline and idles until some
+``cfg_clk`` edge lies three ``clk`` edges before the given edge, then raises ``csr_req`` for that
+``cfg_clk`` edge while it drives the stretch. It fails when the request is taken at another
+``cfg_clk`` edge, and it compares a read in flight like any other read. In the bench each
+``cfg_clk`` edge comes 0.2 ns before a ``clk`` edge, so the access always falls on the third
+edge. The read-backs and output beats show whether the core took the access at that edge. With
+the stretch moved by one cycle either way against the request, in a copy of the bench, the
+``freeze`` and ``lead`` runs failed (section Planted faults). A case file in which a stretch holds
+no access in flight or more than one is rejected before the run starts.
 
 ===================  =========================================================================
 run                  contents
@@ -44,7 +57,10 @@ run                  contents
                      lead of 100, a lead of 256 with transmit one sample ahead, where a window
                      would need samples not written since reset
 ``lead``             register reset values and field widths, lead change in mid-traffic, leads
-                     outside the legal range, ``LEAD_ERR`` set and cleared, re-centring
+                     outside the legal range, ``LEAD_ERR`` set and cleared, re-centring, a
+                     ``STATUS`` clear in flight at the edge of a new lead error and one edge
+                     later, a lead write in flight one edge before, at and one edge after a
+                     re-centring
 ``rate``             nominal step at +100 and -100 ppm against drift the other way, repeated
                      even positions, the rounding half point and the 511 wrap
 ``ratio``            ratios of 1.6 and 0.75, moves of two samples from even positions with a
@@ -58,7 +74,12 @@ run                  contents
 ``reset_core``       core resets in mid-traffic with nonzero coefficients, unfrozen and with both
                      freeze bits set for a reset of one cycle, read-back of reset values
 ``freeze``           coefficient freeze with writes and read-back, a long rate freeze at a
-                     constant ratio with a noisy residual, release
+                     constant ratio with a noisy residual, release, a coefficient freeze in
+                     flight at each edge from R+20 to R+25 of a lone update and at four edges of
+                     full-rate traffic where an update is at R+24, coefficient writes in flight
+                     one edge before, at and one edge after a commit to the same coefficient and
+                     at a commit to another, coefficient reads in flight at a commit and one
+                     edge after it
 ``csr_reset``        register port reset alone in mid-traffic, a request held across it, an
                      access in the first ``cfg_clk`` cycle after it, unmapped and read-only
                      addresses
@@ -79,13 +100,19 @@ At commit 7483b12 the test command's sign-off part gave, from a fresh clone::
 
 Of the 50 mutants drawn, the two earlier survivors (a one-cycle reset behind a closed gate, and a
 fault in the second history entry) were answered with the one-cycle frozen reset in
-``reset_core`` and the ratio of 1.6 in ``ratio``.
+``reset_core`` and the ratio of 1.6 in ``ratio``. Survivor 97 was answered with the accesses in
+flight of the ``freeze`` case. On the tree of commit 128d8ba with those accesses added to the
+``lead`` and ``freeze`` cases, ``signoff run signoff/pimc.toml --only mutants -j 4`` gave::
+
+    PASS  mutants      2 of 2 items passed, 234 s
+
+Its report gives 30 of 30 caught over all modules and 20 of 20 in control logic, with 4 and 3
+others proved equivalent. The ``freeze`` run caught mutant 97.
 
 Planted faults
 ==============
 
-The bench was run on copies of the RTL with one planted fault each. Every fault below was caught,
-except the last.
+The bench was run on copies of the RTL with one planted fault each. Every fault below was caught.
 
 ================================================  ==========================================
 fault                                             caught by
@@ -103,8 +130,49 @@ receive sample accepted during reset              ``startup``, ``reset_core``
 ``RATE_FREEZE`` ignored                           ``reset_core``, ``freeze``
 ``integ`` wrapping instead of saturating          ``saturation``
 frozen accumulator adding ``corr``                ``reset_core``, ``freeze``
-update in flight at ``COEF_FREEZE`` not dropped   none
+update in flight at ``COEF_FREEZE`` not dropped   ``freeze``
+commit winning over a coefficient write at the    ``freeze``
+same edge
+``STATUS`` write of 1 winning over a new lead     ``lead``
+error at the same edge
+re-centring winning over a lead write at the      ``lead``
+same edge
 ================================================  ==========================================
+
+The last four rows were run with the cases and the bench that hold the accesses in flight, each
+fault in its own copy of the RTL and with all twelve runs of ``tb/run.sh``. In each case only the
+named run failed, with the first failure below. The update in flight is the final freeze check
+at the commit removed (``assign commit = stage24_valid;`` in ``pimc_nlms.sv``), which is mutant 97
+of the sign-off draw. Two copies of the bench, with the stretch before an access in flight started
+one cycle later or one cycle earlier, moved each access one edge earlier or later against the
+model. They were run with ``freeze`` and ``lead`` alone, on the unchanged RTL.
+
+==========================  ==============  ==================================================
+fault                       run             first failure
+==========================  ==============  ==================================================
+freeze check at the commit  ``freeze``      coefficient 0x0100 read 000582e7, expected
+removed                                     0005a895, after the freeze at R+24 of a lone
+                                            update
+commit wins over a write    ``freeze``      output beat 5,732, the first to use the
+                                            coefficient written at the commit edge
+``STATUS`` write wins       ``lead``        ``STATUS`` read 00000000, expected 00000002, after
+                                            the clear at the error edge
+re-centring wins            ``lead``        output beat 4,568, of the second sample, which
+                                            re-centres on the lead written at the first one's
+                                            re-centring
+access one edge earlier     ``freeze``      coefficient 0x0120 read 001cbcc2, expected
+                                            001c274d, after the freeze planned at R+25
+access one edge earlier     ``lead``        ``STATUS`` read 00000002, expected 00000000, after
+                                            the clear planned one edge after the error
+access one edge later       ``freeze``      coefficient 0x0100 read 000582e7, expected
+                                            0005a895, after the freeze planned at R+24
+access one edge later       ``lead``        ``STATUS`` read 00000000, expected 00000002, after
+                                            the clear planned at the error edge
+==========================  ==============  ==================================================
+
+A version of the ``freeze`` case without its lone updates, generated outside the repository,
+also failed on the copy with the freeze check at the commit removed, at the first freeze in
+full-rate traffic, and passed on the RTL.
 
 Coverage
 ========
@@ -210,16 +278,26 @@ unparsed line.
 Known gaps
 ==========
 
-* Collisions at one edge are not exercised: an update in flight when a freeze bit is set, a
-  coefficient write and a commit to the same coefficient, a ``STATUS`` clear against a new lead
-  error, and a lead write against a re-centring. The vector cases perform every access on a
-  drained pipeline, and the directed runs cannot know the core cycle at which a write lands. The
-  mutant of the final freeze check at the commit survives for this reason.
+* Accesses in flight cover ``COEF_FREEZE`` being set, coefficient writes and reads against a
+  commit, a ``STATUS`` clear against a new lead error and a lead write against a re-centring.
+  ``COEF_FREEZE`` cleared in flight and ``RATE_FREEZE`` set or cleared in flight are not
+  exercised, and the directed runs still cannot know the core cycle at which a write lands.
+* Accesses in flight to ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` are not generated, because the
+  specification does not give the edge at which the update takes ``STEP`` and ``PFLOOR`` or the
+  loop filter takes ``KP`` and ``KI``, and the model and the RTL differ there. The model takes
+  ``STEP`` and ``PFLOOR`` after edge R+20, when it issues the update, and ``KP`` and ``KI`` after
+  edge R+23. The RTL takes all four after edge R+22, into stage 23 of ``pimc_nlms.sv`` and
+  ``pimc_rate.sv``. A case generated outside the repository failed on the RTL with ``STEP``
+  written in flight at R+21 and at R+22 of a lone update, and with ``RATE_GAIN`` written in flight
+  in full-rate traffic. It passed with ``STEP`` written at R+20 and at R+23.
 * ``cfg_clk`` runs at a fixed phase to ``clk``, so every access was acknowledged after four
-  ``cfg_clk`` cycles.
+  ``cfg_clk`` cycles and every access in flight fell on the third ``clk`` edge after its
+  ``cfg_clk`` edge. An access moved to the fourth edge by the synchronizer is not simulated.
 * Scan mode is not simulated by the bench, and ``scan_en`` is held low.
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
-  interpolation of a cubic, the update against floating point, the latency and the reset timing.
+  interpolation of a cubic, the update against floating point, the latency, the reset timing, a
+  freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
+  edge earlier, and a ``STATUS`` clear at a lead error and one edge later.
 
 Gate-level scan shift and reset
 ===============================

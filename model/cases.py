@@ -1,5 +1,6 @@
 import argparse
 import cmath
+import copy
 import filecmp
 import math
 import os
@@ -38,6 +39,7 @@ class Vectors:
         self.beats = []
         self.cycle = 0
         self.accesses = 0
+        self.aligned_segment = False
 
     def advance(self, rst_n=1, tx=None, rx=None, counted=True):
         beat = self.model.step(rst_n, tx, rx, self.cycle)
@@ -46,7 +48,8 @@ class Vectors:
         if counted:
             self.cycle += 1
 
-    def clock(self, rst_n=1, tx=None, rx=None):
+    # an access given here is performed at the edge that takes this cycle's inputs
+    def clock(self, rst_n=1, tx=None, rx=None, write=None, read=None):
         fields = ['C', str(rst_n)]
         for stream in (tx, rx):
             if stream:
@@ -54,7 +57,19 @@ class Vectors:
             else:
                 fields += ['0', '0', '00000000']
         self.lines.append(' '.join(fields))
+        if write is not None or read is not None:
+            assert self.aligned_segment, 'an access in flight needs an aligned segment of its own'
+            assert write is None or read is None
+            self.aligned_segment = False
+            self.accesses += 1
+        if read is not None:
+            value = self.model.read_register(read)
         self.advance(rst_n, tx, rx)
+        if write is not None:
+            self.model.write_register(*write)
+            self.lines.append('w %04x %08x' % write)
+        if read is not None:
+            self.lines.append('r %04x %08x' % (read, value))
 
     def reset(self, cycles=4):
         for _ in range(cycles):
@@ -69,17 +84,25 @@ class Vectors:
         self.lines.append('# ' + text)
 
     def drain(self):
-        self.accesses += 1
+        assert not self.aligned_segment, 'aligned segment without its access in flight'
         for _ in range(QUIET_BEFORE_ACCESS):
             self.advance(counted=False)
 
+    # the bench idles here until the access in flight of the segment can land where it is written
+    def align(self):
+        self.drain()
+        self.lines.append('A')
+        self.aligned_segment = True
+
     def write(self, addr, data):
         self.drain()
+        self.accesses += 1
         self.model.write_register(addr, data)
         self.lines.append('W %04x %08x' % (addr, data))
 
     def read(self, addr):
         self.drain()
+        self.accesses += 1
         value = self.model.read_register(addr)
         self.lines.append('R %04x %08x' % (addr, value))
         return value
@@ -97,6 +120,7 @@ class Vectors:
             self.read(ADDR_INTEG[b])
 
     def save(self, folder):
+        assert not self.aligned_segment, 'aligned segment without its access in flight'
         with open(os.path.join(folder, self.name + '.stim'), 'w') as stim:
             stim.write('\n'.join(self.lines) + '\n')
         with open(os.path.join(folder, self.name + '.expect'), 'w') as expect:
@@ -402,7 +426,74 @@ def lead():
     full_rate(case, branches, rng, 900)
     case.read(ADDR_STATUS)
     case.read(ADDR_LEAD[1])
+
+    case.comment('STATUS clear in flight at the edge of a new lead error and one edge later')
+    for b in range(2):
+        case.write(ADDR_LEAD[b], 4)
+    full_rate(case, branches, rng, 40)
+    case.read(ADDR_STATUS)
+    for later, expected in ((0, 0x2), (1, 0x0)):
+        status_clear_at_error(case, branches, later)
+        assert case.read(ADDR_STATUS) == expected, 'STATUS clear %d edges after the error' % later
+    case.write(ADDR_STATUS, 0x3)
+    case.write(ADDR_LEAD[0], 150)
+    case.write(ADDR_LEAD[1], 96)
+    full_rate(case, branches, rng, 300)
+    case.read(ADDR_STATUS)
+
+    case.comment('lead write in flight one edge before, at and one edge after a re-centring of branch 0')
+    for shift, recentres in ((0, 1), (1, 2), (2, 2)):
+        lead_write_at_recentre(case, branches, shift, recentres)
+        case.read(ADDR_STATUS)
+        case.read(ADDR_LEAD[0])
     return case, branches
+
+
+def pair(sources, b):
+    return (b, sources[b].next_tx()), (b, sources[b].next_rx())
+
+
+# the sample whose edge R + stage is the model's next edge
+def in_flight(model, stage):
+    return model.flight.get(model.edge - Pimc.AT_READ - stage)
+
+
+def nonzero(update):
+    return update is not None and (update[2], update[3]) != (0, 0)
+
+
+def settled(model, cycles=40):
+    model = copy.deepcopy(model)
+    for _ in range(cycles):
+        model.step(1)
+    return model
+
+
+def status_clear_at_error(case, branches, later):
+    case.align()
+    tx, rx = pair(branches, 1)
+    case.clock(tx=tx, rx=rx)
+    errors = case.model.events['lead_error']
+    for _ in range(1 + later):
+        case.clock()
+    case.clock(write=(ADDR_STATUS, 0x3))
+    for _ in range(4):
+        case.clock()
+    assert case.model.events['lead_error'] == errors + 1
+
+
+def lead_write_at_recentre(case, branches, shift, recentres, length=24):
+    # a write of the lead unaligns branch 0, so its first sample re-centres one edge after it is taken
+    lead = case.model.lead[0]
+    case.write(ADDR_LEAD[0], lead)
+    case.align()
+    before = case.model.events['recentre']
+    for cycle in range(length):
+        tx, rx = pair(branches, 0)
+        write = (ADDR_LEAD[0], lead + 8) if cycle == shift else None
+        case.clock(tx=tx, rx=rx, write=write)
+    branches[0].set_lead(lead + 8)
+    assert case.model.events['recentre'] - before == recentres, 'lead write %d edges after a sample' % shift
 
 
 def rate(kp=5, ki=11, true_ppm=60):
@@ -625,7 +716,133 @@ def freeze():
     full_rate(case, branches, rng, 1500)
     case.read_loop()
     case.read(coef_address(0, 0, 0, 0))
+
+    case.comment('coefficient freeze in flight at edges R+20 to R+25 of a lone update')
+    for stage in range(20, 26):
+        freeze_lone_update(case, branches, stage)
+    case.comment('coefficient freeze in flight in full-rate traffic')
+    for delay in (30, 41, 52, 63):
+        freeze_in_traffic(case, branches, rng, delay)
+    case.comment('coefficient writes in flight one edge before, at and one edge after a commit')
+    for shift in (1, 0, -1):
+        coefficient_write_at_commit(case, branches, rng, shift, same=True)
+    coefficient_write_at_commit(case, branches, rng, 0, same=False)
+    case.comment('coefficient reads in flight at a commit and one edge after it')
+    for shift in (0, -1):
+        coefficient_read_at_commit(case, branches, rng, shift)
     return case, branches
+
+
+def branch_coefficients(case, branch):
+    for t in range(2):
+        for k in range(case.model.taps):
+            for part in range(2):
+                case.read(coef_address(branch, t, k, part))
+
+
+def freeze_lone_update(case, branches, stage):
+    # a freeze set at edges R+20 to R+24 of the sample drops its update, and one set at R+25 lets it commit
+    b = stage % 2
+    before = copy.deepcopy(case.model.coef[b])
+    case.align()
+    tx, rx = pair(branches, b)
+    case.clock(tx=tx, rx=rx)
+    for _ in range(stage + 1):
+        case.clock()
+    free = copy.deepcopy(case.model)
+    case.clock(write=(ADDR_CONTROL, 1))
+    free.step(1)
+    frozen = settled(case.model).coef[b]
+    committed = settled(free).coef[b]
+    if stage < 25:
+        assert frozen != committed, 'freeze at R+%d meets no update' % stage
+    else:
+        assert frozen == committed != before, 'freeze at R+25 meets no commit'
+    branch_coefficients(case, b)
+    case.write(ADDR_CONTROL, 0)
+
+
+def traffic_with_access(case, sources, rng, length, place):
+    placed = False
+    for rx_branch, tx_branch in zip(balanced(rng, length), balanced(rng, length)):
+        access = None if placed else place(case.model)
+        placed = placed or access is not None
+        rx = (rx_branch, sources[rx_branch].next_rx())
+        tx = (tx_branch, sources[tx_branch].next_tx())
+        case.clock(1, tx, rx, **(access or {}))
+    assert placed, case.name + ': no edge found for an access in flight'
+
+
+def freeze_in_traffic(case, branches, rng, delay, length=100):
+    case.align()
+    first = case.model.edge + delay
+
+    # the write lands where an update sits at R+24, which only the freeze check at the commit drops
+    def place(model):
+        sample = in_flight(model, 24)
+        if model.edge >= first and sample and nonzero(sample.update):
+            return {'write': (ADDR_CONTROL, 1)}
+        return None
+
+    traffic_with_access(case, branches, rng, length, place)
+    case.read_coefficients()
+    case.write(ADDR_CONTROL, 0)
+
+
+# the update that commits at the model's next edge, or at the one after it
+def committing(model, later=0):
+    sample = model.flight.get(model.edge + later - Pimc.AT_COMMIT)
+    if sample and nonzero(sample.update) and sample.update[2]:
+        return sample
+    return None
+
+
+# places an access shift edges before the commit of a chosen update, or one edge after it for -1
+def at_commit(shift, first, access):
+    held = []
+
+    def place(model):
+        if held:
+            return access(model, held[0])
+        sample = committing(model, max(shift, 0))
+        if model.edge < first or not sample:
+            return None
+        if shift < 0:
+            held.append(sample)
+            return None
+        return access(model, sample)
+
+    return place
+
+
+def coefficient_write_at_commit(case, branches, rng, shift, same, delay=40, length=100):
+    # shift is the number of edges from the write to the commit
+    case.align()
+    chosen = []
+
+    def access(model, sample):
+        t, k = sample.update[:2]
+        target = t if same else 1 - t
+        value = model.coef[sample.branch][target][k][0]
+        value += -0x20000 if value > 0 else 0x20000
+        chosen.append(sample.branch)
+        return {'write': (coef_address(sample.branch, target, k, 0), value & 0xFFFFFF)}
+
+    traffic_with_access(case, branches, rng, length, at_commit(shift, case.model.edge + delay, access))
+    branch_coefficients(case, chosen[0])
+
+
+def coefficient_read_at_commit(case, branches, rng, shift, delay=40, length=100):
+    case.align()
+    chosen = []
+
+    def access(model, sample):
+        t, k = sample.update[:2]
+        chosen.append(sample.branch)
+        return {'read': coef_address(sample.branch, t, k, 0)}
+
+    traffic_with_access(case, branches, rng, length, at_commit(shift, case.model.edge + delay, access))
+    branch_coefficients(case, chosen[0])
 
 
 def repeating(pattern, length):

@@ -122,6 +122,7 @@ class Pimc:
         self.nominal = 0x00800000
         self.lead = [0x100, 0x100]
         self.lead_error = [0, 0]
+        self.new_lead_error = [0, 0]
         self.aligned = [0, 0]
 
         # sram contents survive a reset, but nothing written before it may reach the output
@@ -161,6 +162,7 @@ class Pimc:
         self.edge += 1
         in_reset = not self.sync[1]
         self.sync = [rst_n, self.sync[0]]
+        self.new_lead_error = [0, 0]
         if in_reset:
             self.reset()
             return None
@@ -186,7 +188,7 @@ class Pimc:
             self.issue(sample)
             self.correlate(sample)
 
-        # updates in flight are dropped by a freeze after any edge from R+22 to R+25
+        # updates in flight are dropped by a freeze set after any edge from R+21 to R+24
         if self.coef_freeze:
             for offset in range(self.AT_ISSUE + 1, self.AT_COMMIT + 1):
                 sample = self.flight.get(edge - offset)
@@ -274,6 +276,7 @@ class Pimc:
         if not legal:
             aligned_clear[b] = True
             self.lead_error[b] = 1
+            self.new_lead_error[b] = 1
             self.events['lead_error'] += 1
         good = legal and (self.full[b] or lead <= wptr - 1)
         if legal and not good:
@@ -414,6 +417,7 @@ class Pimc:
             return None
         return branch, term, tap, part
 
+    # an access at edge k reads before step k and writes after it
     def read_register(self, addr):
         if addr == ADDR_ID:
             return ID
@@ -448,8 +452,9 @@ class Pimc:
         if addr == ADDR_CONTROL:
             self.control = data & 3
         elif addr == ADDR_STATUS:
-            self.lead_error[0] &= ~data & 1
-            self.lead_error[1] &= ~(data >> 1) & 1
+            # a lead error at the edge of the write keeps its bit set
+            for b in range(2):
+                self.lead_error[b] = (self.lead_error[b] & ~(data >> b) & 1) | self.new_lead_error[b]
         elif addr == ADDR_STEP:
             self.step_shift = data & 0xF
         elif addr == ADDR_PFLOOR:

@@ -209,6 +209,55 @@ def test_zero_phase_read_through_model():
     assert model.read_register(ADDR_STATUS) == 0x10
 
 
+def one_update(stage=None, access=None, lead=50):
+    # the second receive sample of branch 0 reads at R, and the access is applied after edge R + stage
+    rng = random.Random(7)
+    model = Pimc()
+    for _ in range(6):
+        model.step(0 if model.edge < 4 else 1)
+    model.write_register(ADDR_LEAD[0], lead)
+    for _ in range(120):
+        model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF))
+    model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF), (0, rng.getrandbits(32) & 0x0FFF0FFF))
+    read = model.edge + 2
+    model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF), (0, rng.getrandbits(32) & 0x0FFF0FFF))
+    while model.edge < read + 40:
+        model.step(1)
+        if stage is not None and model.edge - 1 == read + stage:
+            access(model)
+    return model
+
+
+def test_accesses_at_one_edge():
+    zero = [[[0, 0]], [[0, 0]]]
+    free = one_update().coef[0]
+    assert free != zero
+
+    def freeze(model):
+        model.write_register(ADDR_CONTROL, 1)
+
+    for stage in range(20, 25):
+        assert one_update(stage, freeze).coef[0] == zero, stage
+    assert one_update(25, freeze).coef[0] == free
+
+    term = 0 if free[0][0][0] else 1
+    assert free[term][0][0] != 0
+    address = coef_address(0, term, 0, 0)
+    written = 0x123456
+
+    def write(model):
+        model.write_register(address, written)
+
+    assert one_update(25, write).coef[0][term][0][0] == written
+    assert one_update(24, write).coef[0][term][0][0] == written + free[term][0][0]
+
+    def clear(model):
+        model.write_register(ADDR_STATUS, 1)
+
+    assert one_update(0, clear, lead=4).read_register(ADDR_STATUS) & 1 == 1
+    assert one_update(1, clear, lead=4).read_register(ADDR_STATUS) & 1 == 0
+
+
 def test_coefficient_map():
     for taps in (1, 2, 3):
         model = Pimc(taps)

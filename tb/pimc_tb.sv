@@ -264,16 +264,21 @@ module pimc_tb;
   int     accesses = 0;
   int     ack_latency_min = 1000;
   int     ack_latency_max = 0;
+  longint cfg_edge_clk_cycle = 0;
+  longint request_clk_cycle = 0;
 
   always @(posedge cfg_clk) begin
     cfg_cycle = cfg_cycle + 1;
+    cfg_edge_clk_cycle = cycle;
     cfg_reset_edge = !cfg_seen2;
     cfg_seen2 = cfg_seen1;
     cfg_seen1 = cfg_rst_n;
     req_before = req_at_edge;
     req_at_edge = csr_req;
-    if (req_at_edge && !req_before)
+    if (req_at_edge && !req_before) begin
       ack_rises = 0;
+      request_clk_cycle = cycle;
+    end
     if (cfg_reset_edge) begin
       cfg_judging = 1;
       ack_rises = 0;
@@ -424,6 +429,7 @@ module pimc_tb;
     longint      count;
     logic [15:0] address;
     logic [31:0] data;
+    int          line;
   } stim_t;
 
   stim_t stim[$];
@@ -445,6 +451,7 @@ module pimc_tb;
         continue;
       s = '{default: '0};
       s.kind = line.getc(0);
+      s.line = line_number;
       if (s.kind == "C") begin
         if ($sscanf(line, "C %d %d %d %h %d %d %h", r, tv, tu, td, rv, ru, rd) != 7)
           fail($sformatf("%s:%0d: unparsed line", path, line_number));
@@ -459,11 +466,14 @@ module pimc_tb;
         if ($sscanf(line, "Q %h", count) != 1)
           fail($sformatf("%s:%0d: unparsed line", path, line_number));
         s.count = count;
-      end else if (s.kind == "W" || s.kind == "R") begin
+      end else if (s.kind == "W" || s.kind == "R" || s.kind == "w" || s.kind == "r") begin
         if ($sscanf(line.substr(1, line.len() - 1), "%h %h", address, data) != 2)
           fail($sformatf("%s:%0d: unparsed line", path, line_number));
         s.address = address[15:0];
         s.data = data;
+      end else if (s.kind == "A") begin
+        if (line.len() > 2 || (line.len() == 2 && line.getc(1) != "\n"))
+          fail($sformatf("%s:%0d: unparsed line", path, line_number));
       end else begin
         fail($sformatf("%s:%0d: unknown command", path, line_number));
       end
@@ -472,6 +482,42 @@ module pimc_tb;
     $fclose(file);
     if (stim.size() == 0)
       fail($sformatf("%s holds no commands", path));
+    plan_accesses_in_flight(path);
+  endtask
+
+  // an access in flight (w, r) lands at the edge that takes the C line before it. Each one has a
+  // stretch of its own after an A line, and the A line keeps the landing offset in count.
+  task automatic plan_accesses_in_flight(input string path);
+    int     segment;
+    longint offset;
+    bit     found;
+    segment = -1;
+    offset = 0;
+    found = 0;
+    foreach (stim[i]) begin
+      byte kind;
+      kind = stim[i].kind;
+      if (kind == "A" || kind == "W" || kind == "R") begin
+        if (segment >= 0 && !found)
+          fail($sformatf("%s:%0d: A without an access in flight", path, stim[segment].line));
+        segment = kind == "A" ? i : -1;
+        offset = 0;
+        found = 0;
+      end else if (kind == "C") begin
+        offset += 1;
+      end else if (kind == "Q") begin
+        offset += stim[i].count;
+      end else begin
+        if (segment < 0 || found)
+          fail($sformatf("%s:%0d: access in flight not alone after an A", path, stim[i].line));
+        if (offset == 0)
+          fail($sformatf("%s:%0d: access in flight without a cycle before it", path, stim[i].line));
+        stim[segment].count = offset - 1;
+        found = 1;
+      end
+    end
+    if (segment >= 0 && !found)
+      fail($sformatf("%s:%0d: A without an access in flight", path, stim[segment].line));
   endtask
 
   task automatic read_expect(input string path);
@@ -521,6 +567,61 @@ module pimc_tb;
     rx_tdata = '0;
   endtask
 
+  // the request synchronizer's first stage samples at the first clk edge after the cfg_clk edge that
+  // takes csr_req, so the core performs the access at the third
+  int  cfg_ratio = 0;
+  bit  in_flight_busy = 0;
+
+  task automatic access_in_flight(input stim_t s, input longint landing);
+    logic [31:0] data;
+    do
+      @(posedge cfg_clk);
+    while (cycle + cfg_ratio < landing - 3);
+    if (cycle + cfg_ratio != landing - 3)
+      fail($sformatf("%s %h planned for clk edge %0d cannot be requested in time", s.kind, s.address, landing));
+    csr_raise(s.kind == "w", s.address, s.data, data, 1'b1);
+    if (request_clk_cycle + 3 != landing)
+      fail($sformatf("csr_req for %s %h taken after clk edge %0d, planned after edge %0d", s.kind, s.address,
+                     request_clk_cycle, landing - 3));
+    if (s.kind == "r" && data !== s.data)
+      fail($sformatf("r %h at clk edge %0d: expected %h, got %h", s.address, landing, s.data, data));
+    csr_lower();
+    in_flight_busy = 0;
+  endtask
+
+  task automatic wait_in_flight();
+    while (in_flight_busy) begin
+      @(negedge clk);
+      drive_idle();
+      stim_counted = 0;
+    end
+  endtask
+
+  // idle until some cfg_clk edge comes three clk edges before the landing edge, then start the request
+  task automatic align_in_flight(input stim_t s, input stim_t access);
+    longint start;
+    longint landing;
+    cfg_ratio = int'(CFG_PERIOD / clk_period);
+    if (cfg_ratio * clk_period != CFG_PERIOD)
+      fail($sformatf("accesses in flight need cfg_clk at a whole number of clk periods, not %0.3f ns", clk_period));
+    @(negedge clk);
+    drive_idle();
+    stim_counted = 0;
+    start = cfg_edge_clk_cycle + 2 * cfg_ratio + 3 - s.count;
+    while (start < cycle + 2)
+      start += cfg_ratio;
+    landing = start + s.count;
+    in_flight_busy = 1;
+    fork
+      access_in_flight(access, landing);
+    join_none
+    while (cycle + 2 < start) begin
+      @(negedge clk);
+      drive_idle();
+      stim_counted = 0;
+    end
+  endtask
+
   task automatic run_vector_case();
     real budget;
     longint counted;
@@ -539,6 +640,8 @@ module pimc_tb;
         budget += 1;
       else if (stim[i].kind == "Q")
         budget += stim[i].count;
+      else if (stim[i].kind == "A")
+        budget += QUIET_CYCLES + 3 * CFG_PERIOD / clk_period;
       else
         budget += QUIET_CYCLES + 2 * ACK_TIMEOUT * CFG_PERIOD / clk_period;
     end
@@ -567,13 +670,22 @@ module pimc_tb;
           stim_index = counted;
           counted += 1;
         end
+      end else if (stim[i].kind == "w" || stim[i].kind == "r") begin
+        continue;
       end else begin
+        wait_in_flight();
         for (int n = 0; n < QUIET_CYCLES; n++) begin
           @(negedge clk);
           drive_idle();
           stim_counted = 0;
         end
-        if (stim[i].kind == "W") begin
+        if (stim[i].kind == "A") begin
+          for (int j = i + 1; j < stim.size(); j++)
+            if (stim[j].kind == "w" || stim[j].kind == "r") begin
+              align_in_flight(stim[i], stim[j]);
+              break;
+            end
+        end else if (stim[i].kind == "W") begin
           csr_write(stim[i].address, stim[i].data);
         end else begin
           csr_read(stim[i].address, data);
@@ -584,6 +696,7 @@ module pimc_tb;
       end
     end
 
+    wait_in_flight();
     for (int n = 0; n < QUIET_CYCLES; n++) begin
       @(negedge clk);
       drive_idle();
