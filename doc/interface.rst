@@ -120,42 +120,61 @@ Requests that meet
 Where a register access and the datapath use one register in the same cycle, the outcome is as
 follows.
 
-==========================================  ==================================================
-case                                        outcome
-==========================================  ==================================================
-coefficient write and an update committing  the write wins, and the update is lost
-to the same coefficient at the same edge
-coefficient write and an update to another  both take effect
-coefficient at the same edge
-coefficient read and an update at the same  the read returns the value before the update
-edge
-``COEF_FREEZE`` set with updates in flight  the updates in flight are dropped, and none is
-                                            applied after freeze is cleared
-``RATE_FREEZE`` set with a correlator       the sample is dropped, the loop holds ``integ``
-sample in flight                            and the accumulators add ``NOMINAL_STEP + integ``
-``RATE_FREEZE`` cleared                     each branch's first correlator sample afterwards
-                                            is skipped
-lead write and a re-centring of the same    the aligned bit stays clear, and the next sample
-branch in the same cycle                    of the branch re-centres on the new lead
-lead write while the branch is aligned      the aligned bit clears, and the next sample of the
-                                            branch re-centres on the new lead
-``STATUS`` write of 1 and a new lead error  the error bit stays set
-at the same edge
-core reset during a request, before the     the access is performed once the core leaves
-core has performed it                       reset, and acknowledged once
-core reset after the core performed the     the access is not repeated, and ``csr_ack`` rises
-access, ``csr_req`` still high              once
-register port reset before ``csr_ack``      ``csr_ack`` stays low, the core finishes any
-                                            access it has started, and a ``csr_req`` still
-                                            high after the reset starts a new access, so an
-                                            interrupted write can be performed twice
-register port reset with ``csr_ack`` high   ``csr_ack`` falls, and a ``csr_req`` still high
-                                            after the reset starts a new access
-access in the first ``cfg_clk`` cycle       accepted and performed normally
-after the register port reset ends
-access in the first cycle after the core    performed in the first core cycle out of reset,
-reset ends                                  and returns the reset values
-==========================================  ==================================================
++--------------------------------------------+----------------------------------------------------+
+| case                                       | outcome                                            |
++============================================+====================================================+
+| coefficient write and an update committing | the write wins, and the update is lost             |
+| to the same coefficient at the same edge   |                                                    |
++--------------------------------------------+----------------------------------------------------+
+| coefficient write and an update to another | both take effect                                   |
+| coefficient at the same edge               |                                                    |
++--------------------------------------------+----------------------------------------------------+
+| coefficient read and an update at the same | the read returns the value before the update       |
+| edge                                       |                                                    |
++--------------------------------------------+----------------------------------------------------+
+| ``COEF_FREEZE`` set with updates in flight | the updates in flight are dropped, and none is     |
+|                                            | applied after freeze is cleared                    |
++--------------------------------------------+----------------------------------------------------+
+| ``RATE_FREEZE`` set with a correlator      | the sample is dropped, the loop holds ``integ``    |
+| sample in flight                           | and the accumulators add ``NOMINAL_STEP + integ``  |
++--------------------------------------------+----------------------------------------------------+
+| ``RATE_FREEZE`` cleared                    | each branch's first correlator sample afterwards   |
+|                                            | is skipped                                         |
++--------------------------------------------+----------------------------------------------------+
+| lead write and a re-centring of the same   | the aligned bit stays clear, and the next sample   |
+| branch in the same cycle                   | of the branch re-centres on the new lead           |
++--------------------------------------------+----------------------------------------------------+
+| lead write while the branch is aligned     | the aligned bit clears, and the next sample of the |
+|                                            | branch re-centres on the new lead                  |
++--------------------------------------------+----------------------------------------------------+
+| ``STATUS`` write of 1 and a new lead error | the error bit stays set                            |
+| at the same edge                           |                                                    |
++--------------------------------------------+----------------------------------------------------+
+| write of ``STEP``, ``PFLOOR`` or           | a write at edge R+22 of a sample reaches that      |
+| ``RATE_GAIN`` with an update in flight     | sample's update and loop filter update, and one at |
+|                                            | R+23 only later samples, as the specification      |
+|                                            | gives in section Pipeline timing                   |
++--------------------------------------------+----------------------------------------------------+
+| core reset during a request, before the    | the access is performed once the core leaves       |
+| core has performed it                      | reset, and acknowledged once                       |
++--------------------------------------------+----------------------------------------------------+
+| core reset after the core performed the    | the access is not repeated, and ``csr_ack`` rises  |
+| access, ``csr_req`` still high             | once                                               |
++--------------------------------------------+----------------------------------------------------+
+| register port reset before ``csr_ack``     | ``csr_ack`` stays low, the core finishes any       |
+|                                            | access it has started, and a ``csr_req`` still     |
+|                                            | high after the reset starts a new access, so an    |
+|                                            | interrupted write can be performed twice           |
++--------------------------------------------+----------------------------------------------------+
+| register port reset with ``csr_ack`` high  | ``csr_ack`` falls, and a ``csr_req`` still high    |
+|                                            | after the reset starts a new access                |
++--------------------------------------------+----------------------------------------------------+
+| access in the first ``cfg_clk`` cycle      | accepted and performed normally                    |
+| after the register port reset ends         |                                                    |
++--------------------------------------------+----------------------------------------------------+
+| access in the first cycle after the core   | performed in the first core cycle out of reset,    |
+| reset ends                                 | and returns the reset values                       |
++--------------------------------------------+----------------------------------------------------+
 
 Resets
 ======

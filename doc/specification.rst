@@ -339,16 +339,20 @@ residual in the output register        R+20         edge R+N
 update issued                          R+21         only if the counter was taken and
                                                     coefficient freeze is clear after edge R+20,
                                                     ``p[t]`` taken after edge R+20
+update shift ``sh`` formed             R+23         ``STEP`` and ``PFLOOR`` after edge R+22
 update committed                       R+25         dropped if coefficient freeze is set after
                                                     any edge from R+21 to R+24
 correlator sample, ``yprev`` update    R+21         only if rate freeze is clear after edge R+20
+loop filter gains taken                R+23         ``KP`` and ``KI`` after edge R+22
 loop filter update                     R+24         dropped if rate freeze is set after any edge
                                                     from R+21 to R+23
 =====================================  ===========  =============================================
 
 A coefficient read by the filter in the cycle of its own update is therefore the old value. A
 register write to a coefficient wins over an update that commits to the same coefficient at the
-same edge, and the update is lost.
+same edge, and the update is lost. A write of ``STEP``, ``PFLOOR`` or ``RATE_GAIN`` at edge R+22
+reaches the sample's own update and loop filter update, and a write at edge R+23 reaches only
+later samples.
 
 The stage cut of the multiplier chain is below. The rounding and the saturation of the estimate
 share one stage, because a rounding add and a saturation alone would each leave a stage well

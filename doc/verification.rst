@@ -47,6 +47,17 @@ the stretch moved by one cycle either way against the request, in a copy of the 
 ``freeze`` and ``lead`` runs failed (section Planted faults). A case file in which a stretch holds
 no access in flight or more than one is rejected before the run starts.
 
+Writes of ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` in flight are placed around edge R+22, the last
+edge whose write reaches a sample's update and loop filter update (specification, section Pipeline
+timing). A write next to a lone sample comes at its edge R+21, R+22 or R+23. For each one
+``model/cases.py`` also runs the model with the write at R+22 and with the write at R+23, and it
+stops with an error when the read-backs that follow are the same in both. A write in full-rate
+traffic is at R+21, R+22 and R+23 of three samples in a row. For it the generator runs the model
+with the same write one edge earlier and one edge later, and it stops with an error when either
+gives the same read-backs. The read-backs after every such write therefore show whether the lone
+sample took the new value, or whether the block took the register one edge early or late in
+traffic.
+
 ===================  =========================================================================
 run                  contents
 ===================  =========================================================================
@@ -62,7 +73,9 @@ run                  contents
                      later, a lead write in flight one edge before, at and one edge after a
                      re-centring
 ``rate``             nominal step at +100 and -100 ppm against drift the other way, repeated
-                     even positions, the rounding half point and the 511 wrap
+                     even positions, the rounding half point and the 511 wrap, a ``RATE_GAIN``
+                     write in flight at R+21, R+22 and R+23 of a lone correlated sample and
+                     one in full-rate traffic
 ``ratio``            ratios of 1.6 and 0.75, moves of two samples from even positions with a
                      nonzero phase, repeated even positions after re-centring
 ``saturation``       full-scale inputs saturating the interpolation, basis, estimate, residual
@@ -70,7 +83,9 @@ run                  contents
                      rate loop filter driven to both limits on each branch, then held there
                      with a nominal step of 0x80800001, which cancels the saturated correction
 ``lowpower``         low transmit level with the uplink present, then a step to full power, with
-                     the default and a programmed power floor
+                     the default and a programmed power floor, ``STEP`` and ``PFLOOR`` writes in
+                     flight at R+21, R+22 and R+23 of a lone update to each term and one of
+                     each in full-rate traffic
 ``reset_core``       core resets in mid-traffic with nonzero coefficients, unfrozen and with both
                      freeze bits set for a reset of one cycle, read-back of reset values
 ``freeze``           coefficient freeze with writes and read-back, a long rate freeze at a
@@ -114,65 +129,137 @@ Planted faults
 
 The bench was run on copies of the RTL with one planted fault each. Every fault below was caught.
 
-================================================  ==========================================
-fault                                             caught by
-================================================  ==========================================
-output one cycle late                             every run
-estimate rounded half down                        every vector run
-``STEP`` or ``LEAD1`` reset value changed         reset-value reads in several runs
-``csr_ack`` raised twice, or never held           every run
-done level cleared by core reset                  ``core_reset_csr``
-access started during core reset                  ``core_reset_csr``
-``csr_rdata`` kept through register port reset    ``csr_reset``
-unmapped tap addresses aliased                    ``csr_reset``, ``startup``, ``saturation``
-receive sample accepted during reset              ``startup``, ``reset_core``
-``COEF_FREEZE`` ignored by the update pipeline    ``freeze_directed``
-``RATE_FREEZE`` ignored                           ``reset_core``, ``freeze``
-``integ`` wrapping instead of saturating          ``saturation``
-frozen accumulator adding ``corr``                ``reset_core``, ``freeze``
-update in flight at ``COEF_FREEZE`` not dropped   ``freeze``
-commit winning over a coefficient write at the    ``freeze``
-same edge
-``STATUS`` write of 1 winning over a new lead     ``lead``
-error at the same edge
-re-centring winning over a lead write at the      ``lead``
-same edge
-================================================  ==========================================
++--------------------------------------------------+--------------------------------------------+
+| fault                                            | caught by                                  |
++==================================================+============================================+
+| output one cycle late                            | every run                                  |
++--------------------------------------------------+--------------------------------------------+
+| estimate rounded half down                       | every vector run                           |
++--------------------------------------------------+--------------------------------------------+
+| ``STEP`` or ``LEAD1`` reset value changed        | reset-value reads in several runs          |
++--------------------------------------------------+--------------------------------------------+
+| ``csr_ack`` raised twice, or never held          | every run                                  |
++--------------------------------------------------+--------------------------------------------+
+| done level cleared by core reset                 | ``core_reset_csr``                         |
++--------------------------------------------------+--------------------------------------------+
+| access started during core reset                 | ``core_reset_csr``                         |
++--------------------------------------------------+--------------------------------------------+
+| ``csr_rdata`` kept through register port reset   | ``csr_reset``                              |
++--------------------------------------------------+--------------------------------------------+
+| unmapped tap addresses aliased                   | ``csr_reset``, ``startup``, ``saturation`` |
++--------------------------------------------------+--------------------------------------------+
+| receive sample accepted during reset             | ``startup``, ``reset_core``                |
++--------------------------------------------------+--------------------------------------------+
+| ``COEF_FREEZE`` ignored by the update pipeline   | ``freeze_directed``                        |
++--------------------------------------------------+--------------------------------------------+
+| ``RATE_FREEZE`` ignored                          | ``reset_core``, ``freeze``                 |
++--------------------------------------------------+--------------------------------------------+
+| ``integ`` wrapping instead of saturating         | ``saturation``                             |
++--------------------------------------------------+--------------------------------------------+
+| frozen accumulator adding ``corr``               | ``reset_core``, ``freeze``                 |
++--------------------------------------------------+--------------------------------------------+
+| update in flight at ``COEF_FREEZE`` not dropped  | ``freeze``                                 |
++--------------------------------------------------+--------------------------------------------+
+| commit winning over a coefficient write at the   | ``freeze``                                 |
+| same edge                                        |                                            |
++--------------------------------------------------+--------------------------------------------+
+| ``STATUS`` write of 1 winning over a new lead    | ``lead``                                   |
+| error at the same edge                           |                                            |
++--------------------------------------------------+--------------------------------------------+
+| re-centring winning over a lead write at the     | ``lead``                                   |
+| same edge                                        |                                            |
++--------------------------------------------------+--------------------------------------------+
+| ``STEP`` taken one edge early or late            | ``lowpower``                               |
++--------------------------------------------------+--------------------------------------------+
+| ``PFLOOR`` or ``PFLOOR1`` taken one edge early   | ``lowpower``                               |
++--------------------------------------------------+--------------------------------------------+
+| ``KP``, ``KI`` late, or ``KI`` alone early       | ``rate``                                   |
++--------------------------------------------------+--------------------------------------------+
 
-The last four rows were run with the cases and the bench that hold the accesses in flight, each
-fault in its own copy of the RTL and with all twelve runs of ``tb/run.sh``. In each case only the
-named run failed, with the first failure below. The update in flight is the final freeze check
-at the commit removed (``assign commit = stage24_valid;`` in ``pimc_nlms.sv``), which is mutant 97
-of the sign-off draw. Two copies of the bench, with the stretch before an access in flight started
+The four rows from the update in flight at ``COEF_FREEZE`` to the re-centring were run with the
+cases and the bench that hold the accesses in flight, each fault in its own copy of the RTL and
+with all twelve runs of ``tb/run.sh``. In each case only the named run failed, with the first
+failure below. The update in flight is the final freeze check at the commit removed (``assign
+commit = stage24_valid;`` in ``pimc_nlms.sv``), which is mutant 97 of the sign-off draw. Two copies of the bench, with the stretch before an
+access in flight started
 one cycle later or one cycle earlier, moved each access one edge earlier or later against the
 model. They were run with ``freeze`` and ``lead`` alone, on the unchanged RTL.
 
-==========================  ==============  ==================================================
-fault                       run             first failure
-==========================  ==============  ==================================================
-freeze check at the commit  ``freeze``      coefficient 0x0100 read 000582e7, expected
-removed                                     0005a895, after the freeze at R+24 of a lone
-                                            update
-commit wins over a write    ``freeze``      output beat 5,732, the first to use the
-                                            coefficient written at the commit edge
-``STATUS`` write wins       ``lead``        ``STATUS`` read 00000000, expected 00000002, after
-                                            the clear at the error edge
-re-centring wins            ``lead``        output beat 4,568, of the second sample, which
-                                            re-centres on the lead written at the first one's
-                                            re-centring
-access one edge earlier     ``freeze``      coefficient 0x0120 read 001cbcc2, expected
-                                            001c274d, after the freeze planned at R+25
-access one edge earlier     ``lead``        ``STATUS`` read 00000002, expected 00000000, after
-                                            the clear planned one edge after the error
-access one edge later       ``freeze``      coefficient 0x0100 read 000582e7, expected
-                                            0005a895, after the freeze planned at R+24
-access one edge later       ``lead``        ``STATUS`` read 00000000, expected 00000002, after
-                                            the clear planned at the error edge
-==========================  ==============  ==================================================
++----------------------------+----------------+----------------------------------------------------+
+| fault                      | run            | first failure                                      |
++============================+================+====================================================+
+| freeze check at the commit | ``freeze``     | coefficient 0x0100 read 000582e7, expected         |
+| removed                    |                | 0005a895, after the freeze at R+24 of a lone       |
+|                            |                | update                                             |
++----------------------------+----------------+----------------------------------------------------+
+| commit wins over a write   | ``freeze``     | output beat 5,732, the first to use the            |
+|                            |                | coefficient written at the commit edge             |
++----------------------------+----------------+----------------------------------------------------+
+| ``STATUS`` write wins      | ``lead``       | ``STATUS`` read 00000000, expected 00000002, after |
+|                            |                | the clear at the error edge                        |
++----------------------------+----------------+----------------------------------------------------+
+| re-centring wins           | ``lead``       | output beat 4,568, of the second sample, which     |
+|                            |                | re-centres on the lead written at the first one's  |
+|                            |                | re-centring                                        |
++----------------------------+----------------+----------------------------------------------------+
+| access one edge earlier    | ``freeze``     | coefficient 0x0120 read 001cbcc2, expected         |
+|                            |                | 001c274d, after the freeze planned at R+25         |
++----------------------------+----------------+----------------------------------------------------+
+| access one edge earlier    | ``lead``       | ``STATUS`` read 00000002, expected 00000000, after |
+|                            |                | the clear planned one edge after the error         |
++----------------------------+----------------+----------------------------------------------------+
+| access one edge later      | ``freeze``     | coefficient 0x0100 read 000582e7, expected         |
+|                            |                | 0005a895, after the freeze planned at R+24         |
++----------------------------+----------------+----------------------------------------------------+
+| access one edge later      | ``lead``       | ``STATUS`` read 00000000, expected 00000002, after |
+|                            |                | the clear planned at the error edge                |
++----------------------------+----------------+----------------------------------------------------+
 
 A version of the ``freeze`` case without its lone updates, generated outside the repository,
 also failed on the copy with the freeze check at the commit removed, at the first freeze in
 full-rate traffic, and passed on the RTL.
+
+The last three rows of the first table are six copies of the RTL, each with one register added
+or moved in ``pimc_nlms.sv`` or ``pimc_rate.sv``. ``STEP`` early registers ``STEP`` in stage 22,
+and ``STEP`` late adds it to the shift in stage 24. ``PFLOOR`` early registers the floor of the
+update's term in stage 22, and ``PFLOOR1`` early registers only ``PFLOOR1`` there. ``KP`` and
+``KI`` late keep the correlation in stage 23 and shift it in stage 24, and ``KI`` early registers
+``KI`` in stage 22. Each copy was run with all twelve runs of ``tb/run.sh`` on the cases of this
+tree, and only the named run failed, with the first failure below.
+
+=======================  ============  ====================================================
+fault                    run           first failure
+=======================  ============  ====================================================
+``STEP`` early           ``lowpower``  coefficient 0x0100 read 002ecbe3, expected 002dd38b,
+                                       after the write at R+22 of a lone update to term 0
+``STEP`` late            ``lowpower``  coefficient 0x0120 read 00588169, expected 0055b9d0,
+                                       after the write at R+23 of a lone update to term 0
+``PFLOOR`` early         ``lowpower``  coefficient 0x0100 read 002e48c0, expected 002ddade,
+                                       after the write at R+22 of a lone update to term 0
+``PFLOOR1`` early        ``lowpower``  coefficient 0x0108 read 000d8b94, expected 000acf6b,
+                                       after the write at R+22 of a lone update to term 1
+``KP`` and ``KI`` late   ``rate``      ``CORR1`` read 00002454, expected 00003fe8, after the
+                                       write at R+23 of a lone sample
+``KI`` early             ``rate``      ``CORR0`` read ffffe670, expected ffffe65f, after the
+                                       write at R+22 of a lone sample
+=======================  ============  ====================================================
+
+Versions of the ``lowpower`` and ``rate`` cases without their lone samples, generated outside the
+repository, passed on the RTL. Their writes in full-rate traffic failed on five of the six copies,
+at output beats 5,231, 5,228 and 5,336 of ``lowpower`` for ``STEP`` early, ``STEP`` late and
+``PFLOOR`` early, and at the ``CORR1`` read after the write of ``rate`` for the two faults of
+``KP`` and ``KI``. The copy with ``PFLOOR1`` early passed them, because the update at R+22 of that
+write is to term 0, and only the lone update to term 1 finds it.
+
+The model's check ``test_settings_at_one_edge`` writes each of the three registers at R+21, R+22
+and R+23 of one update or one correlated sample. It failed on four copies of the model. One takes
+the three registers after edge R+21, one takes them after R+23, and one takes ``KP`` and ``KI`` at
+the loop filter update. The fourth is the model as it was before the edge was specified, which
+took ``STEP`` and ``PFLOOR`` after edge R+20 and ``KP`` and ``KI`` after R+23. On each of these
+copies ``model/cases.py --check`` also stopped at the first ``RATE_GAIN`` write in flight, because
+the writes at R+22 and R+23 gave the same read-backs. It stopped in the same way on copies of the
+generator that write ``STEP`` with 4 or ``RATE_GAIN`` with 0x0B05, the values already held, and
+on a copy without the lone samples that writes ``STEP`` with 4, at the write in traffic.
 
 Coverage
 ========
@@ -279,17 +366,14 @@ Known gaps
 ==========
 
 * Accesses in flight cover ``COEF_FREEZE`` being set, coefficient writes and reads against a
-  commit, a ``STATUS`` clear against a new lead error and a lead write against a re-centring.
+  commit, a ``STATUS`` clear against a new lead error, a lead write against a re-centring, and
+  writes of ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` around edge R+22 of an update or a loop filter
+  update.
   ``COEF_FREEZE`` cleared in flight and ``RATE_FREEZE`` set or cleared in flight are not
   exercised, and the directed runs still cannot know the core cycle at which a write lands.
-* Accesses in flight to ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` are not generated, because the
-  specification does not give the edge at which the update takes ``STEP`` and ``PFLOOR`` or the
-  loop filter takes ``KP`` and ``KI``, and the model and the RTL differ there. The model takes
-  ``STEP`` and ``PFLOOR`` after edge R+20, when it issues the update, and ``KP`` and ``KI`` after
-  edge R+23. The RTL takes all four after edge R+22, into stage 23 of ``pimc_nlms.sv`` and
-  ``pimc_rate.sv``. A case generated outside the repository failed on the RTL with ``STEP``
-  written in flight at R+21 and at R+22 of a lone update, and with ``RATE_GAIN`` written in flight
-  in full-rate traffic. It passed with ``STEP`` written at R+20 and at R+23.
+* Writes of ``NOMINAL_STEP`` in flight are not generated, because the specification does not
+  give the edge after which the accumulator update takes it. The model and the RTL both take it
+  after edge R-2, with the accumulator update at R-1.
 * ``cfg_clk`` runs at a fixed phase to ``clk``, so every access was acknowledged after four
   ``cfg_clk`` cycles and every access in flight fell on the third ``clk`` edge after its
   ``cfg_clk`` edge. An access moved to the fourth edge by the synchronizer is not simulated.
@@ -297,7 +381,8 @@ Known gaps
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency, the reset timing, a
   freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
-  edge earlier, and a ``STATUS`` clear at a lead error and one edge later.
+  edge earlier, a ``STATUS`` clear at a lead error and one edge later, and writes of ``STEP``,
+  ``PFLOOR`` and ``RATE_GAIN`` at R+21, R+22 and R+23 of one update or correlated sample.
 
 Gate-level scan shift and reset
 ===============================
@@ -382,29 +467,36 @@ with a lockup latch in chain 0, cells of all three flavours, a clock gate and cl
 none to three deep. The runs below each ended with the line given. Exit status was 0 for the pass
 and 1 for every failure.
 
-====================================================  ==============================================
-input                                                 result
-====================================================  ==============================================
-``scan_small.v`` with ``scan_small.tsv``              ``SCAN SHIFT PASS 16 chains``
-``scan_small.v`` with ``scan_small_length.tsv``,      ``SCAN SHIFT FAIL 2 of 16 chains, chain 5 6``,
-the last flip-flop of chain 5 listed at the end of    11 mismatches in each, first wrong element of
-chain 6                                               chain 6 at position 1
-``scan_small.v`` with ``scan_small_order.tsv``,       ``SCAN SHIFT FAIL 1 of 16 chains, chain 8``,
-positions 0 and 1 of chain 8 swapped                  ``scan_out`` right, 20 element comparisons
-                                                      wrong from position 0
-a copy of ``scan_small.v`` with ``SI`` of             ``SCAN SHIFT FAIL 1 of 16 chains, chain 11``,
-``chain11_1`` tied low                                11 mismatches, no transition, first wrong
-                                                      element at position 1
-a copy of ``scan_small.tsv`` without chain 5          ``SCAN SHIFT FAIL chain file ... rejected``,
-position 2                                            one scan flip-flop in no chain
-a copy of ``scan_small.v`` with one cell renamed to   ``SCAN SHIFT FAIL cell models``
-``BUFx99_ASAP7_75t_L``
-a copy of the development netlist with ``SI`` of      ``SCAN SHIFT FAIL 1 of 16 chains, chain 6``,
-chain 6 position 200 tied to 0                        167 mismatches, first wrong element at
-                                                      position 200
-the development chain file with the last flip-flop    ``SCAN SHIFT FAIL 2 of 16 chains, chain 7 8``,
-of chain 7 moved to the end of chain 8                173 and 180 mismatches
-====================================================  ==============================================
++------------------------------------------------------+------------------------------------------------+
+| input                                                | result                                         |
++======================================================+================================================+
+| ``scan_small.v`` with ``scan_small.tsv``             | ``SCAN SHIFT PASS 16 chains``                  |
++------------------------------------------------------+------------------------------------------------+
+| ``scan_small.v`` with ``scan_small_length.tsv``, the | ``SCAN SHIFT FAIL 2 of 16 chains, chain 5 6``, |
+| last flip-flop of chain 5 listed at the end of chain | 11 mismatches in each, first wrong element of  |
+| 6                                                    | chain 6 at position 1                          |
++------------------------------------------------------+------------------------------------------------+
+| ``scan_small.v`` with ``scan_small_order.tsv``,      | ``SCAN SHIFT FAIL 1 of 16 chains, chain 8``,   |
+| positions 0 and 1 of chain 8 swapped                 | ``scan_out`` right, 20 element comparisons     |
+|                                                      | wrong from position 0                          |
++------------------------------------------------------+------------------------------------------------+
+| a copy of ``scan_small.v`` with ``SI`` of            | ``SCAN SHIFT FAIL 1 of 16 chains, chain 11``,  |
+| ``chain11_1`` tied low                               | 11 mismatches, no transition, first wrong      |
+|                                                      | element at position 1                          |
++------------------------------------------------------+------------------------------------------------+
+| a copy of ``scan_small.tsv`` without chain 5         | ``SCAN SHIFT FAIL chain file ... rejected``,   |
+| position 2                                           | one scan flip-flop in no chain                 |
++------------------------------------------------------+------------------------------------------------+
+| a copy of ``scan_small.v`` with one cell renamed to  | ``SCAN SHIFT FAIL cell models``                |
+| ``BUFx99_ASAP7_75t_L``                               |                                                |
++------------------------------------------------------+------------------------------------------------+
+| a copy of the development netlist with ``SI`` of     | ``SCAN SHIFT FAIL 1 of 16 chains, chain 6``,   |
+| chain 6 position 200 tied to 0                       | 167 mismatches, first wrong element at         |
+|                                                      | position 200                                   |
++------------------------------------------------------+------------------------------------------------+
+| the development chain file with the last flip-flop   | ``SCAN SHIFT FAIL 2 of 16 chains, chain 7 8``, |
+| of chain 7 moved to the end of chain 8               | 173 and 180 mismatches                         |
++------------------------------------------------------+------------------------------------------------+
 
 Reset from an unknown state
 ---------------------------
@@ -434,15 +526,16 @@ data of the update pipeline and the register port's held address and data. They 
 flip-flops such as bit 0 of ``u_nlms.counter_tap``, whose next state depends on their own output
 in both polarities, which four-state simulation cannot resolve.
 
-=================================  ===================  ===================  ===================
-netlist and reset                  flip-flops unknown   outputs              result
-                                   at 200 ns
-=================================  ===================  ===================  ===================
-stitched development netlist,      766 of 5,280         known and low        ``RESET X PASS``
-minimum reset in power-up order
-development netlist, reference     766 of 5,280         known and low
-reset
-=================================  ===================  ===================  ===================
++-----------------------------------+---------------------+---------------------+---------------------+
+| netlist and reset                 | flip-flops unknown  | outputs             | result              |
+|                                   | at 200 ns           |                     |                     |
++===================================+=====================+=====================+=====================+
+| stitched development netlist,     | 766 of 5,280        | known and low       | ``RESET X PASS``    |
+| minimum reset in power-up order   |                     |                     |                     |
++-----------------------------------+---------------------+---------------------+---------------------+
+| development netlist, reference    | 766 of 5,280        | known and low       |                     |
+| reset                             |                     |                     |                     |
++-----------------------------------+---------------------+---------------------+---------------------+
 
 The power-up order comes from this run. With ``rst_n`` released after its one edge, before the
 first ``cfg_clk`` edge, 748 flip-flops were lost: the register fields of ``CONTROL``, ``STEP``,
@@ -458,19 +551,22 @@ to 27 s, with 10 s to 13 s of compilation.
 
 The check was seen to fail on bad inputs, each with exit status 1.
 
-===================================================  ==================================================
-input                                                result
-===================================================  ==================================================
-``RESET_X_FAULT=early-core-release``, ``rst_n``      ``RESET X FAIL 748 flip-flops not reset``
-released after its one ``clk`` edge
-``RESET_X_FAULT=no-reset``, neither reset asserted   outputs unknown at all 196 ``clk`` strobes and all
-in the minimum run                                   16 ``cfg_clk`` strobes, 1,288 flip-flops not reset
-``RESET_X_FAULT=sync-x``, a copy of the netlist      ``out_tvalid``, ``out_tuser`` and ``out_tdata``
-with the output of ``u_core_reset_sync.synced_reg``  unknown at all 196 ``clk`` strobes in both runs
-driven unknown
-a copy of ``scan_small.v`` with one cell renamed to  ``RESET X FAIL cell models``
-``BUFx99_ASAP7_75t_L``
-===================================================  ==================================================
++-----------------------------------------------------+----------------------------------------------------+
+| input                                               | result                                             |
++=====================================================+====================================================+
+| ``RESET_X_FAULT=early-core-release``, ``rst_n``     | ``RESET X FAIL 748 flip-flops not reset``          |
+| released after its one ``clk`` edge                 |                                                    |
++-----------------------------------------------------+----------------------------------------------------+
+| ``RESET_X_FAULT=no-reset``, neither reset asserted  | outputs unknown at all 196 ``clk`` strobes and all |
+| in the minimum run                                  | 16 ``cfg_clk`` strobes, 1,288 flip-flops not reset |
++-----------------------------------------------------+----------------------------------------------------+
+| ``RESET_X_FAULT=sync-x``, a copy of the netlist     | ``out_tvalid``, ``out_tuser`` and ``out_tdata``    |
+| with the output of ``u_core_reset_sync.synced_reg`` | unknown at all 196 ``clk`` strobes in both runs    |
+| driven unknown                                      |                                                    |
++-----------------------------------------------------+----------------------------------------------------+
+| a copy of ``scan_small.v`` with one cell renamed to | ``RESET X FAIL cell models``                       |
+| ``BUFx99_ASAP7_75t_L``                              |                                                    |
++-----------------------------------------------------+----------------------------------------------------+
 
 The first three used the stitched development netlist.
 

@@ -513,6 +513,20 @@ def rate(kp=5, ki=11, true_ppm=60):
         full_rate(case, branches, rng, 2500)
         case.read_loop()
         case.read(ADDR_NOMINAL_STEP)
+
+    case.comment('RATE_GAIN written in flight at R+21, R+22 and R+23 of a lone correlated sample')
+    written = (ADDR_RATE_GAIN, gains(2, 8))
+    for stage in (21, 22, 23):
+        b = stage % 2
+        setting_at_lone_sample(case, branches, b, stage, written,
+                               lambda model, b=b: (model.integ[b], model.corr[b]))
+        case.read(ADDR_CORR[b])
+        case.read(ADDR_INTEG[b])
+        case.write(ADDR_RATE_GAIN, gains(kp, ki))
+    case.comment('RATE_GAIN written in flight in full-rate traffic')
+    setting_in_traffic(case, branches, rng, written, correlating, lambda model: (model.integ, model.corr))
+    case.read_loop()
+    case.write(ADDR_RATE_GAIN, gains(kp, ki))
     return case, branches
 
 
@@ -617,6 +631,25 @@ def lowpower():
         for t in range(2):
             case.read(coef_address(0, t, 0, 0))
             case.read(coef_address(0, t, 0, 1))
+
+    settings = ((ADDR_STEP, 2), (ADDR_PFLOOR, 0x1717))
+    case.comment('STEP and PFLOOR written in flight at R+21, R+22 and R+23 of a lone update to each term')
+    for written in settings:
+        restore = case.model.read_register(written[0])
+        for stage in (21, 22, 23):
+            terms = [0, 1]
+            while terms:
+                b, term = branch_updating(case.model, terms, stage % 2)
+                terms.remove(term)
+                setting_at_lone_sample(case, branches, b, stage, written, lambda model, b=b: model.coef[b])
+                branch_coefficients(case, b)
+                case.write(written[0], restore)
+    case.comment('STEP and PFLOOR written in flight in full-rate traffic')
+    for written in settings:
+        restore = case.model.read_register(written[0])
+        setting_in_traffic(case, branches, rng, written, updating, lambda model: model.coef)
+        case.read_coefficients()
+        case.write(written[0], restore)
     return case, branches
 
 
@@ -843,6 +876,82 @@ def coefficient_read_at_commit(case, branches, rng, shift, delay=40, length=100)
 
     traffic_with_access(case, branches, rng, length, at_commit(shift, case.model.edge + delay, access))
     branch_coefficients(case, chosen[0])
+
+
+# edge R+22, after which an update takes STEP and PFLOOR and the loop filter KP and KI
+SETTING_EDGE = 22
+
+
+# the outcome with the write at another edge, settled after the last input
+def replay(model, inputs, write, edge, cycles=40):
+    model = copy.deepcopy(model)
+    inputs = list(inputs)
+    while inputs or model.edge <= edge:
+        tx, rx = inputs.pop(0) if inputs else (None, None)
+        at = model.edge
+        model.step(1, tx, rx)
+        if at == edge:
+            model.write_register(*write)
+    return settled(model, cycles)
+
+
+def setting_at_lone_sample(case, branches, b, stage, write, observe):
+    # a write at R+22 reaches the sample's own update and loop filter update, and one at R+23 does not
+    case.align()
+    start = copy.deepcopy(case.model)
+    read = start.edge + Pimc.AT_READ
+    inputs = [pair(branches, b)] + [(None, None)] * (stage + 1)
+    for tx, rx in inputs:
+        case.clock(tx=tx, rx=rx)
+    case.clock(write=write)
+    taken = observe(replay(start, inputs, write, read + SETTING_EDGE))
+    missed = observe(replay(start, inputs, write, read + SETTING_EDGE + 1))
+    assert taken != missed, '%04x written at R+%d: taken and missed look alike' % (write[0], stage)
+    assert observe(settled(case.model)) == (taken if stage <= SETTING_EDGE else missed), (
+        '%04x written at R+%d: outcome of neither edge' % (write[0], stage))
+
+
+def setting_in_traffic(case, sources, rng, write, ready, observe, delay=40, length=100):
+    # in full-rate traffic the write is at R+21, R+22 and R+23 of three samples in a row, so the same
+    # write one edge earlier or later must give another outcome
+    case.align()
+    start = copy.deepcopy(case.model)
+    first = start.edge + delay
+    inputs = []
+    for rx_branch, tx_branch in zip(balanced(rng, length), balanced(rng, length)):
+        rx = (rx_branch, sources[rx_branch].next_rx())
+        tx = (tx_branch, sources[tx_branch].next_tx())
+        inputs.append((tx, rx))
+    edges = []
+    for tx, rx in inputs:
+        now = not edges and case.model.edge >= first and ready(case.model)
+        if now:
+            edges.append(case.model.edge)
+        case.clock(tx=tx, rx=rx, write=write if now else None)
+    assert edges, case.name + ': no edge found for an access in flight'
+    outcome = observe(settled(case.model))
+    assert observe(replay(start, inputs, write, edges[0])) == outcome, case.name + ': replay differs'
+    for edge in (edges[0] - 1, edges[0] + 1):
+        assert observe(replay(start, inputs, write, edge)) != outcome, (
+            '%04x written in traffic: %+d edges looks alike' % (write[0], edge - edges[0]))
+
+
+# the branch whose next update goes to one of the terms, the first branch if both do
+def branch_updating(model, terms, first):
+    choices = [(b, model.counter[b] // model.taps) for b in (first, 1 - first)]
+    choices = [(b, term) for b, term in choices if term in terms]
+    assert choices, 'no branch updates terms %s next' % terms
+    return choices[0]
+
+
+def updating(model):
+    sample = in_flight(model, SETTING_EDGE)
+    return sample is not None and sample.product is not None
+
+
+def correlating(model):
+    sample = in_flight(model, SETTING_EDGE)
+    return sample is not None and sample.correlation is not None
 
 
 def repeating(pattern, length):

@@ -88,8 +88,10 @@ class Sample:
         self.estimate = None
         self.residual = None
         self.index = None
+        self.product = None
         self.update = None
         self.correlation = None
+        self.gains = None
 
 
 class Pimc:
@@ -101,6 +103,7 @@ class Pimc:
     AT_POWER = AT_READ + 16
     AT_OUTPUT = AT_READ + LATENCY
     AT_ISSUE = AT_OUTPUT + 1
+    AT_SHIFT = AT_OUTPUT + 3
     AT_LOOP = AT_OUTPUT + 4
     AT_COMMIT = AT_OUTPUT + 5
 
@@ -193,6 +196,7 @@ class Pimc:
             for offset in range(self.AT_ISSUE + 1, self.AT_COMMIT + 1):
                 sample = self.flight.get(edge - offset)
                 if sample:
+                    sample.product = None
                     sample.update = None
         if self.rate_freeze:
             for offset in range(self.AT_ISSUE + 1, self.AT_LOOP + 1):
@@ -200,6 +204,12 @@ class Pimc:
                 if sample:
                     sample.correlation = None
             self.restart = [True, True]
+
+        # STEP, PFLOOR, KP and KI are taken as they stand after edge R+22
+        sample = self.flight.get(edge - self.AT_SHIFT)
+        if sample:
+            self.scale(sample)
+            sample.gains = (self.kp, self.ki)
 
         sample = self.flight.pop(edge - self.AT_COMMIT, None)
         if sample:
@@ -356,7 +366,13 @@ class Pimc:
         e = sample.residual
         eb_re = e[0] * bs[0] + e[1] * bs[1]
         eb_im = e[1] * bs[0] - e[0] * bs[1]
-        largest = max(self.pwr[b][t], power(bs), 1 << self.pfloor[t])
+        sample.product = (t, k, eb_re, eb_im, max(self.pwr[b][t], power(bs)))
+
+    def scale(self, sample):
+        if sample.product is None:
+            return
+        t, k, eb_re, eb_im, largest = sample.product
+        largest = max(largest, 1 << self.pfloor[t])
         shift = lead1(largest) + self.step_shift
         d_re = sat(rnd(eb_re << 21, shift), 24)
         d_im = sat(rnd(eb_im << 21, shift), 24)
@@ -394,14 +410,15 @@ class Pimc:
             return
         b = sample.branch
         r = sample.correlation
-        integ = self.integ[b] + rnd(r, self.ki)
+        kp, ki = sample.gains
+        integ = self.integ[b] + rnd(r, ki)
         self.integ[b] = sat(integ, 32)
-        proportional = sat(rnd(r, self.kp), 32)
+        proportional = sat(rnd(r, kp), 32)
         # corr is formed from the integral term after its own update
         corr = self.integ[b] + proportional
         self.corr[b] = sat(corr, 32)
         self.events['loop_update'] += 1
-        for name, value in (('integ', integ), ('proportional', rnd(r, self.kp)), ('corr', corr)):
+        for name, value in (('integ', integ), ('proportional', rnd(r, kp)), ('corr', corr)):
             if value != sat(value, 32):
                 self.events['%s_saturated_%s' % (name, 'high' if value > 0 else 'low')] += 1
 

@@ -5,7 +5,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack,
-                        coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_RATE_GAIN, ADDR_STATUS, LATENCY)
+                        coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_PFLOOR, ADDR_RATE_GAIN, ADDR_STATUS,
+                        ADDR_STEP, LATENCY)
 
 
 def test_rnd_half_up():
@@ -91,6 +92,7 @@ def test_update_against_float():
         sample.index = 0
         model.pwr[0][0] = rng.randint(0, 1 << 22)
         model.issue(sample)
+        model.scale(sample)
         t, k, d_re, d_im = sample.update
         largest = max(model.pwr[0][0], bs[0] ** 2 + bs[1] ** 2, 1 << 10)
         normalized = 2.0 ** (largest.bit_length() - 1) / 2 ** 22
@@ -110,19 +112,17 @@ def test_loop_filter_limits():
              (2, 1, bottom, 6, bottom + 3, bottom + 5)]
     for kp, ki, integ, r, want_integ, want_corr in cases:
         model = Pimc()
-        model.kp = kp
-        model.ki = ki
         model.integ[0] = integ
         sample = Sample(0, (0, 0), 0)
         sample.correlation = r
+        sample.gains = (kp, ki)
         model.loop(sample)
         assert (model.integ[0], model.corr[0]) == (want_integ, want_corr), (kp, ki, integ, r)
     model = Pimc()
-    model.kp = 0
-    model.ki = 0
     model.integ[0] = top
     sample = Sample(0, (0, 0), 0)
     sample.correlation = bottom - 1000
+    sample.gains = (0, 0)
     model.loop(sample)
     assert model.events['proportional_saturated_low'] == 1 and model.events['corr_saturated_low'] == 1
     assert 'integ_saturated_low' not in model.events
@@ -209,16 +209,19 @@ def test_zero_phase_read_through_model():
     assert model.read_register(ADDR_STATUS) == 0x10
 
 
-def one_update(stage=None, access=None, lead=50):
-    # the second receive sample of branch 0 reads at R, and the access is applied after edge R + stage
+def one_update(stage=None, access=None, lead=50, samples=2, coefficient=0):
+    # the last receive sample of branch 0 reads at R, and the access is applied after edge R + stage
     rng = random.Random(7)
     model = Pimc()
     for _ in range(6):
         model.step(0 if model.edge < 4 else 1)
     model.write_register(ADDR_LEAD[0], lead)
+    for term in range(2):
+        model.write_register(coef_address(0, term, 0, 0), coefficient)
     for _ in range(120):
         model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF))
-    model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF), (0, rng.getrandbits(32) & 0x0FFF0FFF))
+    for _ in range(samples - 1):
+        model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF), (0, rng.getrandbits(32) & 0x0FFF0FFF))
     read = model.edge + 2
     model.step(1, (0, rng.getrandbits(32) & 0x3FFF3FFF), (0, rng.getrandbits(32) & 0x0FFF0FFF))
     while model.edge < read + 40:
@@ -256,6 +259,37 @@ def test_accesses_at_one_edge():
 
     assert one_update(0, clear, lead=4).read_register(ADDR_STATUS) & 1 == 1
     assert one_update(1, clear, lead=4).read_register(ADDR_STATUS) & 1 == 0
+
+
+def test_settings_at_one_edge():
+    # the update takes STEP and PFLOOR, and the loop filter KP and KI, as they stand after edge R+22
+    def setting(address, data):
+        def write(model):
+            model.write_register(address, data)
+        return write
+
+    free = one_update().coef[0]
+    for address, data in ((ADDR_STEP, 2), (ADDR_PFLOOR, 0x1717)):
+        write = setting(address, data)
+        taken = one_update(0, write).coef[0]
+        assert taken != free, (address, data)
+        for stage in (21, 22):
+            assert one_update(stage, write).coef[0] == taken, (address, data, stage)
+        assert one_update(23, write).coef[0] == free, (address, data)
+
+    # the first sample re-centres, so the third is the first that the correlator takes
+    def loop(stage=None, access=None):
+        model = one_update(stage, access, samples=3, coefficient=0x200000)
+        return model.integ[0], model.corr[0]
+
+    free = loop()
+    for data in (0x1802, 0x0610):
+        write = setting(ADDR_RATE_GAIN, data)
+        taken = loop(0, write)
+        assert taken != free, hex(data)
+        for stage in (21, 22):
+            assert loop(stage, write) == taken, (hex(data), stage)
+        assert loop(23, write) == free, hex(data)
 
 
 def test_coefficient_map():
