@@ -1,4 +1,4 @@
-foreach stage {common synth floorplan pdn place cts route eco} {
+foreach stage {common synth floorplan pdn place cts route finish eco} {
   source $::env(FLOW_DIR)/settings/$stage.tcl
 }
 source $::env(FLOW_DIR)/report.tcl
@@ -16,111 +16,140 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layers $signal_wire_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 
-proc mean_latency {clock} {
-  set arrivals [lmap pin [get_pins [all_registers -clock $clock -clock_pins]] {get_property $pin arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+proc worst {side} {
+  return [tcl::mathfunc::min {*}[lmap corner [dict keys $::liberty_corners] {worst_slack -$side -corner $corner}]]
 }
 
-# Shift mode clocks both ports from one tester clock, and its hold checks on the crossing data
-# see the cfg_clk tree's 190 ps less insertion, so that tree is delayed at its root by whole
-# buffers until its registers are level with the core clock's.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set root [[lindex [[$block findNet $eco_delay_clock] getITerms] 0] getInst]
-lassign [$root getLocation] x y
-set before [mean_latency $eco_delay_clock]
-set target [mean_latency $core_clock]
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+foreach corner [dict keys $liberty_corners] {
+  read_spef -corner $corner $build/8_eco.routed.spef
 }
-set count 0
-global_route -start_incremental
-while {[mean_latency $eco_delay_clock] < $target - $eco_balance_margin_ps} {
-  insert_buffer -buffer_cell $eco_delay_buffer -net $eco_delay_clock \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_${eco_delay_clock}_delay_$count -net_name eco_${eco_delay_clock}_delay_$count
-  incr count
-  estimate_parasitics -placement
-  if {$count > $eco_delay_limit} {
-    error "$eco_delay_clock not level with $core_clock after $eco_delay_limit buffers"
-  }
-}
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    lappend added $inst
-  }
-}
+report_stage 8_eco.routed
+report_corners 8_eco.routed
+set setup [worst max]
+set hold [worst min]
 set report [open $build/reports/8_eco.change.rpt w]
-puts $report [format "%s mean latency %.1f ps to %.1f ps with %d %s, %s at %.1f ps" $eco_delay_clock $before \
-  [mean_latency $eco_delay_clock] [llength $added] $eco_delay_buffer $core_clock $target]
+puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $setup $hold]
 close $report
 
-# only the new buffers move; the old cells stay where the router saw them
+if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
+  set report [open $build/reports/8_eco.change.rpt a]
+  puts $report "no change: both within their floors"
+  close $report
+  puts [exec cat $build/reports/8_eco.change.rpt]
+  write_db $build/8_eco.odb
+  exit
+}
+
+# each net's pins and each cell's master, to find what the repair changed
+set block [ord::get_db_block]
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair with routed parasitics; buffer removal and cloning stay off, so that every change is a
+# new buffer or a resized cell
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization \
+  -skip_buffer_removal -skip_gate_cloning
+
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    incr resized
+  }
+}
+
+# only the new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left $eco_padding_sites -right $eco_padding_sites
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+check_placement -verbose
 
-# rewire what the new buffers touch
-set touched [list [$block findNet $eco_delay_clock]]
-foreach inst $added {
+# nets whose pins changed, and every net on a changed cell, lose their wires
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend touched [$iterm getNet]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
-# the router loses pin access next to a new cell on nets it was not asked to touch (DRT-1231),
-# so the nets of every cell within reach of a new one are routed again too
-set reach [expr {round($eco_neighbour_um * $dbu)}]
-foreach inst $added {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach || \
-        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend touched [$iterm getNet]
-      }
-    }
-  }
-}
-foreach net [lsort -unique $touched] {
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/reports/8_eco.drc.rpt -verbose 1
+
+# the router can lose access to a pin on a net it was not asked to route (DRT-1231): that net
+# loses its wire too, and the route is tried again
+set attempt 0
+while {[catch {detailed_route -output_drc $build/reports/8_eco.drc.rpt -verbose 1} message]} {
+  incr attempt
+  if {$attempt > $eco_route_retries || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set found 0
+  foreach line [split [exec cat $build/logs/8_eco.log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        puts "route attempt $attempt: $pin lost access, [[$iterm getNet] getName] is routed again"
+        incr found
+      }
+    }
+  }
+  if {!$found} {
+    error $message
+  }
+}
 
 set file [open $build/reports/8_eco.drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
+
 set report [open $build/reports/8_eco.change.rpt a]
+puts $report "$added buffers added, $resized cells resized, [dict size $touched] nets routed again, $attempt retries"
 puts $report "router violations $markers"
 close $report
 puts [exec cat $build/reports/8_eco.change.rpt]
 if {$markers} {
   error "$markers router violations after the change"
 }
-
-estimate_parasitics -placement
-report_stage 8_eco
-report_corners 8_eco
 write_db $build/8_eco.odb

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/physical.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $build/8_route.odb
+read_db $build/8_eco.odb
 source $::env(FLOW_DIR)/liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

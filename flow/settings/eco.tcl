@@ -1,6 +1,5 @@
-set eco_delay_clock cfg_clk
-set eco_delay_buffer BUFx4_ASAP7_75t_L
-set eco_balance_margin_ps 10
-set eco_delay_limit 24
-set eco_padding_sites 2
-set eco_neighbour_um 1.0
+set eco_setup_floor_ps 2
+set eco_hold_floor_ps 3
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 10
+set eco_route_retries 3

@@ -96,8 +96,8 @@ took 30 minutes on this machine's 15 cores with other jobs running beside it.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, global placement with scan stitching, detailed placement |
 | `make cts`, `make grt` | clock tree with setup and hold repair, global route with repair |
-| `make route`, `make finish`, `make gds` | detailed route, fill and final database, GDS |
-| `make eco` | the `cfg_clk` delay ECO on the routed database, outside the chain of stages (run 07) |
+| `make route`, `make finish`, `make gds` | detailed route, the timing ECO, fill and final database, GDS |
+| `make eco` | the timing ECO on the routed database: hold and setup repair with extracted parasitics, where either misses its floor, then incremental routing |
 | `make views` | hand-off views in `build/pimc/views/`: netlist, LEF, SPEF, SDC per mode, Liberty at slow and fast |
 | `make signoff` | every stage to GDS and the views, `signoff run signoff/pimc.toml`, then the own scripts, into `build/pimc/reports/signoff_summary.txt` |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance |
