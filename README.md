@@ -9,14 +9,14 @@ per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard mac
 the project's own Yosys and OpenROAD scripts. It holds about 61,000 cells after synthesis and
 four `fakeregfile_128x64` SRAMs.
 
-![routed pimc, wires coloured by metal](runs/06_routed.png)
+![routed pimc, wires coloured by metal](runs/08_routed.png)
 
-The design is **not signed off**. Run 06 took it from RTL to GDS, and the whole sign-off run on
-it passed 27 checks and failed two: hold in the `shift` mode on the register port's crossing
-paths, and the `record` check, which needs a recorded run. Both are listed in `signoff/pending`.
-An ECO script for the shift hold, `flow/eco.tcl` (`make eco`), delays the `cfg_clk` tree at its
-root to the core tree's insertion delay; both attempts on run 06's database (run 07) stopped in
-detailed routing with DRT-1231, so the final database is still run 06's.
+The design is **not signed off**. Run 08 rebuilt it with `make signoff` from an empty build
+folder, to GDS and the hand-off views, in 125 minutes. The whole sign-off run on it passed 26
+checks. Hold in the `shift` mode missed by 3.2 ps at FF on 12 crossing paths from the core's
+held read data to the register port, which is listed in `signoff/pending`, and the `record`
+check failed only on a pending row that the recorded run made needless. The timing ECO stage
+(`flow/eco.tcl`) is the next step for the shift hold.
 
 ## RTL freeze
 
