@@ -5,7 +5,7 @@ set counts {L 0 R 0 SL 0}
 set other 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
