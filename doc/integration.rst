@@ -64,3 +64,28 @@ The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9 straps
 mesh. The static drop inside the block is held within 3% of the supply, with each SRAM drawn at
 2 mW. The top-level grid must keep its own drop within the share that is left for it, because the
 drops of the two levels add.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block into ``build/pimc/views``. Each timing model
+is written in a session with only its own corner loaded, so that the fast model does not carry
+slow clock-to-output delays.
+
+==========================  ==================================================================
+file                        contents
+==========================  ==================================================================
+``pimc.v``                  netlist of the final database, without physical-only cells
+``pimc.lef``                abstract with the signal pins, the supply pins on the M9 straps and
+                            blockages over M1 to M8
+``pimc.spef``               parasitics extracted with the kit's rules
+``pimc_func.sdc``           constraints of the ``func`` mode
+``pimc_shift.sdc``          constraints of the ``shift`` mode
+``pimc_func_slow.lib``      timing model of the ``func`` mode at SS
+``pimc_func_fast.lib``      timing model of the ``func`` mode at FF
+==========================  ==================================================================
+
+In run 09 the mean clock arrival at the registers was 235.5 ps for ``clk`` and 275.6 ps for
+``cfg_clk`` at SS, and the worst hold slack in ``shift`` mode was 7.8 ps at FF with both clock
+ports driven at the same instant. A top level that drives the two ports from the tester's shift
+clock must keep their skew at the block's edge within that margin.

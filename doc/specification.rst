@@ -437,9 +437,11 @@ The chains are stitched after global placement in serpentine order over 32 colum
 ``scan_lockup_0`` and 243 ``clk`` flip-flops. A synchronizer's first stage is always followed
 by its second. ``scan_en`` drives its 5,283 loads through a tree of its own, 256 buffers for 24
 loads each and 16 above them. In ``shift`` both clock trees come from one tester clock, so the
-``cfg_clk`` tree has to reach its registers at the core tree's insertion delay, or the hold checks
-of the register port's crossing paths fail in that mode. The routed database of run 06 does not
-meet this yet.
+hold checks of the register port's crossing paths depend on the ``cfg_clk`` tree's insertion
+delay against the core tree's. The clock tree stage delays the ``cfg_clk`` root by whole buffers
+until the worst crossing into the core and the worst one out of it are about even, and the flow
+repairs the rest of their hold with the ``shift`` mode's checks. In run 09 the ``cfg_clk``
+registers are clocked 40 ps after the core's at SS, and shift hold is met at every corner.
 
 Floorplan
 =========

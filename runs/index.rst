@@ -22,7 +22,8 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 06     1b459ef  routed        16.7       0.0         6.3   0         0    70,665      56.65%        ``06_first_routed.rst``
 07     ef5f722  ECO           --         --          --    --        --   --          --            ``07_clock_eco.rst``
 08     128d8ba  routed        16.1       0.0         -3.2  0         0    70,707      56.66%        ``08_clean_build.rst``
+09     57f67cf  ECO, routed   16.1       0.0         7.8   0         0    70,784      56.69%        ``09_timing_eco.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
-Cells count every placed instance but the taps and the macros; for runs 06 and 08 the count is
-that of global route, before fill. Hold is the worst over both modes and all corners.
+Cells count every placed instance but the taps and the macros; for runs 06, 08 and 09 the count is
+that of the routed database, before fill. Hold is the worst over both modes and all corners.
