@@ -23,12 +23,12 @@ proc utilization_line {} {
     [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area]
 }
 
-# standard cells by threshold flavour, taps and ties aside
+# standard cells by threshold flavour, taps and fill aside
 proc vt_mix_line {} {
   set counts {L 0 R 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
