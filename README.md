@@ -13,11 +13,11 @@ four `fakeregfile_128x64` SRAMs.
 
 The design is signed off at its targets: the whole `signoff run signoff/pimc.toml` on run 09's
 routed database ended in **SIGNOFF PASS** with 29 checks passed, the locked targets and the
-recorded figures compared, and no pending item. Run 08
-rebuilt every stage with `make signoff` from an empty build folder in 125 minutes and missed
-hold in the `shift` mode by 3.2 ps at FF. Run 09 took that build through the timing ECO stage,
-which added 77 hold buffers on the routed database, and then through fill, GDS, the hand-off
-views and the whole sign-off.
+recorded figures compared, and no pending item. Run 08 rebuilt every stage with `make signoff`
+from an empty build folder in 125 minutes and missed hold in the `shift` mode by 3.2 ps at FF.
+Run 09 took that build through the timing ECO stage, which added 77 hold buffers on the routed
+database, and then through fill, GDS, the hand-off views and the whole sign-off. One `make
+signoff` from an empty build folder with the timing ECO in the chain has not been run yet.
 
 ## RTL freeze
 
@@ -47,7 +47,7 @@ cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3).
 | hold in shift | 8 ps uncertainty | +9.7 ps SS, +9.4 ps TT, +7.8 ps FF | met |
 | port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass; port skew 14.3 ps | met |
 | clock tree | built, slew and skew within limits | clock slew 52.9 ps; clk 233.7 to 270.3 ps at SS, skew 36.6 ps (`make clock-report`) | met |
-| SLVT share | at most 32% of cells | 4.4% of 70,707 cells routed in run 08, taps and fill aside (`scripts/check_vt_mix.tcl`) | met |
+| SLVT share | at most 32% of cells | 4.4% of 70,784 cells on the final database, taps and fill aside (`scripts/check_vt_mix.tcl`) | met |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
 | stage balance | 55% to 100% of the period at SS | 61.8% to 98.9% at detailed placement (run 08) | met |
 | utilization | 56% | 55.40% at detailed placement, 56.69% routed | met |
