@@ -59,6 +59,22 @@ cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3).
 | mutants | as the sign-off command sets | 30 of 30 caught, 20 of 20 in control logic | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, `lock` and `record` included | met |
 
+## Open points
+
+- One `make signoff` from an empty build folder at the current commit, with the timing ECO in
+  the chain, has not been run. Run 08 ran at 128d8ba, and run 09 continued its build.
+- The timing ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again,
+  was not needed in run 09 and has not yet completed on a database that needs it.
+- The ECO extracts with the via resistances of the technology LEF, while the sign-off command
+  sets its own. Their worst setup slack agreed within 0.1 ps on runs 06 and 08, and so did the
+  worst shift-mode hold of run 08.
+- The flow times the path from the lockup latch to the first `clk` flip-flop of chain 0 against
+  a `clk` edge that shift mode does not have, so hold repair puts a few buffers there.
+- The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
+  a few cells.
+- Decap cells are not placed.
+- The bench's open points are listed in the verification document, section Known gaps.
+
 ## Layout of the repository
 
 | folder | contents |
