@@ -108,8 +108,8 @@ lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90
 through detailed placement with the constraint checks in both modes, `signoff run --early` on
 the placed database, the floorplan, Vt and fanout checks, the scan shift and four-state reset
 simulations of the placed netlist, and each own check on its bad input. `.ci/run` in a fresh clone
-at 7d15ea0, with an empty HOME, passed in 34 minutes on this machine's 15 cores, at low
-priority beside the timing ECO of run 09.
+at 079f98d, with an empty HOME, passed in 30 minutes on this machine's 15 cores, beside a
+4-thread routing run.
 
 | command | does |
 |---|---|
