@@ -64,7 +64,11 @@ cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3).
 - One `make signoff` from an empty build folder at the current commit, with the timing ECO in
   the chain, has not been run. Run 08 ran at 128d8ba, and run 09 continued its build.
 - The timing ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again,
-  was not needed in run 09 and has not yet completed on a database that needs it.
+  was not needed in run 09. In a trial on run 06's routed database with 142 hold buffers, the
+  first route stopped with DRT-1231 on the `SI` pin of run 07, the retry stripped that net, and
+  the second route passed the point where the first had stopped (205 markers after its third
+  pass). That trial was still routing when this was written, so the retry has not yet been seen
+  to finish clean.
 - The ECO extracts with the via resistances of the technology LEF, while the sign-off command
   sets its own. Their worst setup slack agreed within 0.1 ps on runs 06 and 08, and so did the
   worst shift-mode hold of run 08.
