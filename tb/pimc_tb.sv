@@ -8,7 +8,6 @@ module pimc_tb;
   localparam int ACK_TIMEOUT = 40;
   localparam int RESET_ACK_TIMEOUT = 200;
   localparam int QUIET_CYCLES = 64;
-  localparam real CFG_PERIOD = 10.0;
   localparam real CFG_OFFSET = 3.3;
 
   localparam logic [15:0] ID_ADDR = 16'h0000;
@@ -44,11 +43,32 @@ module pimc_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // cfg_clk rises 3.3 ns into its period, so its edges never meet those of clk
+  // cfg_clk first rises half a period after 3.3 ns, 0.2 ns before a clk edge at the default period.
+  // A vector case can give it another period (its P line), so that its phase to clk walks over the
+  // run, and the period is read after the first delay.
+  longint cfg_period_ps = 10000;
+
   initial begin
     #(CFG_OFFSET);
-    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+    forever #(cfg_period_ps / 2000.0) cfg_clk = ~cfg_clk;
   end
+
+  // edge times in ps, with clk rising at odd half periods
+  function automatic longint clk_ps();
+    return longint'(clk_period * 1000.0);
+  endfunction
+
+  function automatic longint cfg_edge_ps(input longint number);
+    return longint'(CFG_OFFSET * 1000.0) + (number - 1) * cfg_period_ps + cfg_period_ps / 2;
+  endfunction
+
+  function automatic longint clk_edges_until(input longint time_ps);
+    return (time_ps + clk_ps() / 2) / clk_ps();
+  endfunction
+
+  function automatic longint next_clk_gap_ps(input longint time_ps);
+    return clk_ps() - (time_ps + clk_ps() / 2) % clk_ps();
+  endfunction
 
   // design under test
   logic        rst_n = 1'b0;
@@ -159,11 +179,58 @@ module pimc_tb;
   longint best_start = 0;
   longint best_length = 0;
 
+  // COEF_FREEZE at the core after each edge, from the landing edges of the bench's CONTROL writes
+  typedef struct {
+    longint landing;
+    logic   value;
+  } control_write_t;
+
+  control_write_t control_writes[$];
+  logic   freeze_level = 1'b0;
+  logic   freeze_after [64] = '{default: 1'b0};
+  bit     reset_at [64] = '{default: 1'b0};
+  bit     sample_at [64] = '{default: 1'b0};
+  longint freeze_windows = 0;
+
+  // The update of a sample read at R passes the freeze checks after edges R+20 (issue) and R+24
+  // (commit). A freeze that is high after one of the edges R+21 to R+23 and low again after R+24
+  // would be the only input on which the stage 22 to 24 checks could decide, so it fails every run.
+  task automatic check_freeze_window();
+    longint accepted;
+    longint read;
+    bit     reset_seen;
+    accepted = cycle - 27;
+    read = accepted + 2;
+    if (accepted < 3 || !sample_at[accepted % 64])
+      return;
+    reset_seen = 0;
+    for (longint at = accepted; at <= cycle; at++)
+      reset_seen |= reset_at[at % 64];
+    if (reset_seen)
+      return;
+    freeze_windows += 1;
+    if (!freeze_after[(read + 20) % 64] && !freeze_after[(read + 24) % 64] &&
+        (freeze_after[(read + 21) % 64] || freeze_after[(read + 22) % 64] || freeze_after[(read + 23) % 64]))
+      fail($sformatf("COEF_FREEZE high after an edge from R+21 to R+23 and low after R+24 of the sample accepted at edge %0d: the freeze checks of stages 22 to 24 decide",
+                     accepted));
+  endtask
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     core_reset_edge = !rst_seen2;
     rst_seen2 = rst_seen1;
     rst_seen1 = rst_n;
+
+    if (core_reset_edge) begin
+      freeze_level = 1'b0;
+    end else if (control_writes.size() != 0 && control_writes[0].landing <= cycle) begin
+      freeze_level = control_writes[0].value;
+      void'(control_writes.pop_front());
+    end
+    freeze_after[cycle % 64] = freeze_level;
+    reset_at[cycle % 64] = core_reset_edge;
+    sample_at[cycle % 64] = rx_tvalid === 1'b1 && !core_reset_edge;
+    check_freeze_window();
 
     if (core_reset_edge) begin
       core_judging = 1;
@@ -266,8 +333,17 @@ module pimc_tb;
   int     ack_latency_max = 0;
   longint cfg_edge_clk_cycle = 0;
   longint request_clk_cycle = 0;
+  longint request_cfg_cycle = 0;
+  logic   request_held = 1'b0;
+  int     phase_hits [10] = '{default: 0};
+  longint gap_min_ps = 1000000;
+  longint gap_max_ps = 0;
 
   always @(posedge cfg_clk) begin
+    real    now_ns;
+    longint now_ps;
+    longint gap_ps;
+    int     tenth;
     cfg_cycle = cfg_cycle + 1;
     cfg_edge_clk_cycle = cycle;
     cfg_reset_edge = !cfg_seen2;
@@ -275,9 +351,33 @@ module pimc_tb;
     cfg_seen1 = cfg_rst_n;
     req_before = req_at_edge;
     req_at_edge = csr_req;
+
+    // every access lands on the third clk edge after the cfg_clk edge that first samples csr_req
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    gap_ps = next_clk_gap_ps(now_ps);
+    if (now_ps != cfg_edge_ps(cfg_cycle) || clk_edges_until(now_ps) != cycle)
+      fail($sformatf("cfg_clk edge %0d at %0d ps after %0d clk edges, not where the bench predicts it",
+                     cfg_cycle, now_ps, cycle));
     if (req_at_edge && !req_before) begin
+      if (gap_ps == clk_ps())
+        fail("a cfg_clk edge that samples csr_req meets a clk edge");
       ack_rises = 0;
       request_clk_cycle = cycle;
+      request_cfg_cycle = cfg_cycle;
+      tenth = int'((gap_ps - 1) * 10 / clk_ps());
+      phase_hits[tenth] = phase_hits[tenth] + 1;
+      gap_min_ps = gap_ps < gap_min_ps ? gap_ps : gap_min_ps;
+      gap_max_ps = gap_ps > gap_max_ps ? gap_ps : gap_max_ps;
+    end
+
+    // CONTROL writes as the core takes them, for the freeze window check
+    if (cfg_reset_edge) begin
+      request_held = 1'b0;
+    end else begin
+      if (csr_req === 1'b1 && !request_held && csr_we === 1'b1 && csr_addr === CONTROL_ADDR)
+        control_writes.push_back('{landing: cycle + 3, value: csr_wdata[0]});
+      request_held = csr_req;
     end
     if (cfg_reset_edge) begin
       cfg_judging = 1;
@@ -411,6 +511,7 @@ module pimc_tb;
       fail($sformatf("%0d beats missing at the end, first for %s", pending.size(), beat_text(pending[0])));
     $display("%s: %0d beats checked, %0d register accesses (csr_ack after %0d to %0d cfg_clk cycles), %0d clk cycles",
              test_name, beats_seen, accesses, ack_latency_min, ack_latency_max, cycle);
+    $display("freeze window checked at %0d receive samples", freeze_windows);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -471,6 +572,11 @@ module pimc_tb;
           fail($sformatf("%s:%0d: unparsed line", path, line_number));
         s.address = address[15:0];
         s.data = data;
+      end else if (s.kind == "P") begin
+        if ($sscanf(line, "P %d", count) != 1 || stim.size() != 0 || count == 0 || count[0] || $realtime != 0)
+          fail($sformatf("%s:%0d: a P line gives an even cfg_clk period in ps ahead of every command", path, line_number));
+        cfg_period_ps = count;
+        continue;
       end else if (s.kind == "A") begin
         if (line.len() > 2 || (line.len() == 2 && line.getc(1) != "\n"))
           fail($sformatf("%s:%0d: unparsed line", path, line_number));
@@ -569,20 +675,19 @@ module pimc_tb;
 
   // the request synchronizer's first stage samples at the first clk edge after the cfg_clk edge that
   // takes csr_req, so the core performs the access at the third
-  int  cfg_ratio = 0;
-  bit  in_flight_busy = 0;
+  bit in_flight_busy = 0;
 
-  task automatic access_in_flight(input stim_t s, input longint landing);
+  task automatic access_in_flight(input stim_t s, input longint target, input longint landing);
     logic [31:0] data;
     do
-      @(posedge cfg_clk);
-    while (cycle + cfg_ratio < landing - 3);
-    if (cycle + cfg_ratio != landing - 3)
+      @(negedge cfg_clk);
+    while (cfg_cycle < target - 2);
+    if (cfg_cycle != target - 2)
       fail($sformatf("%s %h planned for clk edge %0d cannot be requested in time", s.kind, s.address, landing));
     csr_raise(s.kind == "w", s.address, s.data, data, 1'b1);
-    if (request_clk_cycle + 3 != landing)
-      fail($sformatf("csr_req for %s %h taken after clk edge %0d, planned after edge %0d", s.kind, s.address,
-                     request_clk_cycle, landing - 3));
+    if (request_cfg_cycle != target || request_clk_cycle + 3 != landing)
+      fail($sformatf("csr_req for %s %h taken at cfg_clk edge %0d after clk edge %0d, planned at %0d after edge %0d",
+                     s.kind, s.address, request_cfg_cycle, request_clk_cycle, target, landing - 3));
     if (s.kind == "r" && data !== s.data)
       fail($sformatf("r %h at clk edge %0d: expected %h, got %h", s.address, landing, s.data, data));
     csr_lower();
@@ -597,23 +702,22 @@ module pimc_tb;
     end
   endtask
 
-  // idle until some cfg_clk edge comes three clk edges before the landing edge, then start the request
+  // idle until a coming cfg_clk edge lies three clk edges before the landing edge, then request there
   task automatic align_in_flight(input stim_t s, input stim_t access);
+    longint target;
     longint start;
     longint landing;
-    cfg_ratio = int'(CFG_PERIOD / clk_period);
-    if (cfg_ratio * clk_period != CFG_PERIOD)
-      fail($sformatf("accesses in flight need cfg_clk at a whole number of clk periods, not %0.3f ns", clk_period));
     @(negedge clk);
     drive_idle();
     stim_counted = 0;
-    start = cfg_edge_clk_cycle + 2 * cfg_ratio + 3 - s.count;
-    while (start < cycle + 2)
-      start += cfg_ratio;
-    landing = start + s.count;
+    target = cfg_cycle + 3;
+    while (clk_edges_until(cfg_edge_ps(target)) + 3 - s.count < cycle + 2)
+      target += 1;
+    landing = clk_edges_until(cfg_edge_ps(target)) + 3;
+    start = landing - s.count;
     in_flight_busy = 1;
     fork
-      access_in_flight(access, landing);
+      access_in_flight(access, target, landing);
     join_none
     while (cycle + 2 < start) begin
       @(negedge clk);
@@ -641,9 +745,9 @@ module pimc_tb;
       else if (stim[i].kind == "Q")
         budget += stim[i].count;
       else if (stim[i].kind == "A")
-        budget += QUIET_CYCLES + 3 * CFG_PERIOD / clk_period;
+        budget += QUIET_CYCLES + 4 * cfg_period_ps / 1000.0 / clk_period;
       else
-        budget += QUIET_CYCLES + 2 * ACK_TIMEOUT * CFG_PERIOD / clk_period;
+        budget += QUIET_CYCLES + 2 * ACK_TIMEOUT * cfg_period_ps / 1000.0 / clk_period;
     end
     set_watchdog(2.0 * (budget + 1000) * clk_period + 2000.0);
 
@@ -707,6 +811,19 @@ module pimc_tb;
                      expect_lines.size(), expect_lines[0].stim_index));
     if (beats_seen != expect_total)
       fail($sformatf("%0d beats seen, %0d expected", beats_seen, expect_total));
+
+    // a period of no whole number of clk periods must have walked the request across the clk period
+    if (cfg_period_ps % clk_ps() != 0) begin
+      int phases;
+      phases = 0;
+      foreach (phase_hits[i])
+        if (phase_hits[i] != 0)
+          phases += 1;
+      $display("cfg_clk period %0d ps: csr_req sampled %0d to %0d ps before the next clk edge, in %0d of 10 tenths of the clk period",
+               cfg_period_ps, gap_min_ps, gap_max_ps, phases);
+      if (phases != 10)
+        fail($sformatf("requests sampled in only %0d of 10 tenths of the clk period", phases));
+    end
 
     if (test_name == "workload") begin
       if (best_length == 0)
@@ -1347,6 +1464,31 @@ module pimc_tb;
     wait_clk(60);
   endtask
 
+  // A bad input for the freeze window check, outside the register port's limits: cfg_clk near the
+  // clk rate and a second request raised without waiting for csr_ack, so COEF_FREEZE is high for
+  // about two clk cycles in full-rate traffic. Not a sign-off run, and it must end in BENCH FAIL.
+  task automatic run_fault_freeze_pulse();
+    start_up(1'b1);
+    cfg_judging = 0;
+    set_traffic(1, 1);
+    wait_clk(200);
+    @(negedge cfg_clk);
+    csr_we = 1'b1;
+    csr_addr = CONTROL_ADDR;
+    csr_wdata = 32'h0000_0001;
+    csr_req = 1'b1;
+    @(negedge cfg_clk);
+    csr_req = 1'b0;
+    csr_wdata = 32'h0000_0000;
+    @(negedge cfg_clk);
+    csr_req = 1'b1;
+    @(negedge cfg_clk);
+    csr_req = 1'b0;
+    wait_clk(100);
+    set_traffic(0, 0);
+    fail("the short freeze pulse passed the freeze window check");
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -1354,7 +1496,12 @@ module pimc_tb;
       clk_period = 1.0;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test given");
-    if (test_name == "csr_reset" || test_name == "core_reset_csr" || test_name == "freeze_directed") begin
+    if (test_name == "fault_freeze_pulse") begin
+      cfg_period_ps = 1120;
+      directed = 1;
+      set_watchdog(400000.0 * clk_period);
+      run_fault_freeze_pulse();
+    end else if (test_name == "csr_reset" || test_name == "core_reset_csr" || test_name == "freeze_directed") begin
       directed = 1;
       set_watchdog(400000.0 * clk_period);
       if (test_name == "csr_reset")
