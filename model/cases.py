@@ -452,6 +452,11 @@ def lead():
         lead_write_at_recentre(case, branches, shift, recentres)
         case.read(ADDR_STATUS)
         case.read(ADDR_LEAD[0])
+    case.comment('lead write in flight at and one edge after a re-centring of branch 1')
+    for shift, recentres in ((1, 2), (2, 2)):
+        lead_write_at_recentre(case, branches, shift, recentres, branch=1)
+        case.read(ADDR_STATUS)
+        case.read(ADDR_LEAD[1])
     return case, branches
 
 
@@ -488,17 +493,17 @@ def status_clear_at_error(case, branches, later):
     assert case.model.events['lead_error'] == errors + 1
 
 
-def lead_write_at_recentre(case, branches, shift, recentres, length=24):
-    # a write of the lead unaligns branch 0, so its first sample re-centres one edge after it is taken
-    lead = case.model.lead[0]
-    case.write(ADDR_LEAD[0], lead)
+def lead_write_at_recentre(case, branches, shift, recentres, length=24, branch=0):
+    # a write of the lead unaligns the branch, so its first sample re-centres one edge after it is taken
+    lead = case.model.lead[branch]
+    case.write(ADDR_LEAD[branch], lead)
     case.align()
     before = case.model.events['recentre']
     for cycle in range(length):
-        tx, rx = pair(branches, 0)
-        write = (ADDR_LEAD[0], lead + 8) if cycle == shift else None
+        tx, rx = pair(branches, branch)
+        write = (ADDR_LEAD[branch], lead + 8) if cycle == shift else None
         case.clock(tx=tx, rx=rx, write=write)
-    branches[0].set_lead(lead + 8)
+    branches[branch].set_lead(lead + 8)
     assert case.model.events['recentre'] - before == recentres, 'lead write %d edges after a sample' % shift
 
 
@@ -533,6 +538,22 @@ def rate(kp=5, ki=11, true_ppm=60):
     setting_in_traffic(case, branches, rng, written, correlating, lambda model: (model.integ, model.corr))
     case.read_loop()
     case.write(ADDR_RATE_GAIN, gains(kp, ki))
+
+    case.comment('NOMINAL_STEP written in flight at R-2 and R-1 of a lone sample')
+    restore = case.model.nominal
+    for stage in (-2, -1):
+        b = stage % 2
+        access_at_lone_sample(case, [pair(branches, b)], (ADDR_NOMINAL_STEP, NOMINAL + (NOMINAL >> 1)),
+                              stage, -2, lambda model, b=b: (model.integ[b], model.corr[b]))
+        case.read(ADDR_CORR[b])
+        case.read(ADDR_INTEG[b])
+        case.write(ADDR_NOMINAL_STEP, restore)
+        for branch in branches:
+            branch.base = None
+            branch.rx_count = 0
+        case.write(ADDR_LEAD[b], case.model.lead[b])
+    full_rate(case, branches, rng, 300)
+    case.read_loop()
     return case, branches
 
 
@@ -769,6 +790,37 @@ def freeze():
     case.comment('coefficient reads in flight at a commit and one edge after it')
     for shift in (0, -1):
         coefficient_read_at_commit(case, branches, rng, shift)
+
+    case.comment('COEF_FREEZE cleared in flight at R+14 and R+15 of a lone sample')
+    for stage in (14, 15):
+        # the lone update must go to term 0, because that of term 1 rounds to zero at this level
+        b = stage % 2
+        while case.model.counter[b] // case.model.taps != 0:
+            tx, rx = pair(branches, b)
+            case.clock(tx=tx, rx=rx)
+            case.quiet(30)
+        case.write(ADDR_CONTROL, 1)
+        access_at_lone_sample(case, [pair(branches, b)], (ADDR_CONTROL, 0), stage, 14,
+                              lambda model, b=b: model.coef[b])
+        branch_coefficients(case, b)
+    case.comment('RATE_FREEZE set in flight at R+23 and R+24 of a lone correlated sample')
+    for stage in (23, 24):
+        b = stage % 2
+        access_at_lone_sample(case, [pair(branches, b)], (ADDR_CONTROL, 2), stage, 23,
+                              lambda model, b=b: (model.integ[b], model.corr[b]))
+        case.read(ADDR_CORR[b])
+        case.read(ADDR_INTEG[b])
+        case.write(ADDR_CONTROL, 0)
+        full_rate(case, branches, rng, 40)
+    case.comment('RATE_FREEZE cleared in flight at R+20 and R+21 of the first of two samples of a branch')
+    for stage in (20, 21):
+        b = stage % 2
+        case.write(ADDR_CONTROL, 2)
+        inputs = [pair(branches, b)] + [(None, None)] * 29 + [pair(branches, b)]
+        access_at_lone_sample(case, inputs, (ADDR_CONTROL, 0), stage, 20,
+                              lambda model, b=b: (model.integ[b], model.corr[b]))
+        case.read(ADDR_CORR[b])
+        case.read(ADDR_INTEG[b])
     return case, branches
 
 
@@ -915,6 +967,24 @@ def setting_at_lone_sample(case, branches, b, stage, write, observe):
     assert taken != missed, '%04x written at R+%d: taken and missed look alike' % (write[0], stage)
     assert observe(settled(case.model)) == (taken if stage <= SETTING_EDGE else missed), (
         '%04x written at R+%d: outcome of neither edge' % (write[0], stage))
+
+
+def access_at_lone_sample(case, inputs, write, stage, last, observe):
+    # inputs[0] holds the sample read at R and the write lands at edge R+stage. A write at R+last is
+    # the last one to reach the sample, so the same write one edge later must give another outcome.
+    case.align()
+    start = copy.deepcopy(case.model)
+    read = start.edge + Pimc.AT_READ
+    at = read + stage - start.edge
+    assert at >= 0, 'write before the sample'
+    inputs = inputs + [(None, None)] * (at + 1 - len(inputs))
+    for index, (tx, rx) in enumerate(inputs):
+        case.clock(tx=tx, rx=rx, write=write if index == at else None)
+    taken = observe(replay(start, inputs, write, read + last))
+    missed = observe(replay(start, inputs, write, read + last + 1))
+    assert taken != missed, '%04x written at R+%d: taken and missed look alike' % (write[0], last)
+    assert observe(settled(case.model)) == (taken if stage <= last else missed), (
+        '%04x written at R%+d: outcome of neither edge' % (write[0], stage))
 
 
 def setting_in_traffic(case, sources, rng, write, ready, observe, delay=40, length=100):
