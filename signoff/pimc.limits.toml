@@ -72,3 +72,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18850.0
