@@ -125,8 +125,8 @@ proc build_outline {die_width die_height} {
 }
 
 # first pass measures the taps, second pass includes them
-lassign [outline_for $placed_area] die_width die_height
-build_outline $die_width $die_height
+lassign [outline_for $placed_area] derived_width derived_height
+build_outline $derived_width $derived_height
 set tap_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {
@@ -142,7 +142,11 @@ dict for {branch banks} [find_macros] {
     $inst setPlacementStatus NONE
   }
 }
-lassign [outline_for [expr {$placed_area + $tap_area}]] die_width die_height
+lassign [outline_for [expr {$placed_area + $tap_area}]] derived_width derived_height
+puts [format "outline derived from the area: die %.3f x %.3f um" $derived_width $derived_height]
+
+# the outline is frozen; the derivation above is only reported beside it
+lassign $frozen_die die_width die_height
 build_outline $die_width $die_height
 
 # pins by side, in bus order along the edge
@@ -210,6 +214,7 @@ set report [open $build/reports/2_floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $report [format "frozen outline; derived from the area: die %.3f x %.3f um" $derived_width $derived_height]
 puts $report [format "taps %.1f um2, scan flip-flops %d" $tap_area $swapped]
 dict for {branch banks} [find_macros] {
   dict for {bank inst} $banks {

@@ -24,6 +24,12 @@ set height [um [$die dy]]
 if {abs($height - $width / $aspect_ratio) > $row_height} {
   fail [format "outline %.3f x %.3f um is not %.1f:1 within a row" $width $height $aspect_ratio]
 }
+foreach {what box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set size [list [um [$box dx]] [um [$box dy]]]
+  if {abs([lindex $size 0] - [lindex $frozen 0]) > 0.0005 || abs([lindex $size 1] - [lindex $frozen 1]) > 0.0005} {
+    fail [format "%s %.3f x %.3f um is not the frozen %.3f x %.3f um" $what {*}$size {*}$frozen]
+  }
+}
 
 # utilization
 set used 0.0
@@ -165,14 +171,19 @@ foreach bterm [$block getBTerms] {
 }
 
 # signal wires and the flow's layer settings
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [string range [[$shape getTechLayer] getName] 1 end] > $top_signal} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      if {[string range $layer 1 end] > $top_signal} {
+        fail "net [$net getName] is routed on $layer"
+        break
+      }
     }
   }
 }

@@ -3,6 +3,8 @@ set aspect_ratio 1.6
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.35
+set frozen_die {173.664 108.540}
+set frozen_core {170.964 105.840}
 set placement_growth 1.09
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_tie_fanout 16
