@@ -48,5 +48,30 @@ foreach inst [$block getInsts] {
 }
 set report [open $build/reports/9_final.rpt a]
 puts $report [format "free row area %.3f um2" $free]
+
+# repeaters between each lockup latch and the scan input it drives
+foreach latch [$block getInsts] {
+  if {[[$latch getMaster] getName] ne $lockup_latch_master} {
+    continue
+  }
+  set net [[$latch findITerm Q] getNet]
+  set repeaters 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      break
+    }
+    incr repeaters
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  puts $report [format "lockup latch %s drives %s through %d repeaters" [$latch getName] \
+    [join [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] " "] $repeaters]
+}
 close $report
-puts [format "free row area %.3f um2" $free]
+puts [exec tail -2 $build/reports/9_final.rpt]
