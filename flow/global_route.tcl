@@ -1,4 +1,4 @@
-foreach stage {common synth floorplan pdn place cts route} {
+foreach stage {common synth floorplan pdn place cts route finish} {
   source $::env(FLOW_DIR)/settings/$stage.tcl
 }
 source $::env(FLOW_DIR)/report.tcl
@@ -28,6 +28,7 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
 detailed_placement
+source $::env(FLOW_DIR)/decap.tcl
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt

@@ -11,16 +11,19 @@ proc utilization_line {} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set cells 0.0
   set macros 0.0
+  set decap 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macros [expr {$macros + [master_area $master]}]
+    } elseif {[string match DECAP* [$master getName]]} {
+      set decap [expr {$decap + [master_area $master]}]
     } elseif {[$master getType] ni {CORE_SPACER}} {
       set cells [expr {$cells + [master_area $master]}]
     }
   }
-  return [format "utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2)" \
-    [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area]
+  return [format "utilization %.2f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2); decap %.1f um2 (%.2f%%)" \
+    [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area $decap [expr {100.0 * $decap / $core_area}]]
 }
 
 # standard cells by threshold flavour, taps and fill aside

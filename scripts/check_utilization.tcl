@@ -12,9 +12,14 @@ if {$core_area <= 0} {
 }
 
 set used 0.0
+set decap 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+  if {[string match DECAP* [$master getName]]} {
+    set decap [expr {$decap + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]]} {
     continue
   }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -22,6 +27,6 @@ foreach inst [$block getInsts] {
 
 set measured [expr {100.0 * $used / $core_area}]
 set verdict [expr {abs($measured - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "%s: utilization %.2f%% (target %.1f%% within %.1f points; cells, taps and macros %.1f um2 over core %.1f um2)" \
-  $verdict $measured $target $tolerance $used $core_area]
+puts [format "%s: utilization %.2f%% (target %.1f%% within %.1f points; cells, taps and macros %.1f um2 over core %.1f um2; decap %.1f um2 apart)" \
+  $verdict $measured $target $tolerance $used $core_area $decap]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,6 +1,4 @@
 # fill of each flavour, since a gap takes the implant of the cells beside it
-# decap cells are left out: placed after routing, their first-metal shapes can break spacing
-# to the router's pin vias, and the router cannot move them
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules $platform_dir/rcx_patterns.rules
