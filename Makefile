@@ -29,7 +29,7 @@ PDN_INPUTS := $(B)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON) $(S)/synth.tcl 
 GPL_INPUTS := $(B)/3_pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_INPUTS)
 DPL_INPUTS := $(B)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(SDC_INPUTS)
 CTS_INPUTS := $(B)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC_INPUTS)
-GRT_INPUTS := $(B)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(SDC_INPUTS)
+GRT_INPUTS := $(B)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(SDC_INPUTS)
 ROUTE_INPUTS := $(B)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(SDC_INPUTS)
 ECO_INPUTS := $(B)/8_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(S)/eco.tcl $(SDC_INPUTS)
 FINISH_INPUTS := $(B)/8_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/physical.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(SDC_INPUTS)
@@ -149,6 +149,20 @@ stage-balance:
 	  { grep -E "^(FAIL|[0-9]|stage)" $(B)/reports/stage_balance.txt || tail -5 $(B)/reports/stage_balance.txt; exit 1; }
 	@grep -E "^(PASS|[0-9]|stage)" $(B)/reports/stage_balance.txt
 
+# the same checks on the final database; stage balance with its extracted parasitics and
+# propagated clocks, and the stage-balance and fanout reports as hand-off views
+.PHONY: final-checks stage-balance-final
+final-checks: $(B)/views/done
+	make --no-print-directory check-utilization check-vt check-floorplan check-fanout stage-balance-final PLACED=$(FINAL_DB)
+	@cp $(B)/reports/check_fanout.txt $(B)/views/fanout.txt
+	@cp $(B)/reports/stage_balance_final.txt $(B)/views/stage_balance.txt
+
+stage-balance-final:
+	@CHECK_INPUT=$(FINAL_DB) CHECK_SDC=constraints/pimc_func.sdc CHECK_SPEF=$(FINAL_SPEF) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/report_stage_balance.tcl > $(B)/reports/stage_balance_final.txt 2>&1 || \
+	  { grep -E "^(FAIL|[0-9]|stage|timing)" $(B)/reports/stage_balance_final.txt || tail -5 $(B)/reports/stage_balance_final.txt; exit 1; }
+	@grep -E "^(PASS|[0-9]|stage|timing)" $(B)/reports/stage_balance_final.txt
+
 # each check must fail on its bad case
 CASES := tests/cases/checks
 check-cases:
@@ -162,6 +176,11 @@ check-cases:
 	  grep -q "^FAIL" /tmp/pimc_case.$$$$ || { echo "$$1 crashed on $$2"; tail -5 /tmp/pimc_case.$$$$; exit 1; }; \
 	  echo "$$1 on $$2: $$(grep '^FAIL' /tmp/pimc_case.$$$$)"; \
 	done; rm -f /tmp/pimc_case.*
+	@if CHECK_INPUT=$(CASES)/floorplan_grown.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > /tmp/pimc_grown.$$$$ 2>&1; then \
+	  echo "check_floorplan passed on floorplan_grown.def"; exit 1; fi; \
+	grep -q "^  die .* is not the frozen" /tmp/pimc_grown.$$$$ || { echo "check_floorplan did not name the outline"; tail -5 /tmp/pimc_grown.$$$$; exit 1; }; \
+	echo "check_floorplan on $(CASES)/floorplan_grown.def: $$(grep 'is not the frozen' /tmp/pimc_grown.$$$$ | head -1 | sed 's/^ *//')"; \
+	rm -f /tmp/pimc_grown.$$$$
 	@SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/scan_small.tsv | tail -1
 	@for chains in scan_small_length scan_small_order; do \
 	  if SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/$$chains.tsv \
@@ -183,7 +202,13 @@ test-function:
 test-coverage:
 	COVERAGE_BUILD=build/coverage tb/coverage.sh
 
-test-flow: $(B)/5_dpl.odb
+# the checks on the placed design run side by side, two threads each
+FLOW_CHECKS := test-flow-constraints test-flow-early test-flow-placed test-flow-gates check-cases
+.PHONY: $(FLOW_CHECKS)
+test-flow: $(B)/5_dpl.odb $(B)/5_dpl.v
+	$(MAKE) --no-print-directory -j5 --output-sync=target $(FLOW_CHECKS) THREADS=2
+
+test-flow-constraints:
 	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
 	  CHECK_INPUT=$(B)/5_dpl.odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
 	    { grep -E "^(FAIL|  )" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; exit 1; }; \
@@ -194,13 +219,18 @@ test-flow: $(B)/5_dpl.odb
 	@grep -q "constraint:.*tx_tready" $(B)/reports/check_constraints_unmatched.txt || \
 	  { echo "check_constraints did not name the unmatched port"; tail -5 $(B)/reports/check_constraints_unmatched.txt; exit 1; }
 	@echo "check_constraints on unmatched.sdc: FAIL as expected"
-	signoff run signoff/pimc.toml --early $(B)/5_dpl.odb -j $(THREADS)
-	$(MAKE) check-floorplan check-vt check-fanout PLACED=$(B)/5_dpl.odb
-	$(MAKE) scan-shift reset-x FINAL_NETLIST=$(B)/5_dpl.v
+
+test-flow-early:
+	signoff run signoff/pimc.toml --early $(B)/5_dpl.odb -j $(THREADS) --out build/signoff/early
+
+test-flow-placed:
+	make --no-print-directory check-floorplan check-vt check-fanout PLACED=$(B)/5_dpl.odb
+
+test-flow-gates:
+	make --no-print-directory scan-shift reset-x FINAL_NETLIST=$(B)/5_dpl.v
 	@if RESET_BUILD=build/reset-x/early RESET_X_FAULT=early-core-release scripts/reset_x.sh $(B)/5_dpl.v \
 	    > $(B)/reports/reset_x_early.txt 2>&1; then echo "reset_x passed with an early core release"; exit 1; fi
 	@echo "reset_x with an early core release: $$(tail -1 $(B)/reports/reset_x_early.txt)"
-	$(MAKE) check-cases
 
 # placement picture, cells of each unit in their own colour
 IMAGE_DB ?= $(B)/5_dpl.odb
@@ -272,7 +302,7 @@ signoff: $(B)/9_final.gds $(B)/9_final.v views
 	  [ $$result = PASS ] || failed=$$((failed + 1)); \
 	  { echo "$$result  $$name"; grep -E "$${pattern:-.}" $(B)/reports/signoff_$$name.txt | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
 	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	run checks make --no-print-directory checks PLACED=$(B)/5_dpl.odb; \
+	lines=30 run final-checks make --no-print-directory final-checks; \
 	lines=14 run clock-report make --no-print-directory clock-report; \
 	run scan-shift make --no-print-directory scan-shift; \
 	run reset-x make --no-print-directory reset-x; \

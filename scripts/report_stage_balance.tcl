@@ -1,9 +1,23 @@
 source [file dirname [info script]]/load_design.tcl
 read_timing_views
+
+# a routed database is timed with its extracted parasitics and propagated clocks
+set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
-if {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED)} {
+if {$routed} {
+  if {![file exists $::env(CHECK_SPEF)]} {
+    puts "FAIL: stage balance: $::env(CHECK_SPEF) does not exist"
+    exit 1
+  }
+  read_spef $::env(CHECK_SPEF)
+  puts "timing: SS, parasitics from $::env(CHECK_SPEF), propagated clocks"
+} elseif {[info exists ::env(CHECK_PLACED)] && $::env(CHECK_PLACED)} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
+  puts "timing: SS, placement parasitics, ideal clocks"
 }
 
 source [file dirname [info script]]/../flow/settings/common.tcl
@@ -34,7 +48,7 @@ if {[info exists ::env(CHECK_STAGES)]} {
 }
 set last [expr {$chain_stages ? $chain_stages : [tcl::mathfunc::max {*}[dict keys $stages]]}]
 set failures 0
-puts [format "%-6s %-9s %-10s %-8s %s" stage registers "slack ps" "period" "worst path from"]
+puts [format "%-6s %-9s %-10s %-9s %-8s %s" stage registers "slack ps" "used ps" "period" "worst path from"]
 for {set stage 1} {$stage <= $last} {incr stage} {
   if {![dict exists $stages $stage]} {
     puts [format "stage%02d no registers" $stage]
@@ -55,7 +69,8 @@ for {set stage 1} {$stage <= $last} {incr stage} {
   if {$mark ne ""} {
     incr failures
   }
-  puts [format "%02d     %-9d %-10.1f %6.1f%%  %s%s" $stage [llength [dict get $stages $stage]] $slack $used $start $mark]
+  puts [format "%02d     %-9d %-10.1f %-9.1f %6.1f%%  %s%s" $stage [llength [dict get $stages $stage]] $slack \
+    [expr {$period - $slack}] $used $start $mark]
 }
 
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
