@@ -191,13 +191,12 @@ class Pimc:
             self.issue(sample)
             self.correlate(sample)
 
-        # updates in flight are dropped by a freeze set after any edge from R+21 to R+24
+        # an update in flight is dropped at its commit by a freeze set after edge R+24
         if self.coef_freeze:
-            for offset in range(self.AT_ISSUE + 1, self.AT_COMMIT + 1):
-                sample = self.flight.get(edge - offset)
-                if sample:
-                    sample.product = None
-                    sample.update = None
+            sample = self.flight.get(edge - self.AT_COMMIT)
+            if sample:
+                sample.product = None
+                sample.update = None
         if self.rate_freeze:
             for offset in range(self.AT_ISSUE + 1, self.AT_LOOP + 1):
                 sample = self.flight.get(edge - offset)

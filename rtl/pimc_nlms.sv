@@ -180,6 +180,8 @@ module pimc_nlms
   logic               stage23_valid;
   logic               stage24_valid;
 
+  // An update in stages 22 to 24 is dropped by the freeze check at the commit alone. A freeze
+  // always lasts longer than those three cycles, because it takes two register accesses.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage21_valid <= 1'b0;
@@ -188,9 +190,9 @@ module pimc_nlms
       stage24_valid <= 1'b0;
     end else begin
       stage21_valid <= stage20_valid && stage20_window_valid && stage20_update_taken && !coef_freeze;
-      stage22_valid <= stage21_valid && !coef_freeze;
-      stage23_valid <= stage22_valid && !coef_freeze;
-      stage24_valid <= stage23_valid && !coef_freeze;
+      stage22_valid <= stage21_valid;
+      stage23_valid <= stage22_valid;
+      stage24_valid <= stage23_valid;
     end
   end
 
