@@ -3,7 +3,8 @@ Design review
 =====================
 
 The plan was reviewed before any design work by reading and hand calculation, without running a
-flow. A second reading of the plan against the requirements added the cases C1 to C6. Each row
+flow. A second reading of the plan against the requirements added the cases C1 to C6. The cases C7
+to C9 come from the known gaps of the verification document, after RTL freeze. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -68,4 +69,21 @@ C5      high      A window was marked valid once the branch had     A window is 
 C6      medium    The outcome of a request held high across a       ``csr_req`` high after the reset starts a new    ``csr_reset`` run
                   register port reset was undefined, so the         access, which is acknowledged, and an
                   requester and the block could deadlock.           interrupted write may be performed twice.
+C7      medium    Every register access landed on the third         Five vector cases run ``cfg_clk`` at 10.04 or    ``lead``, ``rate``, ``saturation``,
+                  ``clk`` edge after its ``cfg_clk`` edge, at one   9.96 ns, so the sampling edge walks across the   ``lowpower`` and ``freeze`` runs
+                  fixed phase of ``cfg_clk`` to ``clk``. No test    ``clk`` period, and the bench fails unless
+                  showed an access at another phase of the          every tenth of it is seen. The interface lists
+                  asynchronous ``cfg_clk``, and no document said    the outcomes that move by one edge.
+                  which outcomes move when the synchronizer takes
+                  one more edge.
+C8      medium    The edge at which ``NOMINAL_STEP`` takes effect   ``NOMINAL_STEP`` is taken after edge R-2 of a    ``rate`` and ``freeze`` runs
+                  was not specified, and ``COEF_FREEZE`` cleared,   sample, as the RTL does it. Each of the four is
+                  ``RATE_FREEZE`` set and cleared and               written in flight at its last edge that reaches
+                  ``NOMINAL_STEP`` written in flight were never     a lone sample and at the edge after it.
+                  run.
+C9      low       The freeze checks at stages 22 to 24 of the       The three checks are removed, and the checks at  freeze window check in every run,
+                  update pipeline change an outcome only for a      the issue and at the commit stay. The bench      ``fault_freeze_pulse`` as its bad input
+                  freeze of at most three ``clk`` cycles, and two   fails any run with a freeze that the removed
+                  register accesses are at least 80 cycles apart,   checks would have seen.
+                  so the checks were cells with no function.
 ======  ========  ================================================  ===============================================  ==========================================

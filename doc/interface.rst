@@ -71,8 +71,11 @@ registers and read-only fields are ignored.
 The core performs each access at one ``clk`` edge, the third after the ``cfg_clk`` edge at which
 the block first samples ``csr_req`` high, because the request crosses through a two-flip-flop
 synchronizer. When the first ``clk`` edge after that ``cfg_clk`` edge comes too close to it for
-the synchronizer to resolve, the access moves to the fourth edge. A write takes effect at the edge
-of its access, and a read returns the registers as they stood before that edge. An access that
+the synchronizer to resolve, the access moves to the fourth edge. Because ``cfg_clk`` is
+asynchronous to ``clk``, the requester knows the edge of an access against the streams only to
+within that one edge. The outcomes that can move with it are listed in section Requests that
+meet, and every other outcome of an access is the same at either edge. A write takes effect at the
+edge of its access, and a read returns the registers as they stood before that edge. An access that
 meets the datapath at its edge has the outcome given in section Requests that meet, and one that
 would fall in a core reset waits for the reset to end. The crossing takes about two ``cfg_clk``
 cycles in each direction, so ``csr_ack`` rises 4 to 6 ``cfg_clk`` cycles after ``csr_req``.
@@ -175,6 +178,70 @@ follows.
 | access in the first cycle after the core   | performed in the first core cycle out of reset,    |
 | reset ends                                 | and returns the reset values                       |
 +--------------------------------------------+----------------------------------------------------+
+
+Edges are counted from the buffer read R of a receive sample, as in the specification's section
+Pipeline timing, and the sample accepted at the stream port at edge E is read at R = E+2. When the
+synchronizer takes one more ``clk`` edge, an access planned at the edge in the second column lands
+one edge later, and the outcome changes as follows. An access planned at any other edge has the
+same outcome at either edge.
+
++--------------------------+--------------+---------------------------+---------------------------+
+| access                   | planned edge | outcome at that edge      | outcome one edge later    |
++==========================+==============+===========================+===========================+
+| coefficient write, an    | one before   | the update adds to the    | the write wins and the    |
+| update committing to the | the commit   | written value             | update is lost            |
+| same coefficient         |              |                           |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| coefficient write, an    | the commit   | the write wins and the    | the update is applied and |
+| update committing to the |              | update is lost            | then overwritten, and a   |
+| same coefficient         |              |                           | filter read between them  |
+|                          |              |                           | takes the updated value   |
++--------------------------+--------------+---------------------------+---------------------------+
+| read of a coefficient,   | the edge at  | returns the value before  | returns the new value     |
+| ``CORR``, ``INTEG`` or   | which it     | the change                |                           |
+| ``STATUS``               | changes      |                           |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``COEF_FREEZE`` set      | R+24         | the sample's update is    | the update commits        |
+|                          |              | dropped                   |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``COEF_FREEZE`` cleared  | R+14         | the sample takes the      | the sample makes no       |
+|                          |              | round-robin counter and   | update and the counter    |
+|                          |              | updates a coefficient     | stays                     |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``RATE_FREEZE`` set      | R+23         | the sample's loop filter  | the loop filter update    |
+|                          |              | update is dropped         | is made                   |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``RATE_FREEZE`` set or   | R-2          | the sample's accumulator  | the sample's accumulator  |
+| cleared                  |              | update takes the new      | update takes the old      |
+|                          |              | setting (``integ`` when   | setting                   |
+|                          |              | set, ``corr`` when clear) |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``RATE_FREEZE`` cleared  | R+20         | the sample is skipped and | the sample and the        |
+|                          |              | the branch's next sample  | branch's next sample are  |
+|                          |              | is correlated             | both skipped              |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``STEP``, ``PFLOOR`` or  | R+22         | reaches the sample's      | reaches only later        |
+| ``RATE_GAIN`` write      |              | update and loop filter    | samples                   |
+|                          |              | update                    |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``NOMINAL_STEP`` write   | R-2          | reaches the sample's      | reaches only later        |
+|                          |              | accumulator update and    | samples                   |
+|                          |              | read position             |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``LEAD0`` or ``LEAD1``   | E of the     | the sample re-centres on  | the sample re-centres on  |
+| write while the branch   | branch's     | the new lead and the      | the old lead, the aligned |
+| is unaligned             | next sample  | branch is aligned         | bit stays clear, and the  |
+|                          |              |                           | next sample re-centres on |
+|                          |              |                           | the new lead              |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``STATUS`` write of 1    | the edge of  | the error bit stays set   | the error bit is cleared  |
+|                          | a new lead   |                           |                           |
+|                          | error        |                           |                           |
++--------------------------+--------------+---------------------------+---------------------------+
+
+Two accesses are at least eight ``cfg_clk`` periods apart, so a freeze bit that is set and cleared
+by two accesses stays set for at least 80 ``clk`` cycles (specification, section Pipeline
+timing).
 
 Resets
 ======

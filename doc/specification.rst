@@ -328,8 +328,8 @@ edge X+1. All times are relative to the sample's own buffer read R.
 =====================================  ===========  =============================================
 event                                  edge         note
 =====================================  ===========  =============================================
-accumulator update                     R-1          uses ``corr`` or ``integ`` after edge R-2,
-                                                    and the freeze bit after edge R-2
+accumulator update                     R-1          uses ``NOMINAL_STEP``, ``corr`` or ``integ``
+                                                    and the rate freeze bit after edge R-2
 lead check, aligned and error update   R            from ``acc`` and ``wptr`` after edge R-1
 coefficients taken by the filter       R+13         ``c24`` after edge R+13
 round-robin counter taken, advanced    R+15         only if coefficient freeze is clear after
@@ -341,7 +341,7 @@ update issued                          R+21         only if the counter was take
                                                     ``p[t]`` taken after edge R+20
 update shift ``sh`` formed             R+23         ``STEP`` and ``PFLOOR`` after edge R+22
 update committed                       R+25         dropped if coefficient freeze is set after
-                                                    any edge from R+21 to R+24
+                                                    edge R+24
 correlator sample, ``yprev`` update    R+21         only if rate freeze is clear after edge R+20
 loop filter gains taken                R+23         ``KP`` and ``KI`` after edge R+22
 loop filter update                     R+24         dropped if rate freeze is set after any edge
@@ -352,7 +352,26 @@ A coefficient read by the filter in the cycle of its own update is therefore the
 register write to a coefficient wins over an update that commits to the same coefficient at the
 same edge, and the update is lost. A write of ``STEP``, ``PFLOOR`` or ``RATE_GAIN`` at edge R+22
 reaches the sample's own update and loop filter update, and a write at edge R+23 reaches only
-later samples.
+later samples. A write of ``NOMINAL_STEP`` at edge R-2, the edge that accepts the receive sample,
+reaches the sample's own accumulator update and so its read position, and a write at edge R-1
+reaches only later samples.
+
+Coefficient freeze is checked only where an update is issued and where it commits. An update
+between the two is dropped by a freeze set after any edge from R+21 to R+24, because such a freeze
+is still set after edge R+24. Clearing it earlier would take a second register access within
+three ``clk`` cycles of the first. Each access is performed at the third ``clk`` edge after the
+``cfg_clk`` edge that captures its request (section Register port crossing). Before the next
+request can be captured, ``done`` must cross into ``cfg_clk`` and raise ``csr_ack`` (three
+``cfg_clk`` edges after the access), the requester must lower ``csr_req`` (one more edge), and the
+falling request and the falling ``done`` must cross back (at least three more edges) before
+``csr_ack`` falls and a new request is captured. Two accesses are therefore at least eight
+``cfg_clk`` periods apart, 80 ``clk`` cycles at the 10 ns ``cfg_clk`` period. With any faster
+``cfg_clk`` the falling and the rising request still pass the two-flip-flop synchronizer, with
+``done`` cleared in between, which keeps two accesses at least six ``clk`` edges apart. A core
+reset clears the freeze bit and the valid bits of the update pipeline at the same edge, so it
+cannot end a freeze under an update in flight either. The data registers of stages 22 to 24 stand
+behind the update gate and hold while frozen, so a shorter freeze would commit an update from held
+data.
 
 The stage cut of the multiplier chain is below. The rounding and the saturation of the estimate
 share one stage, because a rounding add and a saturation alone would each leave a stage well
@@ -395,9 +414,10 @@ Adaptation clock gates
 ======================
 
 Three clock gates (``pimc_clock_gate``, an ICG cell with its test enable on ``scan_en``) serve
-adaptation. The valid bits of the gated pipelines run on the free clock and are cleared while
-their freeze bit is set, so an update in flight when freeze is set is dropped, and none is
-applied after freeze is released.
+adaptation. The valid bits of the gated pipelines run on the free clock. Those of the rate
+pipeline are cleared while rate freeze is set, and the update pipeline issues no update and
+commits none while coefficient freeze is set. An update in flight when freeze is set is
+therefore dropped, and none is applied after freeze is released.
 
 ==================  ===========================================  ======================================
 gate                registers                                    enable

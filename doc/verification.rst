@@ -37,15 +37,15 @@ properties where the cycle of a clock-domain crossing decides the result.
 A case can also hold an access in flight, which is performed at a given ``clk`` edge while
 samples are in the pipeline. The model applies it at that edge with the timing and the outcome
 that the interface document gives in its sections Register port and Requests that meet. Before
-the stretch of cycles that holds the access, the bench drains the pipeline and idles until some
-``cfg_clk`` edge lies three ``clk`` edges before the given edge, then raises ``csr_req`` for that
-``cfg_clk`` edge while it drives the stretch. It fails when the request is taken at another
-``cfg_clk`` edge, and it compares a read in flight like any other read. In the bench each
-``cfg_clk`` edge comes 0.2 ns before a ``clk`` edge, so the access always falls on the third
-edge. The read-backs and output beats show whether the core took the access at that edge. With
-the stretch moved by one cycle either way against the request, in a copy of the bench, the
-``freeze`` and ``lead`` runs failed (section Planted faults). A case file in which a stretch holds
-no access in flight or more than one is rejected before the run starts.
+the stretch of cycles that holds the access, the bench drains the pipeline, picks the first
+coming ``cfg_clk`` edge whose third ``clk`` edge after it can be the given edge, idles until the
+stretch must start, and raises ``csr_req`` for that ``cfg_clk`` edge while it drives the stretch.
+It fails when the request is taken at another ``cfg_clk`` edge or after another ``clk`` edge, and
+it compares a read in flight like any other read. The read-backs and output beats show whether
+the core took the access at that edge. With the stretch moved by one cycle either way against the
+request, in a copy of the bench, the ``freeze`` and ``lead`` runs failed (section Planted faults).
+A case file in which a stretch holds no access in flight or more than one is rejected before the
+run starts.
 
 Writes of ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` in flight are placed around edge R+22, the last
 edge whose write reaches a sample's update and loop filter update (specification, section Pipeline
@@ -57,6 +57,16 @@ with the same write one edge earlier and one edge later, and it stops with an er
 gives the same read-backs. The read-backs after every such write therefore show whether the lone
 sample took the new value, or whether the block took the register one edge early or late in
 traffic.
+
+The freeze bits and ``NOMINAL_STEP`` are written in flight next to a lone sample, at the last
+edge whose write reaches the sample and at the edge after it: ``COEF_FREEZE`` cleared at R+14,
+where the round-robin counter is taken at R+15, ``RATE_FREEZE`` set at R+23, the last edge before
+the loop filter update, ``RATE_FREEZE`` cleared at R+20, the last edge before the correlator
+sample, and ``NOMINAL_STEP`` at R-2, the edge that accepts the sample. The ``COEF_FREEZE`` case
+takes a branch whose next update goes to term 0, because the lone update of term 1 rounds to zero
+at the level of these cases. For each one the generator runs the model with the write at the
+last edge and at the edge after it, and stops with an error when the read-backs that follow are
+the same.
 
 ===================  =========================================================================
 run                  contents
@@ -70,12 +80,13 @@ run                  contents
 ``lead``             register reset values and field widths, lead change in mid-traffic, leads
                      outside the legal range, ``LEAD_ERR`` set and cleared, re-centring, a
                      ``STATUS`` clear in flight at the edge of a new lead error and one edge
-                     later, a lead write in flight one edge before, at and one edge after a
-                     re-centring
+                     later, a ``LEAD0`` write in flight one edge before, at and one edge after
+                     a re-centring, a ``LEAD1`` write in flight at and one edge after one
 ``rate``             nominal step at +100 and -100 ppm against drift the other way, repeated
                      even positions, the rounding half point and the 511 wrap, a ``RATE_GAIN``
                      write in flight at R+21, R+22 and R+23 of a lone correlated sample and
-                     one in full-rate traffic
+                     one in full-rate traffic, a ``NOMINAL_STEP`` write in flight at R-2 and
+                     R-1 of a lone sample
 ``ratio``            ratios of 1.6 and 0.75, moves of two samples from even positions with a
                      nonzero phase, repeated even positions after re-centring
 ``saturation``       full-scale inputs saturating the interpolation, basis, estimate, residual
@@ -94,7 +105,10 @@ run                  contents
                      full-rate traffic where an update is at R+24, coefficient writes in flight
                      one edge before, at and one edge after a commit to the same coefficient and
                      at a commit to another, coefficient reads in flight at a commit and one
-                     edge after it
+                     edge after it, ``COEF_FREEZE`` cleared in flight at R+14 and R+15 of a
+                     lone update, ``RATE_FREEZE`` set in flight at R+23 and R+24 of a lone
+                     correlated sample and cleared at R+20 and R+21 of the first of two
+                     samples of a branch
 ``csr_reset``        register port reset alone in mid-traffic, a request held across it, an
                      access in the first ``cfg_clk`` cycle after it, unmapped and read-only
                      addresses
@@ -103,6 +117,88 @@ run                  contents
 ``freeze_directed``  three coefficient freezes and two rate freezes in mid-traffic, coefficient
                      writes and read-back while frozen, release with idle streams
 ===================  =========================================================================
+
+Register port at a walking phase
+--------------------------------
+
+The first line of a case after its comments gives the ``cfg_clk`` period in ps (``P``). The
+``workload``, ``startup``, ``ratio`` and ``reset_core`` cases and the directed runs keep 10 ns, at
+which every ``cfg_clk`` edge comes 0.2 ns before a ``clk`` edge. The five cases with accesses in
+flight take a period that is no whole number of ``clk`` periods: 10.04 ns for ``lead`` and
+``saturation``, and 9.96 ns for ``rate``, ``lowpower`` and ``freeze``. The ``cfg_clk`` edge then
+moves by 40 ps against ``clk`` in every ``cfg_clk`` cycle, later or earlier, and comes between
+20 ps and 980 ps before the next ``clk`` edge, never on one. Every register access of these runs,
+in flight or after the drain, lands wherever the walk has brought ``cfg_clk``.
+
+The bench predicts the time of every ``cfg_clk`` edge and the number of ``clk`` edges before it,
+and fails when an edge comes elsewhere or when a ``cfg_clk`` edge that samples ``csr_req`` meets a
+``clk`` edge. The landing edge of an access is the third ``clk`` edge after the ``cfg_clk`` edge
+that samples its request, and the stimulus carries it for each access in flight. The bench does
+not observe the core-side strobe of the access, because the sign-off bench may not reach inside
+the design and is run on the netlists as well. The edge that the core took is shown by the
+outcome instead. The generator checks that each access in flight meets the event it is placed
+against, and for the writes next to a lone sample that the same write one edge later gives other
+read-backs. At the end of a run with such a period the bench prints the range of
+the time from a sampling ``cfg_clk`` edge to the next ``clk`` edge, and fails unless every tenth of
+the ``clk`` period held at least one sampled request. All five runs printed ``csr_req sampled 20 to
+980 ps before the next clk edge, in 10 of 10 tenths of the clk period``.
+
+In silicon an access whose ``cfg_clk`` edge comes too close before a ``clk`` edge can land one edge
+later, with the outcomes that the interface document lists in section Requests that meet. The bench
+cannot move an access to the fourth edge (section Known gaps).
+
+Freeze window check
+-------------------
+
+In every run the bench follows ``COEF_FREEZE`` as the core holds it after each edge, from the
+landing edges of its own ``CONTROL`` writes and the core resets that it drives. For every
+receive sample that the block accepts at edge E, with no core reset from E to the commit, it
+fails when coefficient freeze is clear after edge R+20 and after R+24 but set after one of the
+edges R+21 to R+23 (R = E+2). That is the only input on which the freeze checks that stages 22 to
+24 of the update pipeline once had could change an outcome, and the specification shows in
+section Pipeline timing that the register port cannot produce it. The check takes every accepted
+receive sample as an update, whether or not its window was valid or its counter taken.
+
+============================  ================  ============================  ================
+run                           samples checked   run                           samples checked
+============================  ================  ============================  ================
+``workload``                  5,600             ``lowpower``                  5,412
+``startup``                   3,465             ``reset_core``                4,346
+``lead``                      4,662             ``freeze``                    6,296
+``rate``                      5,405             ``csr_reset``                 13,271
+``ratio``                     3,600             ``core_reset_csr``            10,396
+``saturation``                6,576             ``freeze_directed``           24,370
+============================  ================  ============================  ================
+
+No run failed the check, with the three freeze checks of stages 22 to 24 removed from the RTL and
+before. The bad input is the run ``fault_freeze_pulse``, which is not a sign-off run and is started
+with the bench that ``tb/run.sh`` builds (``build/bench/obj/pimc_tb +test=fault_freeze_pulse
++period_ns=1``). It puts
+``cfg_clk`` at 1.12 ns, outside the register port's limits, and raises a second request, which
+clears ``COEF_FREEZE``, one ``cfg_clk`` cycle after the first, without waiting for ``csr_ack``,
+in full-rate traffic. On the RTL with and without the three checks it ended with exit status 1
+and::
+
+    BENCH FAIL fault_freeze_pulse: COEF_FREEZE high after an edge from R+21 to R+23 and low after
+    R+24 of the sample accepted at edge 195: the freeze checks of stages 22 to 24 decide (time
+    221.500 ns, clk edge 222)
+
+Sign-off results
+----------------
+
+On the tree of commit ff66dd8, with the walking phase, the new accesses in flight, the freeze
+window check and the three freeze checks of stages 22 to 24 removed from ``pimc_nlms.sv``,
+``signoff run signoff/pimc.toml --only lock,design,bench,mutants -j 4`` gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  bench        16 of 16 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 309 s
+    figures: bench_samples_per_cycle=1 bench_cycles=8137
+
+Its mutant report gives 30 of 30 caught over all modules and 20 of 20 in control logic, with 4
+and 2 others proved equivalent. Mutant 97, ``coef_freeze`` stuck at 0 at the commit, was caught
+by the ``freeze`` run. With ``tb/run.sh`` each of the twelve runs took 0.1 s to 0.2 s.
 
 At commit 7483b12 the test command's sign-off part gave, from a fresh clone::
 
@@ -214,6 +310,69 @@ model. They were run with ``freeze`` and ``lead`` alone, on the unchanged RTL.
 | access one edge later      | ``lead``       | ``STATUS`` read 00000000, expected 00000002, after |
 |                            |                | the clear planned at the error edge                |
 +----------------------------+----------------+----------------------------------------------------+
+
+The copies of the bench were made again from commit ff66dd8, where the five cases with
+accesses in flight run at a walking ``cfg_clk`` phase, and run with ``lead``, ``rate``,
+``lowpower``, ``freeze`` and ``saturation`` on the unchanged RTL. With every access in flight
+moved, the first four runs failed at the same first failures as above for ``lead`` and
+``freeze``, and at the ``RATE_GAIN`` and ``STEP`` writes around R+22 for ``rate`` and
+``lowpower``. ``saturation``, which holds no access in flight, passed. Two more pairs of copies
+moved only the accesses in flight added with the walking phase, the first pair all of them and the
+others only the ``RATE_FREEZE`` sets or only the clears, which come after the first failure of the
+first pair.
+
++-------------------------------+--------------+---------------------------------------------------+
+| accesses moved                | run          | first failure                                     |
++===============================+==============+===================================================+
+| all, one edge earlier         | ``rate``     | ``CORR1`` read 00002454, expected 00003fe8, after |
+|                               |              | the ``RATE_GAIN`` write planned at R+23           |
++-------------------------------+--------------+---------------------------------------------------+
+| all, one edge later           | ``rate``     | ``CORR0`` read ffffea7e, expected ffffe65f, after |
+|                               |              | the ``RATE_GAIN`` write planned at R+22           |
++-------------------------------+--------------+---------------------------------------------------+
+| all, one edge earlier         | ``lowpower`` | coefficient 0x0120 read 00588169, expected        |
+|                               |              | 0055b9d0, after the ``STEP`` write planned at     |
+|                               |              | R+23                                              |
++-------------------------------+--------------+---------------------------------------------------+
+| all, one edge later           | ``lowpower`` | coefficient 0x0100 read 002ecbe3, expected        |
+|                               |              | 002dd38b, after the ``STEP`` write planned at     |
+|                               |              | R+22                                              |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge earlier         | ``lead``     | output beat 4,616, after the ``LEAD1`` write      |
+|                               |              | planned at a re-centring                          |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge later           | ``lead``     | output beat 4,616, after the ``LEAD1`` write      |
+|                               |              | planned at a re-centring                          |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge earlier         | ``rate``     | output beat 5,105, of the sample with the         |
+|                               |              | ``NOMINAL_STEP`` write planned at R-1             |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge later           | ``rate``     | output beat 5,104, of the sample with the         |
+|                               |              | ``NOMINAL_STEP`` write planned at R-2             |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge earlier         | ``freeze``   | coefficient 0x0120 read 000d3e94, expected        |
+|                               |              | 000e252c, after ``COEF_FREEZE`` cleared at R+15   |
++-------------------------------+--------------+---------------------------------------------------+
+| new, one edge later           | ``freeze``   | coefficient 0x0100 read 00042cbd, expected        |
+|                               |              | 00042d4f, after ``COEF_FREEZE`` cleared at R+14   |
++-------------------------------+--------------+---------------------------------------------------+
+| ``RATE_FREEZE`` set, one      | ``freeze``   | ``CORR0`` read 00003594, expected 00003678, after |
+| edge earlier                  |              | the set planned at R+24                           |
++-------------------------------+--------------+---------------------------------------------------+
+| ``RATE_FREEZE`` set, one      | ``freeze``   | ``CORR1`` read 00004258, expected 0000425e, after |
+| edge later                    |              | the set planned at R+23                           |
++-------------------------------+--------------+---------------------------------------------------+
+| ``RATE_FREEZE`` cleared, one  | ``freeze``   | ``CORR1`` read 000047a5, expected 00004961, after |
+| edge earlier                  |              | the clear planned at R+21                         |
++-------------------------------+--------------+---------------------------------------------------+
+| ``RATE_FREEZE`` cleared, one  | ``freeze``   | ``CORR0`` read 00003291, expected 000035b2, after |
+| edge later                    |              | the clear planned at R+20                         |
++-------------------------------+--------------+---------------------------------------------------+
+
+A copy moves an access one edge later by starting its stretch one cycle sooner, which it cannot do
+when the stretch must already start at the first free cycle. The first copy that moved only the
+``RATE_FREEZE`` clears one edge later passed for that reason. The copy in the last row also lets
+the stretch start one cycle later than needed, and failed as shown.
 
 A version of the ``freeze`` case without its lone updates, generated outside the repository,
 also failed on the copy with the freeze check at the commit removed, at the first freeze in
@@ -365,18 +524,26 @@ unparsed line.
 Known gaps
 ==========
 
-* Accesses in flight cover ``COEF_FREEZE`` being set, coefficient writes and reads against a
-  commit, a ``STATUS`` clear against a new lead error, a lead write against a re-centring, and
-  writes of ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` around edge R+22 of an update or a loop filter
-  update.
-  ``COEF_FREEZE`` cleared in flight and ``RATE_FREEZE`` set or cleared in flight are not
-  exercised, and the directed runs still cannot know the core cycle at which a write lands.
-* Writes of ``NOMINAL_STEP`` in flight are not generated, because the specification does not
-  give the edge after which the accumulator update takes it. The model and the RTL both take it
-  after edge R-2, with the accumulator update at R-1.
-* ``cfg_clk`` runs at a fixed phase to ``clk``, so every access was acknowledged after four
-  ``cfg_clk`` cycles and every access in flight fell on the third ``clk`` edge after its
-  ``cfg_clk`` edge. An access moved to the fourth edge by the synchronizer is not simulated.
+* Accesses in flight cover ``COEF_FREEZE`` set and cleared, ``RATE_FREEZE`` set and cleared,
+  coefficient writes and reads against a commit, a ``STATUS`` clear against a new lead error,
+  ``LEAD0`` and ``LEAD1`` writes against a re-centring, writes of ``STEP``, ``PFLOOR`` and
+  ``RATE_GAIN`` around edge R+22 and writes of ``NOMINAL_STEP`` at R-2 and R-1. ``NOMINAL_STEP``,
+  the clear of ``COEF_FREEZE`` and both writes of ``RATE_FREEZE`` are placed next to a lone sample
+  only, not in full-rate traffic. The directed runs check properties and compare no outcome at the edge of an access.
+* No access is moved to the fourth ``clk`` edge, so an access that the synchronizer resolves one
+  edge late is not simulated. Delaying the synchronizer's first stage needs a force inside the
+  design, which the sign-off bench may not use, and the same bench runs on the netlists, whose
+  names differ. The outcome at the fourth edge is that of the same access planned one edge later,
+  and the cases hold both edges for the rows of the table in the interface document's section
+  Requests that meet, except two. Reads of ``CORR``, ``INTEG`` and ``STATUS`` at the edge at which
+  they change are not placed, and neither is a ``RATE_FREEZE`` write at R-2 and R-1, whose outcome
+  shows only in the read position of the sample.
+* The walking phase is run in five existing cases and has no run of its own, because the sign-off
+  bench allows at most twelve runs and the bench has twelve. A thirteenth entry in a copy of
+  ``design.json`` failed the sign-off design check with ``fail bench/runs: 13 runs (at most 12)``.
+* The freeze window check follows ``COEF_FREEZE`` from the landing edges that the bench predicts
+  for its own ``CONTROL`` writes, not from the design, and counts every accepted receive sample as
+  an update.
 * Scan mode is not simulated by the bench, and ``scan_en`` is held low.
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency, the reset timing, a

@@ -180,7 +180,7 @@ module pimc_nlms
   logic               stage23_valid;
   logic               stage24_valid;
 
-  // An update in stages 22 to 24 is dropped by the freeze check at the commit alone. A freeze
+  // an update in stages 22 to 24 is dropped by the freeze check at the commit alone. A freeze
   // always lasts longer than those three cycles, because it takes two register accesses.
   always_ff @(posedge clk) begin
     if (rst) begin

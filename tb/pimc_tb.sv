@@ -192,7 +192,7 @@ module pimc_tb;
   bit     sample_at [64] = '{default: 1'b0};
   longint freeze_windows = 0;
 
-  // The update of a sample read at R passes the freeze checks after edges R+20 (issue) and R+24
+  // the update of a sample read at R passes the freeze checks after edges R+20 (issue) and R+24
   // (commit). A freeze that is high after one of the edges R+21 to R+23 and low again after R+24
   // would be the only input on which the stage 22 to 24 checks could decide, so it fails every run.
   task automatic check_freeze_window();
@@ -1464,7 +1464,7 @@ module pimc_tb;
     wait_clk(60);
   endtask
 
-  // A bad input for the freeze window check, outside the register port's limits: cfg_clk near the
+  // a bad input for the freeze window check, outside the register port's limits: cfg_clk near the
   // clk rate and a second request raised without waiting for csr_ack, so COEF_FREEZE is high for
   // about two clk cycles in full-rate traffic. Not a sign-off run, and it must end in BENCH FAIL.
   task automatic run_fault_freeze_pulse();
