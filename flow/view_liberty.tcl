@@ -22,3 +22,138 @@ read_sdc $::env(VIEW_SDC)
 
 write_timing_model -scene $corner -library_name ${mode}_$corner -cell_name $design \
   $build/views/${mode}_$corner.lib
+
+# input constraints from the session's own timing
+# write_timing_model's setup and hold constraints follow neither the derates nor the clock
+# uncertainty, and read about 20 ps of setup and 17 ps of hold too good at SS. Each one is
+# replaced by the worst path of the port and edge here, with the uncertainty taken out, since
+# the top level applies its own: a setup constraint is the capture edge less the port's arrival
+# and the slack, a hold constraint the port's arrival less the slack.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+proc worst_end {port edge side {direction from}} {
+  set worst ""
+  foreach end [find_timing_paths -${edge}_$direction $port -path_delay $side -group_path_count 10] {
+    set clock [get_property $end endpoint_clock]
+    if {$clock eq "" || [get_name $clock] ne [get_name [get_property $end startpoint_clock]]} {
+      continue
+    }
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
+set constraint_pattern {timing_type : CHECK;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]*)"\)}
+set file [open $build/views/${mode}_$corner.lib]
+set text [read $file]
+close $file
+set replaced 0
+# the resets keep the writer's arcs: their bound ignores clock latency, which a check arc can't carry
+set asynchronous {rst_n cfg_rst_n}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_name $port]
+  if {$name in $asynchronous} {
+    continue
+  }
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} {
+    error "no pin $name in the model"
+  }
+  set end [string first "    pin(" $text [expr {$start + 1}]]
+  set other [string first "    bus(" $text [expr {$start + 1}]]
+  if {$end < 0 || ($other >= 0 && $other < $end)} {
+    set end $other
+  }
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set group [string range $text $start [expr {$end - 1}]]
+  foreach side {max min} check {setup_rising hold_rising} {
+    set values {}
+    foreach edge {rise fall} {
+      set path [worst_end $port $edge $side]
+      if {$path eq ""} {
+        continue
+      }
+      set arrival [get_property [lindex [get_property $path points] 0] arrival]
+      set slack [get_property $path slack]
+      if {$side eq "max"} {
+        set period [get_property [get_property $path endpoint_clock] period]
+        dict set values $edge [format %.5f [expr {$period - $arrival - $slack}]]
+      } else {
+        dict set values $edge [format %.5f [expr {$arrival - $slack}]]
+      }
+    }
+    set found [regexp -indices [string map [list CHECK $check] $constraint_pattern] $group -> rise fall]
+    if {!$found && [dict size $values]} {
+      error "the model has no $check arc at $name, which the block times"
+    }
+    if {!$found} {
+      continue
+    }
+    if {[dict size $values] < 2} {
+      puts "$check at $name kept as written: no path from both edges within one clock"
+      continue
+    }
+    foreach edge {fall rise} {
+      lassign [set $edge] first last
+      set group [string replace $group $first $last [dict get $values $edge]]
+    }
+    incr replaced
+  }
+  set text [string replace $text $start [expr {$end - 1}] $group]
+}
+# clock-to-output tables
+# The writer's tables are moved by a constant, so that each one gives the session's own
+# clock-to-output at the load of the SDC, where they were up to 8 ps off.
+proc table_at {index values load} {
+  foreach low [lrange $index 0 end-1] high [lrange $index 1 end] first [lrange $values 0 end-1] second [lrange $values 1 end] {
+    if {$load <= $high || $high == [lindex $index end]} {
+      return [expr {$first + ($second - $first) * ($load - $low) / ($high - $low)}]
+    }
+  }
+}
+set table_pattern {(cell_EDGE)\(template_[0-9]+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_name $port]
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} {
+    error "no pin $name in the model"
+  }
+  set end [string first "    pin(" $text [expr {$start + 1}]]
+  set other [string first "    bus(" $text [expr {$start + 1}]]
+  if {$end < 0 || ($other >= 0 && $other < $end)} {
+    set end $other
+  }
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set group [string range $text $start [expr {$end - 1}]]
+  if {![regexp {capacitance : ([0-9.]+);} $group -> capacitance]} {
+    error "no capacitance at $name in the model"
+  }
+  set load [expr {$capacitance + [sta::port_ext_pin_cap $port max] * 1e15}]
+  foreach edge {fall rise} {
+    set path [worst_end $port $edge max to]
+    if {$path eq ""} {
+      continue
+    }
+    if {![regexp -indices [string map [list EDGE $edge] $table_pattern] $group -> label index values]} {
+      error "the model has no clock-to-output table for the $edge edge at $name"
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    set table [split [string map {" " ""} [string range $group {*}$values]] ,]
+    set offset [expr {$arrival - [table_at [split [string map {" " ""} [string range $group {*}$index]] ,] $table $load]}]
+    set moved [join [lmap value $table {format %.5f [expr {$value + $offset}]}] ,]
+    set group [string replace $group {*}$values $moved]
+    incr replaced
+  }
+  set text [string replace $text $start [expr {$end - 1}] $group]
+}
+
+set file [open $build/views/${mode}_$corner.lib w]
+puts -nonewline $file $text
+close $file
+puts "$replaced constraints and tables replaced in $build/views/${mode}_$corner.lib"
