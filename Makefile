@@ -203,10 +203,10 @@ test-coverage:
 	COVERAGE_BUILD=build/coverage tb/coverage.sh
 
 # the checks on the placed design run side by side, two threads each
-FLOW_CHECKS := test-flow-constraints test-flow-early test-flow-placed test-flow-gates check-cases
+FLOW_CHECKS := test-flow-constraints test-flow-early test-flow-placed test-flow-scan test-flow-reset test-flow-reset-early check-cases
 .PHONY: $(FLOW_CHECKS)
 test-flow: $(B)/5_dpl.odb $(B)/5_dpl.v
-	$(MAKE) --no-print-directory -j5 --output-sync=target $(FLOW_CHECKS) THREADS=2
+	$(MAKE) --no-print-directory -j7 --output-sync=target $(FLOW_CHECKS) THREADS=2
 
 test-flow-constraints:
 	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
@@ -226,8 +226,13 @@ test-flow-early:
 test-flow-placed:
 	make --no-print-directory check-floorplan check-vt check-fanout PLACED=$(B)/5_dpl.odb
 
-test-flow-gates:
-	make --no-print-directory scan-shift reset-x FINAL_NETLIST=$(B)/5_dpl.v
+test-flow-scan:
+	make --no-print-directory scan-shift FINAL_NETLIST=$(B)/5_dpl.v
+
+test-flow-reset:
+	make --no-print-directory reset-x FINAL_NETLIST=$(B)/5_dpl.v
+
+test-flow-reset-early:
 	@if RESET_BUILD=build/reset-x/early RESET_X_FAULT=early-core-release scripts/reset_x.sh $(B)/5_dpl.v \
 	    > $(B)/reports/reset_x_early.txt 2>&1; then echo "reset_x passed with an early core release"; exit 1; fi
 	@echo "reset_x with an early core release: $$(tail -1 $(B)/reports/reset_x_early.txt)"
