@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before any design work by reading and hand calculation, without running a
 flow. A second reading of the plan against the requirements added the cases C1 to C6. The cases C7
-to C9 come from the known gaps of the verification document, after RTL freeze. Each row
+to C9 come from the known gaps of the verification document, after RTL freeze, and C10 to C13
+from a reading of the flow, its constraints and its checks after run 09. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -86,4 +87,19 @@ C9      low       The freeze checks at stages 22 to 24 of the       The three ch
                   freeze of at most three ``clk`` cycles, and two   fails any run with a freeze that the removed
                   register accesses are at least 80 cycles apart,   checks would have seen.
                   so the checks were cells with no function.
+C10     medium    The floorplan derived die and core from the       Die and core are settings of the floorplan       floorplan check at placement and on the
+                  synthesized area on every run, so a netlist       stage at the frozen figures, and the             final database, ``floorplan_grown.def``
+                  change moved the outline that the                 derivation is only reported beside them. The     as its bad input
+                  specification fixes at RTL freeze.                floorplan check fails on any other outline.
+C11     medium    Stage balance and fanout were judged only on      ``make signoff`` reports both from the final     stage-balance and fanout reports of the
+                  the placed database, before the clock tree,       database, stage balance at SS with extracted     final database in the views
+                  repair and ECO stages buffer and resize.          parasitics and propagated clocks.
+C12     low       The flow timed the lockup latch to the first      The flow constraints drop that hold check, and   ``shift`` hold in sign-off, lockup line
+                  ``clk`` flip-flop of chain 0 against a ``clk``    the ``shift`` mode keeps it.                     of the final report
+                  edge under the falling ``cfg_clk`` edge, which
+                  the ``shift`` mode never has.
+C13     medium    A block at 1 GHz with about 44% of its core       Decap is placed in every second free gap after   sign-off DRC, LVS and IR drop on the
+                  free carried no decap.                            the global-route repair, ahead of detailed       final database
+                                                                    routing, and the rest stays free for the
+                                                                    timing ECO.
 ======  ========  ================================================  ===============================================  ==========================================

@@ -468,7 +468,9 @@ Floorplan
 
 The outline is a rectangle at 1.6:1, long side east-west. The core is sized so that standard
 cells, taps and macros after scan insertion fill 56% of it at placement, on the 0.27 um row and
-0.054 um site grid. It is fixed at RTL freeze and never grown.
+0.054 um site grid. It is fixed at RTL freeze and never grown. The floorplan stage takes the
+frozen die and core as settings and reports the outline derived from the current netlist beside
+them (section Derived sizes and budgets), and the floorplan check fails on any other outline.
 
 The data flow runs west to east. Branch 0's two macros sit in the north-west corner and branch
 1's in the south-west corner. Each pair faces one channel with its pin edges, one macro of the
@@ -479,7 +481,9 @@ south-west pair. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 The power grid has rails on M1 and M2, straps on M5 and M6 that cross the macros' M4 supply
 pins, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Static drop stays
-within 3% per rail with each SRAM drawn at 2 mW. LVT is the base flavour, SLVT is limited to
+within 3% per rail with each SRAM drawn at 2 mW. Decap cells take every second free gap of the
+rows after the global-route repair, ahead of detailed routing, and count apart from the
+utilization. LVT is the base flavour, SLVT is limited to
 32% of the cells, and RVT may take non-critical paths.
 
 Derived sizes and budgets
