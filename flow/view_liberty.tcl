@@ -25,17 +25,22 @@ write_timing_model -scene $corner -library_name ${mode}_$corner -cell_name $desi
 
 # input constraints from the session's own timing
 # write_timing_model's setup and hold constraints follow neither the derates nor the clock
-# uncertainty, and read about 20 ps of setup and 17 ps of hold too good at SS. Each one is
+# uncertainty, and read 20 to 31 ps of setup and 16 to 21 ps of hold too good at SS. Each one is
 # replaced by the worst path of the port and edge here, with the uncertainty taken out, since
 # the top level applies its own: a setup constraint is the capture edge less the port's arrival
 # and the slack, a hold constraint the port's arrival less the slack.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-proc worst_end {port edge side {direction from}} {
+# Only paths between clocks of one period count, since a crossing between the functional
+# clocks is bounded by set_max_delay, which no check arc carries.
+proc worst_end {port edge side {direction from} {capture ""}} {
   set worst ""
   foreach end [find_timing_paths -${edge}_$direction $port -path_delay $side -group_path_count 10] {
     set clock [get_property $end endpoint_clock]
-    if {$clock eq "" || [get_name $clock] ne [get_name [get_property $end startpoint_clock]]} {
+    if {$clock eq "" || [get_property $clock period] != [get_property [get_property $end startpoint_clock] period]} {
+      continue
+    }
+    if {$capture ne "" && [get_name $clock] ne $capture} {
       continue
     }
     if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
@@ -45,7 +50,7 @@ proc worst_end {port edge side {direction from}} {
   return $worst
 }
 
-set constraint_pattern {timing_type : CHECK;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]*)"\)}
+set constraint_pattern {related_pin : "([^"]*)";\s*timing_type : CHECK;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]*)"\)}
 set file [open $build/views/${mode}_$corner.lib]
 set text [read $file]
 close $file
@@ -71,9 +76,17 @@ foreach port [get_ports -filter "direction == input"] {
   }
   set group [string range $text $start [expr {$end - 1}]]
   foreach side {max min} check {setup_rising hold_rising} {
+    set found [regexp -indices [string map [list CHECK $check] $constraint_pattern] $group -> related rise fall]
+    if {!$found} {
+      if {[worst_end $port rise $side] ne "" || [worst_end $port fall $side] ne ""} {
+        error "the model has no $check arc at $name, which the block times"
+      }
+      continue
+    }
+    set capture [string range $group {*}$related]
     set values {}
     foreach edge {rise fall} {
-      set path [worst_end $port $edge $side]
+      set path [worst_end $port $edge $side from $capture]
       if {$path eq ""} {
         continue
       }
@@ -86,15 +99,8 @@ foreach port [get_ports -filter "direction == input"] {
         dict set values $edge [format %.5f [expr {$arrival - $slack}]]
       }
     }
-    set found [regexp -indices [string map [list CHECK $check] $constraint_pattern] $group -> rise fall]
-    if {!$found && [dict size $values]} {
-      error "the model has no $check arc at $name, which the block times"
-    }
-    if {!$found} {
-      continue
-    }
     if {[dict size $values] < 2} {
-      puts "$check at $name kept as written: no path from both edges within one clock"
+      puts "$check at $name kept as written: no path from both edges to $capture within one period"
       continue
     }
     foreach edge {fall rise} {
@@ -105,6 +111,7 @@ foreach port [get_ports -filter "direction == input"] {
   }
   set text [string replace $text $start [expr {$end - 1}] $group]
 }
+
 # clock-to-output tables
 # The writer's tables are moved by a constant, so that each one gives the session's own
 # clock-to-output at the load of the SDC, where they were up to 8 ps off.
