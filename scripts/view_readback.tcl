@@ -3,12 +3,17 @@ set views $build/views
 set readback $build/readback
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set processes {slow SS fast FF}
+set mode [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "FAIL: READBACK_MODE must be func or shift"
+  exit 1
+}
 file mkdir $readback
 
 # largest difference in slack between the block and its model, in ps
-# The models are written without the ports' driving cells, so the first clock buffer's
-# response to the driver's slew is not in their arcs. On run 09 that left the register port
-# outputs 5 ps and the other ports up to 3 ps better through the model than in the block.
+# The models are written without the ports' driving cells, so their arcs do not see the
+# drivers' slew at the clock pins. On run 09's database the register port outputs read 5 ps
+# and the other ports up to 4 ps apart through the model and in the block.
 set tolerance 6.0
 
 proc fail {message} {
@@ -53,9 +58,9 @@ switch $::env(READBACK_STEP) {
     source $::env(FLOW_DIR)/liberty.tcl
     read_spef -corner $corner $views/$design.spef
     set ::clock_tree_built 1
-    read_sdc [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "constraints/pimc_func.sdc"}]
+    read_sdc [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "constraints/pimc_$mode.sdc"}]
 
-    set output [open $readback/block_$corner.tsv w]
+    set output [open $readback/block_${mode}_$corner.tsv w]
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set die [$block getDieArea]
@@ -82,7 +87,7 @@ switch $::env(READBACK_STEP) {
       puts $output [join [list port [get_name $port] {*}[port_slacks $port]] \t]
     }
     close $output
-    puts "block timing at $corner written to $readback/block_$corner.tsv"
+    puts "block timing in $mode at $corner written to $readback/block_${mode}_$corner.tsv"
   }
 
   top {
@@ -101,7 +106,7 @@ switch $::env(READBACK_STEP) {
         read_liberty [string map [list _SS_ _${process}_] $lib]
       }
     }
-    set model [expr {[info exists ::env(READBACK_MODEL)] ? $::env(READBACK_MODEL) : "$views/pimc_func_$corner.lib"}]
+    set model [expr {[info exists ::env(READBACK_MODEL)] ? $::env(READBACK_MODEL) : "$views/pimc_${mode}_$corner.lib"}]
     if {![file exists $model]} {
       fail "no timing model $model"
     }
@@ -191,7 +196,7 @@ switch $::env(READBACK_STEP) {
 
     # abstract against the final database
     set failures 0
-    set reference [open $readback/block_$corner.tsv]
+    set reference [open $readback/block_${mode}_$corner.tsv]
     set placed {}
     while {[gets $reference line] >= 0} {
       set fields [split $line \t]
@@ -283,7 +288,7 @@ switch $::env(READBACK_STEP) {
     }
     puts "abstract: [llength [dict keys $abstract]] pins against the final database, model $library, $failures failures"
 
-    set block [open $readback/block_$corner.tsv]
+    set block [open $readback/block_${mode}_$corner.tsv]
     set expected {}
     set arrival {}
     while {[gets $block line] >= 0} {
@@ -299,13 +304,13 @@ switch $::env(READBACK_STEP) {
     }
     close $block
 
-    # top constraints: the func budgets, counted from the block's reference arrival
-    create_clock -name clk -period 1000 [get_ports p*_clk]
+    # top constraints: the block's budgets, counted from its reference arrival
+    create_clock -name clk -period [expr {$mode eq "func" ? 1000 : 10000}] [get_ports p*_clk]
     create_clock -name cfg_clk -period 10000 [get_ports p*_cfg_clk]
     set_clock_uncertainty -setup 30 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
     set_propagated_clock [all_clocks]
-    set_case_analysis 0 [get_ports p*_scan_en]
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports p*_scan_en]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
     set_load 10 [all_outputs]
     set_timing_derate -early 0.95
@@ -321,6 +326,14 @@ switch $::env(READBACK_STEP) {
       clk rst_n 0
       cfg_clk {csr_req csr_we csr_addr* csr_wdata* csr_ack csr_rdata*} 4500
       cfg_clk cfg_rst_n 0
+    }
+    if {$mode eq "shift"} {
+      set budgets {
+        clk {tx_* rx_* out_* scan_en scan_in* scan_out*} 4500
+        clk rst_n 0
+        cfg_clk {csr_req csr_we csr_addr* csr_wdata* csr_ack csr_rdata*} 4500
+        cfg_clk cfg_rst_n 0
+      }
     }
     foreach {clock names budget} $budgets {
       lassign [dict get $arrival $clock] late early
@@ -347,7 +360,9 @@ switch $::env(READBACK_STEP) {
     set excluded {
       rst_n "asynchronous input, bounded to 1000 ps without clock latency"
       cfg_rst_n "asynchronous input, bounded to 1000 ps without clock latency"
-      scan_in[0] "enters the cfg_clk chain head from a clk budget, a crossing in func mode"
+    }
+    if {$mode eq "func"} {
+      dict set excluded scan_in\[0\] "enters the cfg_clk chain head from a clk budget, a crossing in func mode"
     }
     set worst 0.0
     set summary {}
@@ -414,11 +429,11 @@ switch $::env(READBACK_STEP) {
       puts "not compared: $name, $reason"
     }
     if {$failures} {
-      puts "FAIL: $failures differences at $corner against $library, tolerance $tolerance ps"
+      puts "FAIL: $failures differences in $mode at $corner against $library, tolerance $tolerance ps"
       exit 1
     }
-    puts [format "PASS: %d ports of 4 instances at %s within %.1f ps of the block, worst %.2f ps" \
-      [dict size $expected] $corner $tolerance $worst]
+    puts [format "PASS: %d ports of 4 instances in %s at %s within %.1f ps of the block, worst %.2f ps" \
+      [dict size $expected] $mode $corner $tolerance $worst]
   }
 
   default {
