@@ -188,7 +188,7 @@ check-cases:
 	  echo "scan_shift on $$chains.tsv: $$(tail -1 build/scan-shift/cases.log)"; \
 	done
 
-# the test command: model, bench and mutants, flow through detailed placement, early sign-off
+# the test command: model, bench and mutants, coverage, flow through detailed placement, early sign-off
 .PHONY: test test-model test-function test-coverage test-flow
 test: test-model test-function test-coverage test-flow
 
@@ -202,38 +202,40 @@ test-function:
 test-coverage:
 	COVERAGE_BUILD=build/coverage tb/coverage.sh
 
-# the checks on the placed design run side by side, two threads each
+# the flow through detailed placement, as CI runs it; the checks on that
+# database run side by side, two threads each
+CI_PLACED := $(B)/5_dpl
 FLOW_CHECKS := test-flow-constraints test-flow-early test-flow-placed test-flow-scan test-flow-reset test-flow-reset-early check-cases
 .PHONY: $(FLOW_CHECKS)
-test-flow: $(B)/5_dpl.odb $(B)/5_dpl.v
+test-flow: $(CI_PLACED).odb $(CI_PLACED).v
 	$(MAKE) --no-print-directory -j7 --output-sync=target $(FLOW_CHECKS) THREADS=2
 
 test-flow-constraints:
 	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
-	  CHECK_INPUT=$(B)/5_dpl.odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
+	  CHECK_INPUT=$(CI_PLACED).odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_constraints.tcl > $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt 2>&1 || \
 	    { grep -E "^(FAIL|  )" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; exit 1; }; \
 	  grep -E "^PASS" $(B)/reports/check_constraints_$$(basename $$sdc .sdc).txt; \
 	done
-	@if CHECK_INPUT=$(B)/5_dpl.odb CHECK_SDC=tests/cases/checks/unmatched.sdc $(OPENROAD) scripts/check_constraints.tcl \
+	@if CHECK_INPUT=$(CI_PLACED).odb CHECK_SDC=tests/cases/checks/unmatched.sdc $(OPENROAD) scripts/check_constraints.tcl \
 	    > $(B)/reports/check_constraints_unmatched.txt 2>&1; then echo "check_constraints passed on unmatched.sdc"; exit 1; fi
 	@grep -q "constraint:.*tx_tready" $(B)/reports/check_constraints_unmatched.txt || \
 	  { echo "check_constraints did not name the unmatched port"; tail -5 $(B)/reports/check_constraints_unmatched.txt; exit 1; }
 	@echo "check_constraints on unmatched.sdc: FAIL as expected"
 
 test-flow-early:
-	signoff run signoff/pimc.toml --early $(B)/5_dpl.odb -j $(THREADS) --out build/signoff/early
+	signoff run signoff/pimc.toml --early $(CI_PLACED).odb -j $(THREADS) --out build/signoff/early
 
 test-flow-placed:
-	make --no-print-directory check-floorplan check-vt check-fanout PLACED=$(B)/5_dpl.odb
+	make --no-print-directory check-floorplan check-vt check-fanout PLACED=$(CI_PLACED).odb
 
 test-flow-scan:
-	make --no-print-directory scan-shift FINAL_NETLIST=$(B)/5_dpl.v
+	make --no-print-directory scan-shift FINAL_NETLIST=$(CI_PLACED).v
 
 test-flow-reset:
-	make --no-print-directory reset-x FINAL_NETLIST=$(B)/5_dpl.v
+	make --no-print-directory reset-x FINAL_NETLIST=$(CI_PLACED).v
 
 test-flow-reset-early:
-	@if RESET_BUILD=build/reset-x/early RESET_X_FAULT=early-core-release scripts/reset_x.sh $(B)/5_dpl.v \
+	@if RESET_BUILD=build/reset-x/early RESET_X_FAULT=early-core-release scripts/reset_x.sh $(CI_PLACED).v \
 	    > $(B)/reports/reset_x_early.txt 2>&1; then echo "reset_x passed with an early core release"; exit 1; fi
 	@echo "reset_x with an early core release: $$(tail -1 $(B)/reports/reset_x_early.txt)"
 
