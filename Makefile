@@ -264,14 +264,34 @@ VIEWS_INPUTS := $(B)/9_final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_sdc.tcl 
 .PHONY: views
 views: $(B)/views/done
 $(B)/views.inputs: $(VIEWS_INPUTS)
-$(B)/views/done: $(B)/views.inputs
+$(B)/views/done: $(B)/views.inputs $(B)/9_final.gds
 	$(call run_stage,10_views,$(OPENROAD) $(FLOW_DIR)/views.tcl)
 	$(call run_stage,10_views_func_sdc,VIEW_SDC=constraints/pimc_func.sdc $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,10_views_shift_sdc,VIEW_SDC=constraints/pimc_shift.sdc $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,10_views_func_slow,VIEW_SDC=constraints/pimc_func.sdc VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
 	$(call run_stage,10_views_func_fast,VIEW_SDC=constraints/pimc_func.sdc VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_shift_slow,VIEW_SDC=constraints/pimc_shift.sdc VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_shift_fast,VIEW_SDC=constraints/pimc_shift.sdc VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	@cp $(B)/9_final.gds $(B)/views/$(DESIGN).gds
 	@ls $(B)/views
 	@touch $@
+
+# the views read back: a top of four instances on the abstract and each model against the block
+.PHONY: view-readback
+view-readback: $(B)/views/done
+	@for mode in func shift; do for corner in slow fast; do \
+	  READBACK_MODE=$$mode READBACK_STEP=block READBACK_CORNER=$$corner $(OPENROAD) scripts/view_readback.tcl \
+	    > $(B)/reports/view_readback_block_$${mode}_$$corner.log 2>&1 || { tail -5 $(B)/reports/view_readback_block_$${mode}_$$corner.log; exit 1; }; \
+	  READBACK_MODE=$$mode READBACK_STEP=top READBACK_CORNER=$$corner $(OPENROAD) scripts/view_readback.tcl \
+	    > $(B)/reports/view_readback_$${mode}_$$corner.txt 2>&1 || { grep -E "^(FAIL|not compared)" $(B)/reports/view_readback_$${mode}_$$corner.txt | head -20; exit 1; }; \
+	  echo "== $$mode $$corner"; sed -n '/^group/,$$p' $(B)/reports/view_readback_$${mode}_$$corner.txt; \
+	done; done
+	@for break in drop shift; do \
+	  if READBACK_BREAK=$$break READBACK_STEP=top READBACK_CORNER=slow $(OPENROAD) scripts/view_readback.tcl > $(B)/reports/view_readback_$$break.txt 2>&1; then \
+	    echo "view_readback passed on a model broken by $$break"; exit 1; fi; \
+	  grep -qE "^FAIL: (hold|setup) at" $(B)/reports/view_readback_$$break.txt || { echo "view_readback stopped on $$break"; tail -5 $(B)/reports/view_readback_$$break.txt; exit 1; }; \
+	  echo "view_readback on a model broken by $$break: $$(grep -m1 '^FAIL' $(B)/reports/view_readback_$$break.txt)"; \
+	done
 
 # own scripts on the final database and netlist
 FINAL_DB ?= $(B)/9_final.odb
@@ -310,6 +330,7 @@ signoff: $(B)/9_final.gds $(B)/9_final.v views
 	  { echo "$$result  $$name"; grep -E "$${pattern:-.}" $(B)/reports/signoff_$$name.txt | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
 	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	lines=30 run final-checks make --no-print-directory final-checks; \
+	lines=20 run view-readback make --no-print-directory view-readback; \
 	lines=14 run clock-report make --no-print-directory clock-report; \
 	run scan-shift make --no-print-directory scan-shift; \
 	run reset-x make --no-print-directory reset-x; \
