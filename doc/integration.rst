@@ -197,10 +197,10 @@ file                        contents
 ==========================  ==================================================================
 
 The SDC files are the committed constraints with their comments, so every exception keeps its
-reason. The sign-off helper that finds the mean clock arrival at run time is replaced by the
-register clock pin that it chose on the final database with both corners loaded. On run 09's
-database the ports' slacks under the hand-off copy were within 0.6 ps of those under the
-committed SDC at SS.
+reason. The sign-off command's procedure that finds the mean clock arrival at run time is replaced
+by the register clock pin that it chose on the final database with both corners loaded. On run 09's
+database the ports' slacks under the hand-off copy were within 0.6 ps of those under the committed
+SDC at SS.
 
 Each timing model is written in a session with only its own corner loaded, from the extracted
 parasitics and without the ports' driving cells, since ``write_timing_model`` would count the
