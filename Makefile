@@ -228,11 +228,13 @@ test-flow-early:
 test-flow-placed:
 	make --no-print-directory check-floorplan check-vt check-fanout PLACED=$(CI_PLACED).odb
 
+# the scripts are called directly: a make of their netlist in each job would race on the
+# stage checksums
 test-flow-scan:
-	make --no-print-directory scan-shift FINAL_NETLIST=$(CI_PLACED).v
+	SCAN_BUILD=build/scan-shift scripts/scan_shift.sh $(CI_PLACED).v $(B)/reports/scan_chains.tsv
 
 test-flow-reset:
-	make --no-print-directory reset-x FINAL_NETLIST=$(CI_PLACED).v
+	RESET_BUILD=build/reset-x scripts/reset_x.sh $(CI_PLACED).v
 
 test-flow-reset-early:
 	@if RESET_BUILD=build/reset-x/early RESET_X_FAULT=early-core-release scripts/reset_x.sh $(CI_PLACED).v \
