@@ -6,9 +6,10 @@ Integration notes
 each pair of receive branches. Ports and registers are given in the Niesen-PIMC interface
 document, and the arithmetic, the pipeline and the floorplan in the Niesen-PIMC specification.
 
-The figures below are those of run 09, the last signed-off run, with the views written by the
-view scripts of this repository from run 09's final database. They will be replaced by the
-figures of the next full build.
+The figures below are those of run 10, the clean build of the release, in which ``make signoff``
+built every stage from an empty build folder, wrote the views from the final database with the
+view scripts of this repository, and passed the sign-off and the read-back. The few figures that
+run 10 did not produce are run 09's and are marked as such.
 
 Outline and pins
 ================
@@ -31,9 +32,10 @@ The table gives the lower or west edge of the first and the last pin shape of ea
 the bus bits run in order between them. Every pin lies on the platform's M4 or M5 track grid
 (offset 12 nm, pitch 48 nm) of the macro's own origin.
 
-The abstract (``pimc.lef``) carries the pins as placed, the supply pins on M9, and obstructions
-over the whole outline on M1 to M8. The top level therefore routes nothing across the block on
-the signal layers or on M8, where the block has its own mesh. M9 carries only the supply pins.
+The pins, the outline and the M9 supply pins of run 10's abstract are the same as those of run 09.
+The abstract (``pimc.lef``) carries the pins as placed, the supply pins on M9, and obstructions over
+the whole outline on M1 to M8. The top level therefore routes nothing across the block on the signal
+layers or on M8, where the block has its own mesh. M9 carries only the supply pins.
 
 Placement
 =========
@@ -74,10 +76,15 @@ net       strap centres, x in um from the origin       width
 ========  ===========================================  =========
 
 The top level joins the block by M9 straps laid on these, net for net, or by vias from a layer
-above. In run 09 the static drop inside the block was 1.78% (12.5 mV) at 59.45 mW, with every M9
-strap held at the supply and each SRAM drawn at 2 mW. The drop of the top level's grid up to the
-straps adds to this, so the top level must keep its own share within what is left of the
-specification's 3% per rail, 1.22% at run 09's figure.
+above. In run 10 the static drop inside the block was 1.78% (12.5 mV) on ``VSS`` and 1.71%
+(12.0 mV) on ``VDD`` at 59.64 mW, with every M9 strap held at the supply. Each SRAM was drawn at
+7.52 mW, its Liberty power on the workload with 2 mW added. The drop of the top level's grid up
+to the straps adds to this, so the top level must keep its own share within what is left of the
+specification's 3% per rail, 1.22% at run 10's figure.
+
+Decap cells (``DECAP*``) are placed in the free gaps of the rows after global routing, 19,908
+cells and 3,356.3 um2 in run 10. They are in the LVS netlist and the GDS. The timing netlist
+(``pimc.v``) leaves them out, as it does the taps and the fill.
 
 Clocks and resets
 =================
@@ -86,22 +93,23 @@ Clocks and resets
 The two are asynchronous in functional mode. In scan shift mode both ports must be driven from
 the tester's shift clock with the same edge.
 
-The insertion delays for top-level balancing are below, from the clock tree report of run 09
+The insertion delays for top-level balancing are below, from the clock tree report of run 10
 with a ``BUFx4_ASAP7_75t_L`` driving each clock port, extracted parasitics and the 5% derates.
 The top level aligns its own registers that talk to the block's ports with the mean.
 
 =============  ======  ============================  ============================
 clock          sinks   SS: range, mean               FF: range, mean
 =============  ======  ============================  ============================
-``clk``        5,193   233.7 to 270.3 ps, 252.4 ps   141.3 to 164.6 ps, 153.5 ps
-``cfg_clk``    87      286.2 to 299.0 ps, 292.8 ps   168.6 to 180.6 ps, 175.3 ps
+``clk``        5,193   232.7 to 268.9 ps, 253.9 ps   141.1 to 163.0 ps, 154.5 ps
+``cfg_clk``    87      282.8 to 294.0 ps, 288.7 ps   165.6 to 176.3 ps, 171.6 ps
 =============  ======  ============================  ============================
 
 The timing models carry the insertion delays as clock tree arcs, measured from an ideal edge at
-the clock pin and without the port's driver: ``clk`` 192.7 to 235.1 ps at SS and 122.4 to 148.7
-ps at FF, ``cfg_clk`` 255.6 to 278.5 ps at SS and 152.5 to 170.7 ps at FF (rising edge). Like the
-writer's constraints, these arcs did not move when the derates were changed in the writing
-session, so a clock tree builder that balances against them sees the block without its derates.
+the clock pin and without the port's driver. In run 10's ``func`` models they are 191.8 to 233.2
+ps at SS and 122.4 to 147.0 ps at FF for ``clk``, and 253.4 to 271.9 ps at SS and 150.3 to 163.6
+ps at FF for ``cfg_clk`` (rising edge). Like the writer's constraints, these arcs did not move
+when the derates were changed in the writing session (run 09), so a clock tree builder that
+balances against them sees the block without its derates.
 
 Both resets are synchronized inside the block and act on the third edge of their own clock with
 the port low, so both clocks must run while a reset is asserted. A reset pulse of one clock cycle
@@ -121,11 +129,7 @@ Port budgets
 ============
 
 The budgets count from the mean clock arrival at the block's registers, which the block's SDC
-reaches through the register clock pin nearest that mean (``-reference_pin``). A top level that
-times the block through its Liberty model adds that pin's late arrival to each maximum input
-delay and its early arrival to each minimum one, and takes them from the output delays alike. At SS in run 09 the pin's late arrival was 251.8 ps (``clk``)
-and 293.3 ps (``cfg_clk``), the early one 219.2 ps and 257.7 ps; at FF 153.4 ps and 175.5 ps
-late, 133.8 ps and 154.5 ps early.
+reaches through the register clock pin nearest that mean (``-reference_pin``).
 
 ============================  ==============================  ========================
 ports                         used outside the block          minimum outside
@@ -144,13 +148,25 @@ neighbours' hold margins are not specified. The register port crossing between `
 ``clk`` lies wholly inside the block: its paths are bounded to one core period and carry no hold
 check between the asynchronous clocks, with the reasons given in the SDC. The top level needs no
 exception for it. In ``shift`` both clocks come from one source, and the block's worst hold in
-that mode was 7.8 ps at FF in run 09 with both clock ports driven at the same instant. The skew
+that mode was 5.7 ps at FF in run 10 with both clock ports driven at the same instant. The skew
 between the two clock pins at the block's edge must therefore stay within that margin.
+
+A top level that times the block through its Liberty model adds the reference pin's late arrival
+to each maximum input delay and its early arrival to each minimum one, and takes them from the
+output delays alike. The arrivals below are those of the pins named in run 10's hand-off SDC,
+each from a session with only its own corner loaded, the extracted parasitics and that SDC.
+
+===========  ============================================  ===============  ===============
+clock        reference pin                                 SS: late, early  FF: late, early
+===========  ============================================  ===============  ===============
+``clk``      ``u_fir.stage17_product_re[0][41]_reg/CLK``   253.9, 220.1 ps  154.4, 134.7 ps
+``cfg_clk``  ``u_csr.coef_wdata[8]_reg/CLK``               289.2, 254.3 ps  171.7, 151.5 ps
+===========  ============================================  ===============  ===============
 
 Scan
 ====
 
-The block has 16 scan chains of 330 flip-flops each (run 09), from ``scan_in[i]`` to
+The block has 16 scan chains of 330 flip-flops each (run 10), from ``scan_in[i]`` to
 ``scan_out[i]``. Chain 0 begins with the 87 ``cfg_clk`` flip-flops, then the lockup latch
 ``scan_lockup_0``, then ``clk`` flip-flops. The ASAP7 scan flip-flop has only an inverted output,
 so each chain inverts at every cell, and the chain order with each cell's master and clock is in
@@ -175,8 +191,8 @@ freezes it.
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block into ``build/pimc/views``, and ``make gds``
-the block's GDS as ``build/pimc/9_final.gds``.
+``make views`` writes the views of the routed block into ``build/pimc/views``, the block's GDS
+among them, and ``make signoff`` adds the stage balance and fanout reports of the final database.
 
 ==========================  ==================================================================
 file                        contents
@@ -192,6 +208,7 @@ file                        contents
 ``pimc_func_fast.lib``      timing model, ``func`` mode at FF
 ``pimc_shift_slow.lib``     timing model, ``shift`` mode at SS
 ``pimc_shift_fast.lib``     timing model, ``shift`` mode at FF
+``pimc.gds``                layout, a copy of ``build/pimc/9_final.gds``
 ``stage_balance.txt``       stage balance of the final database
 ``fanout.txt``              fanout of the copied registers on the named nets
 ==========================  ==================================================================
@@ -200,16 +217,16 @@ The SDC files are the committed constraints with their comments, so every except
 reason. The sign-off command's procedure that finds the mean clock arrival at run time is replaced
 by the register clock pin that it chose on the final database with both corners loaded. On run 09's
 database the ports' slacks under the hand-off copy were within 0.6 ps of those under the committed
-SDC at SS.
+SDC at SS. Run 10 did not repeat this comparison.
 
 Each timing model is written in a session with only its own corner loaded, from the extracted
-parasitics and without the ports' driving cells, since ``write_timing_model`` would count the
-clock port's driver into every arc. Its clock pins carry the insertion delays as clock tree arcs.
-The writer's input setup and hold constraints follow neither the derates nor the clock
-uncertainty, and were 20 to 31 ps (setup) and 16 to 21 ps (hold) better at SS than the block's
-own timing. The view script therefore replaces each of them, and moves each clock-to-output table,
-to the block's own figure in that session. The models contain no clock uncertainty, so the top
-level applies its own.
+parasitics and without the ports' driving cells, since ``write_timing_model`` would count the clock
+port's driver into every arc. Its clock pins carry the insertion delays as clock tree arcs. The
+writer's input setup and hold constraints follow neither the derates nor the clock uncertainty, and
+in run 09 they were 20 to 31 ps (setup) and 16 to 21 ps (hold) better at SS than the block's own
+timing. The view script therefore replaces each of them, and moves each clock-to-output table, to
+the block's own figure in that session. The models contain no clock uncertainty, so the top level
+applies its own.
 
 The GDS is streamed from the final DEF by KLayout with the platform's layer map (``asap7.lyt``),
 with the LEFs given by their whole paths, since the layer map's own LEF paths count from the
@@ -226,41 +243,44 @@ The read-back (``scripts/view_readback.tcl``) times the block on its own for eac
 (final database, its SPEF, the committed SDC) and then a top level of four instances linked in
 OpenSTA against the abstract, the cells' Liberty and the model of that mode and corner. The top
 level drives every input with a ``BUFx4_ASAP7_75t_L``, loads every output with 10 fF, applies the
-block's budgets and derates, and moves the budgets by the reference pin's arrival. It fails on a
-link error, on an abstract whose pins, outline, supply layer or obstructions differ from the
-final database, on a check that exists in only one of the two, and on a port whose slack
-differs by more than 6 ps. On run 09's database, in ``func``:
+block's budgets and derates, and moves the budgets by the reference pin's arrival. That pin is the
+one the committed SDC finds in the block's own session for that corner, and in run 10 its arrivals
+were within 0.4 ps of those given under Port budgets. It fails on a link error, on an abstract whose
+pins, outline, supply layer or obstructions differ from the final database, on a check that exists
+in only one of the two, and on a port whose slack differs by more than 6 ps. On run 10's database,
+in ``func``:
 
 ================  =====  ===============  ===============  ===============  ===============
 ports             check  block SS (ps)    model SS (ps)    block FF (ps)    model FF (ps)
 ================  =====  ===============  ===============  ===============  ===============
-``tx_*``          setup  371.27           373.70           471.92           475.58
-``tx_*``          hold   32.26            32.05            11.71            8.57
-``rx_*``          setup  325.36           327.74           423.83           427.47
-``rx_*``          hold   48.49            47.55            17.40            13.84
-``out_*``         setup  240.93           243.83           378.64           376.92
-``csr_*`` in      setup  5035.68          5036.01          5247.79          5247.95
-``csr_*`` in      hold   36.34            37.56            13.04            13.39
-``csr_*`` out     setup  5216.58          5221.59          5347.17          5349.33
-``scan_in``       setup  341.27           343.43           412.95           416.25
-``scan_in``       hold   9.66             9.44             7.81             4.28
-``scan_out``      setup  256.68           259.57           378.08           376.37
+``tx_*``          setup  372.47           375.43           472.66           476.64
+``tx_*``          hold   44.02            43.35            17.46            13.74
+``rx_*``          setup  298.97           301.94           411.23           415.23
+``rx_*``          hold   39.43            38.73            14.61            11.28
+``out_*``         setup  243.86           246.31           381.70           379.80
+``csr_*`` in      setup  5105.96          5106.40          5280.81          5281.00
+``csr_*`` in      hold   34.43            35.30            10.30            10.53
+``csr_*`` out     setup  5221.35          5226.08          5349.37          5351.47
+``scan_in``       setup  335.69           338.31           421.48           425.10
+``scan_in``       hold   18.14            17.53            11.54            7.90
+``scan_out``      setup  243.62           246.08           364.82           362.92
 ================  =====  ===============  ===============  ===============  ===============
 
-Each row is the worst slack of its ports. The largest difference on one port was 5.01 ps at SS,
-on the register port outputs, which read better through the model, and 3.80 ps at FF. In
-``shift`` every port agreed within 5.01 ps at SS and 3.82 ps at FF, and the scan inputs' worst
-hold was 7.59 ps in the block and 7.37 ps through the model at SS, 7.22 ps and 3.69 ps at FF. The
-models are written without the ports' drivers, so their arcs do not see the drivers' slew at the
-clock pins. The remaining differences are of that size and were not traced further.
+Each row is the worst slack of its ports. The largest difference on one port was 4.74 ps at SS, on
+the register port outputs, which read better through the model, and 4.16 ps at FF, on the transmit
+inputs. In ``shift`` every port agreed within 4.74 ps at SS and 4.16 ps at FF, and the scan inputs'
+worst hold was 16.75 ps in the block and 16.14 ps through the model at SS, 5.58 ps and 5.85 ps at
+FF. The models are written without the ports' drivers, so their arcs do not see the drivers' slew at
+the clock pins. The remaining differences are of that size and were not traced further.
 
-A model with the hold arc of ``rx_tvalid`` removed failed with ``FAIL: hold at rx_tvalid: block
-48.49 ps, model - ps``, and one with the setup arc of ``tx_tvalid`` moved by 20 ps with ``FAIL:
-setup at tx_tvalid: block 427.84 ps, model 409.13 ps, -18.71 ps``.
+In run 10 a model with the hold arc of ``rx_tvalid`` removed failed with ``FAIL: hold at
+rx_tvalid: block 39.43 ps, model - ps on u_pimc0``, and one with the setup arc of ``tx_tvalid``
+moved by 20 ps with ``FAIL: setup at tx_tvalid: block 416.06 ps, model 397.87 ps on u_pimc0,
+-18.19 ps``.
 
 The read-back does not check hold at the outputs, because the model has a single clock-to-output
-arc, the late one. Through the model the outputs' hold read up to 60 ps better at SS and up to 37
-ps better at FF than in the block. It does not check the reset inputs, nor ``scan_in[0]`` in
+arc, the late one. Through the model the outputs' hold read up to 62 ps better at SS and up to 38 ps
+better at FF than in the block (run 10). It does not check the reset inputs, nor ``scan_in[0]`` in
 ``func`` (a crossing from a ``clk`` budget into the ``cfg_clk`` chain head), whose bounds ignore
 clock latency.
 
@@ -268,21 +288,22 @@ Estimates
 =========
 
 The SRAM has a typical view only, derated by 10% early and late in the SDC. Every figure that
-includes an SRAM path at SS or FF is therefore an estimate: the slack of the buffer's read and
-write paths, the SRAM clock pins' insertion delay (run 09: 235.6 to 243.5 ps at SS), the SRAMs'
-30.08 mW of the block's power and the static drop, which draws each SRAM at 2 mW. The port
-budgets and the models' port arcs do not depend on the SRAM, since every port is registered next
-to its pin.
+includes an SRAM path at SS or FF is therefore an estimate: the slack of the buffer's read and write
+paths, the SRAM clock pins' insertion delay (run 10: 235.4 to 245.3 ps at SS), the SRAMs' 30.08 mW
+of the block's power (run 10) and the static drop, which draws each SRAM at 7.52 mW. The port
+budgets and the models' port arcs do not depend on the SRAM, since every port is registered next to
+its pin.
 
 Open points
 ===========
 
-- The figures are those of run 09. A full build with decap cells placed before routing will
-  replace them, and its views come from the scripts described here.
+- Three comparisons were last made in run 09 and were not repeated on run 10's views: the
+  hand-off SDC against the committed one, the writer's input constraints against the block's own
+  timing, and the clock tree arcs against a change of derates.
 - Hold at the block's outputs, at scan chain joints between instances and at the neighbours'
   inputs must be checked on the netlists with their parasitics (``pimc.v`` and ``pimc.spef`` for
   each instance), since the models give only the late clock-to-output.
-- The register port outputs read 5 ps better through the model than in the block at SS, and
-  this difference was not traced further.
+- The register port outputs read 4.7 ps better through the model than in the block at SS in
+  run 10, and this difference was not traced further.
 - The reset inputs' arcs are those of ``write_timing_model`` and are not checked.
 - The channel width that the pin edges need at the top level has not been derived.
