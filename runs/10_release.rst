@@ -13,8 +13,7 @@ the walking ``cfg_clk`` phase, and the final-database checks and views of ``make
 
 .. image:: 10_routed.png
 
-The picture is the GDS from ``flow/route_image.py``, coloured as in run 06. The decap cells show
-as the dark hatched rows in the north-east, where the logic is least dense.
+The picture is the GDS from ``flow/route_image.py``, coloured as in run 06.
 
 Stages
 ======
