@@ -9,74 +9,94 @@ per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard mac
 the project's own Yosys and OpenROAD scripts. It holds about 61,000 cells after synthesis and
 four `fakeregfile_128x64` SRAMs.
 
-![routed pimc, wires coloured by metal](runs/09_routed.png)
+![routed pimc, wires coloured by metal](runs/10_routed.png)
 
-The design is signed off at its targets: the whole `signoff run signoff/pimc.toml` on run 09's
-routed database ended in **SIGNOFF PASS** with 29 checks passed, the locked targets and the
-recorded figures compared, and no pending item. Run 08 rebuilt every stage with `make signoff`
-from an empty build folder in 125 minutes and missed hold in the `shift` mode by 3.2 ps at FF.
-Run 09 took that build through the timing ECO stage, which added 77 hold buffers on the routed
-database, and then through fill, GDS, the hand-off views and the whole sign-off. One `make
-signoff` from an empty build folder with the timing ECO in the chain has not been run yet.
+The block is released as 1.0 from run 10 at commit 6ddaec9: one `make signoff` from an empty
+build folder rebuilt every stage, the timing ECO included, and ended in **SIGNOFF PASS** with 28
+checks passed, the locked limits and the frozen outline's area goal compared, and every own
+script passed. The release bars, `signoff run signoff/pimc.toml --release` on the same build, gave **SIGNOFF
+PASS** with 29 checks passed, the recorded figures of run 09 compared, and nothing open.
 
 ## RTL freeze
 
-The RTL is frozen for closure as of run 06. From here an RTL change needs a reason from a
-report, a review or a failing test, written in its commit and its run record. The frozen outline
-comes from 56% utilization of cells, taps and macros at 1.6:1. The floorplan sizes the core for
-8,181.8 um2 of synthesized cells with scan flip-flops, grown by 1.09 for placement, and 1,123.6
-um2 of SRAMs. At detailed placement in run 06 that was 10,020.9 um2 of cells, taps and macros
-for 68,978 cells, 55.38% of the core. Runs 07 to 09 needed no RTL change.
+The RTL is frozen for closure as of run 06. Since then it has changed once: the freeze checks at
+stages 22 to 24 of the update pipeline were removed before run 10, because they can change an
+outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two register
+accesses are at least 80 cycles apart (specification, section Pipeline timing). A bench check in
+every run shows that no such pulse occurs, and it fails on its bad input.
+
+The outline is frozen. The floorplan stage builds it from its settings and reports beside it the
+outline derived from the current netlist at 56% utilization and 1.6:1 (173.232 by 108.270 um in
+run 10), and the floorplan check fails on any other die or core.
 
 | outline | width | height | area |
 |---|---|---|---|
-| die | 173.664 um | 108.540 um | die_area_um2 18,849.5 |
+| die | 173.664 um | 108.540 um | die_area_um2 18,849.5, goal at most 18,850 |
 | core | 170.964 um | 105.840 um | 18,094.8 um2 |
 
 ## Targets and results
 
-Figures are from run 09 (flow of commit 9d0797a, sign-off at 57f67cf, `runs/09_timing_eco.rst`):
-the whole `signoff run signoff/pimc.toml` on the routed database, with extracted parasitics and
-5% OCV, unless the row says otherwise. TAPS is 1, the value that brings synthesis nearest 50,000
-cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3).
+Figures are from run 10 (commit 6ddaec9, `runs/10_release.rst`): the whole `signoff run
+signoff/pimc.toml` in `make signoff` on the final database, with extracted parasitics and 5%
+OCV, unless the row says otherwise. TAPS is 1, the value that brings synthesis nearest 50,000
+cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3, run 03).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +16.1 ps worst slack, func mode | met |
-| hold at SS, TT and FF, func | 8 ps uncertainty | +9.7 ps SS, +9.4 ps TT, +7.8 ps FF | met |
-| hold in shift | 8 ps uncertainty | +9.7 ps SS, +9.4 ps TT, +7.8 ps FF | met |
-| port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass; port skew 14.3 ps | met |
-| clock tree | built, slew and skew within limits | clock slew 52.9 ps; clk 233.7 to 270.3 ps at SS, skew 36.6 ps (`make clock-report`) | met |
-| SLVT share | at most 32% of cells | 4.4% of 70,784 cells on the final database, taps and fill aside (`scripts/check_vt_mix.tcl`) | met |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +15.1 ps worst slack, func mode | met |
+| hold at SS, TT and FF, func | 8 ps uncertainty | +18.1 ps SS, +13.6 ps TT, +10.1 ps FF | met |
+| hold in shift | 8 ps uncertainty | +18.1 ps SS, +13.6 ps TT, +5.7 ps FF | met |
+| port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass; port skew 16.2 ps | met |
+| clock tree | built, slew and skew within limits | clock slew 38.8 ps; clk 232.7 to 268.9 ps at SS, 36.2 ps across its flip-flops (`make clock-report`) | met |
+| SLVT share | at most 32% of cells | 4.3% of 71,041 cells on the final database, taps, decap and fill aside | met |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
-| stage balance | 55% to 100% of the period at SS | 61.8% to 98.9% at detailed placement (run 08) | met |
-| utilization | 56% | 55.40% at detailed placement, 56.69% routed | met |
-| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.5 mV) at 59.45 mW | met |
+| stage balance | 55% to 100% of the period at SS | 66.4% to 98.5% on the final database, extracted, propagated clocks | met |
+| utilization | 56% | 56.85% of cells, taps and macros on the final database; decap 18.55% apart | met |
+| decap | placed | 19,908 cells, 3,356.3 um2, before detailed routing | met |
+| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.5 mV) at 59.64 mW | met |
 | DRC and LVS | no marker beyond a stock block's | 0 violations; LVS traced clean | met |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
 | scan | 16 chains within 5% | 16 chains of 330 flip-flops; `make scan-shift` passes on the final netlist | met |
-| coverage | 90% of lines and branches | 98.3% of lines, 96.0% of branches (`tb/coverage.sh`) | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.7% of branches (sign-off's `coverage`); 98.3% and 96.0% by `tb/coverage.sh` at the same RTL | met |
 | mutants | as the sign-off command sets | 30 of 30 caught, 20 of 20 in control logic | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, `lock` and `record` included | met |
+| outline | 18,850 um2 at most, frozen | 18,849.5 um2, frozen die and core | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, `lock` and `goals` included; `--release`: SIGNOFF PASS, 29 passed, `record` compared | met |
+
+## Release 1.0
+
+Release 1.0 is commit 6ddaec9, signed off by run 10 (`runs/10_release.rst`):
+
+- `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone at 6ddaec9, from an empty build
+  folder, took 180 minutes on a shared machine and ended with `0 failed`: SIGNOFF PASS, 28
+  passed, and every own script passed on the final database.
+- `signoff run signoff/pimc.toml --release` on that build, against run 09's recorded figures:
+  SIGNOFF PASS, 29 passed, nothing open. `runs/signoff.csv` now holds run 10's figures.
+- The hand-off views (`make views`) are built from that run's final database and read back by
+  `make view-readback` (integration notes, section Read-back of the views).
+
+Closed at this release: the frozen outline as a floorplan setting with its check and area goal,
+stage balance and fanout reported from the final database, the lockup latch's flow-only hold
+check, decap before detailed routing, the register port at a walking `cfg_clk` phase, accesses
+in flight that clear `COEF_FREEZE`, set and clear `RATE_FREEZE` and write `NOMINAL_STEP`, the
+removal of the freeze checks that could not decide, and one invocation of `make signoff` with
+the timing ECO in the chain. Later commits change only the records, the documents and the CI
+targets of the Makefile, none of which a stage of the flow reads. What stays open is listed
+below.
 
 ## Open points
 
-- One `make signoff` from an empty build folder at the current commit, with the timing ECO in
-  the chain, has not been run. Run 08 ran at 128d8ba, and run 09 continued its build.
-- The timing ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again,
-  was not needed in run 09. In a trial on run 06's routed database with 142 hold buffers, the
-  first route stopped with DRT-1231 on the `SI` pin of run 07, the retry stripped that net, and
-  the second route passed the point where the first had stopped (205 markers after its third
-  pass). That trial was still routing when this was written, so the retry has not yet been seen
-  to finish clean.
+- The ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again, was
+  not needed in runs 09 and 10 (0 retries). In a trial on run 06's routed database the retry
+  passed the point where the first route had stopped, but it has not been seen to finish clean.
 - The ECO extracts with the via resistances of the technology LEF, while the sign-off command
-  sets its own. Their worst setup slack agreed within 0.1 ps on runs 06 and 08, and so did the
-  worst shift-mode hold of run 08.
-- The flow times the path from the lockup latch to the first `clk` flip-flop of chain 0 against
-  a `clk` edge that shift mode does not have, so hold repair puts a few buffers there.
+  sets its own. In run 10 the ECO's routed figures (setup +15.1 ps at SS) and the sign-off's
+  (+15.1 ps) agree.
 - The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
   a few cells.
-- Decap cells are not placed.
+- DRC runs on 40 of the die's 198 windows, as the sign-off command draws them.
+- The timing models carry one clock-to-output arc, the late one, so hold at the outputs and at
+  chain joints between instances must be checked at the top level on the netlists (integration
+  notes, section Read-back of the views).
 - The bench's open points are listed in the verification document, section Known gaps.
 
 ## Layout of the repository
@@ -108,12 +128,16 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), the flow
-through detailed placement with the constraint checks in both modes, `signoff run --early` on
-the placed database, the floorplan, Vt and fanout checks, the scan shift and four-state reset
-simulations of the placed netlist, and each own check on its bad input. `.ci/run` in a fresh clone
-at 079f98d, with an empty HOME, passed in 30 minutes on this machine's 15 cores, beside a
-4-thread routing run.
+lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), and the
+flow through detailed placement. On the placed database seven jobs of two threads then run side
+by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
+floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
+placed netlist, the reset run with an early core release, which must fail, and each own check on
+its bad input.
+`.ci/run` in a fresh clone at d103a92, with an empty HOME, passed (3 passed, 0 failed) in 29
+minutes, while a 22-minute sign-off run with 8 threads shared the machine: the flow to detailed
+placement took 24 minutes of it and the placed checks 4. The placed checks alone took 31 minutes
+before they ran side by side, under a similar load.
 
 | command | does |
 |---|---|
@@ -121,9 +145,11 @@ at 079f98d, with an empty HOME, passed in 30 minutes on this machine's 15 cores,
 | `make cts`, `make grt` | clock tree with setup and hold repair, global route with repair |
 | `make route`, `make finish`, `make gds` | detailed route, the timing ECO, fill and final database, GDS |
 | `make eco` | the timing ECO on the routed database: hold and setup repair with extracted parasitics, where either misses its floor, then incremental routing |
-| `make views` | hand-off views in `build/pimc/views/`: netlist, LEF, SPEF, SDC per mode, Liberty at slow and fast |
-| `make signoff` | every stage to GDS, the timing ECO included, and the views, `signoff run signoff/pimc.toml`, then the own scripts, into `build/pimc/reports/signoff_summary.txt`; `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
-| `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance |
+| `make views` | hand-off views in `build/pimc/views/`: timing and LVS netlists, LEF, SPEF, SDC per mode, Liberty models of each mode at SS and FF, GDS |
+| `make view-readback` | a top of four instances linked against the LEF and each model, its port timing compared with the block's own within 6 ps, and two broken models that must fail |
+| `make signoff` | every stage to GDS, the timing ECO included, and the views, `signoff run signoff/pimc.toml`, then the own scripts (final-database checks, view read-back, clock report, scan shift, reset run, bad-input cases), into `build/pimc/reports/signoff_summary.txt`; `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
+| `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
+| `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
 | `make scan-shift`, `make reset-x` | scan shift through all 16 chains and the four-state reset run, on the final netlist |
 | `make test-coverage` | `tb/coverage.sh`, line and branch coverage of the RTL |
@@ -136,5 +162,6 @@ A stage reruns when the checksum of its inputs changes. `THREADS` (default 8) se
 threads; the runs recorded in `runs/` used 8.
 
 The sign-off command is the project's sign-off, and the own scripts only cover what it does not
-check: the scan shift through every chain, the four-state reset, the clock tree report and the
-placement checks of the specification.
+check: the scan shift through every chain, the four-state reset, the clock tree report, the
+view read-back and the floorplan, utilization, Vt, fanout and stage-balance checks of the
+specification.
