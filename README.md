@@ -136,8 +136,7 @@ placed netlist, the reset run with an early core release, which must fail, and e
 its bad input.
 `.ci/run` in a fresh clone at d103a92, with an empty HOME, passed (3 passed, 0 failed) in 29
 minutes, while a 22-minute sign-off run with 8 threads shared the machine: the flow to detailed
-placement took 24 minutes of it and the placed checks 4. The placed checks alone took 31 minutes
-before they ran side by side, under a similar load.
+placement took 24 minutes of it and the placed checks 4.
 
 | command | does |
 |---|---|
