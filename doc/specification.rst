@@ -460,8 +460,8 @@ loads each and 16 above them. In ``shift`` both clock trees come from one tester
 hold checks of the register port's crossing paths depend on the ``cfg_clk`` tree's insertion
 delay against the core tree's. The clock tree stage delays the ``cfg_clk`` root by whole buffers
 until the worst crossing into the core and the worst one out of it are about even, and the flow
-repairs the rest of their hold with the ``shift`` mode's checks. In run 09 the ``cfg_clk``
-registers are clocked 40 ps after the core's at SS, and shift hold is met at every corner.
+repairs the rest of their hold with the ``shift`` mode's checks. In run 10 the ``cfg_clk``
+registers are clocked 35 ps after the core's at SS (means of 288.7 and 253.9 ps), and shift hold is met at every corner.
 
 Floorplan
 =========
