@@ -9,7 +9,11 @@ BUILD_DIR ?= build/$(DESIGN)
 FLOW_DIR := flow
 SDC_FILE ?= constraints/pimc_flow.sdc
 SDC_INPUTS := $(SDC_FILE) constraints/pimc_func.sdc
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+# release 1.1 builds in a folder of its own from the patched copy's design file
+ECO_BUILD_DIR := build/pimc_eco
+ECO_DESIGN := build/eco/design.json
+DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),design.json)
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(wildcard rtl/*.sv))
 PYTHON_EXE ?= python3
 export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
 
@@ -189,7 +193,7 @@ check-cases:
 	done
 
 # the test command: model, bench and mutants, coverage, flow through detailed placement, early sign-off
-.PHONY: test test-model test-function test-coverage test-flow
+.PHONY: test test-model test-function test-coverage test-function-eco test-flow
 test: test-model test-function test-coverage test-flow
 
 test-model:
@@ -201,6 +205,10 @@ test-function:
 
 test-coverage:
 	COVERAGE_BUILD=build/coverage tb/coverage.sh
+
+# release 1.1's design and bench, from the patched copy
+test-function-eco: $(ECO_DESIGN)
+	signoff run signoff/pimc_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_eco
 
 # the flow through detailed placement, as CI runs it; the checks on that
 # database run side by side, two threads each
@@ -339,3 +347,16 @@ signoff: $(B)/9_final.gds $(B)/9_final.v views
 	run check-cases make --no-print-directory check-cases; \
 	echo "$$failed failed" | tee -a $(SUMMARY); \
 	[ $$failed -eq 0 ]
+
+# release 1.1: the bypass patch applied to a copy of the RTL, model, bench and cases
+ECO_PATCH := eco/bypass.patch
+ECO_SRC := build/eco/src
+ECO_COPIED := design.json $(shell find rtl model tb tests/cases -type f -not -name '*.pyc')
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r --parents design.json rtl model tb tests/cases $(ECO_SRC)/
+	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
