@@ -481,7 +481,9 @@ south-west pair. Signals route on M1 to M7, and M8 and M9 carry only power.
 
 The power grid has rails on M1 and M2, straps on M5 and M6 that cross the macros' M4 supply
 pins, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Static drop stays
-within 3% per rail with each SRAM drawn at 2 mW. Decap cells take every second free gap of the
+within 3% per rail with each SRAM drawn at 2 mW. The IR analysis draws more than that, each
+SRAM's Liberty power on the workload with 2 mW added, which was 7.52 mW in run 10 (5.52 mW and
+2 mW). Decap cells take every second free gap of the
 rows after the global-route repair, ahead of detailed routing, and count apart from the
 utilization. LVT is the base flavour, SLVT is limited to
 32% of the cells, and RVT may take non-critical paths.
