@@ -13,7 +13,7 @@ SDC_INPUTS := $(SDC_FILE) constraints/pimc_func.sdc
 ECO_BUILD_DIR := build/pimc_eco
 ECO_DESIGN := build/eco/design.json
 DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),design.json)
-RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(wildcard rtl/*.sv))
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
 PYTHON_EXE ?= python3
 export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
 
@@ -61,6 +61,7 @@ $(B)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B)/1_synth.inputs: $(SYNTH_INPUTS)
+ifneq ($(B),$(ECO_BUILD_DIR))
 $(B)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(B)/3_pdn.inputs: $(PDN_INPUTS)
 $(B)/4_gpl.inputs: $(GPL_INPUTS)
@@ -69,6 +70,7 @@ $(B)/6_cts.inputs: $(CTS_INPUTS)
 $(B)/7_grt.inputs: $(GRT_INPUTS)
 $(B)/8_route.inputs: $(ROUTE_INPUTS)
 $(B)/8_eco.inputs: $(ECO_INPUTS)
+endif
 $(B)/9_final.inputs: $(FINISH_INPUTS)
 
 $(B)/lib/%.lib: $(LIB_NLDM)/%.lib.gz
@@ -91,6 +93,7 @@ $(B)/1_synth.v: $(B)/1_synth.inputs $(LIBS)
 	$(call run_stage,1_synth,TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl)
 	@grep -E "Number of cells|Chip area" $(B)/reports/synth_stat.txt | tail -2
 
+ifneq ($(B),$(ECO_BUILD_DIR))
 $(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
 	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 	@cat $(B)/reports/2_floorplan.rpt
@@ -123,6 +126,28 @@ $(B)/8_eco.odb: $(B)/8_eco.inputs
 	$(call run_stage,8_eco_extract,$(OPENROAD) $(FLOW_DIR)/eco_extract.tcl)
 	$(call run_stage,8_eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 	@cat $(B)/reports/8_eco.change.rpt
+
+else
+# release 1.1: the patch on release 1.0's final database, routed, then timing repaired on the
+# patch's own cells with extracted parasitics
+ECO_START := build/pimc
+PATCH_INPUTS := $(ECO_START)/9_final.odb $(ECO_START)/reports/scan_chains.tsv $(FLOW_DIR)/bypass_patch.tcl $(COMMON) \
+  $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(S)/eco.tcl \
+  $(S)/bypass.tcl $(SDC_INPUTS)
+BYPASS_ECO_INPUTS := $(B)/8_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/bypass_eco.tcl $(FLOW_DIR)/report_corners.tcl \
+  $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl \
+  $(S)/eco.tcl $(S)/bypass.tcl $(SDC_INPUTS)
+$(B)/8_route.inputs: $(PATCH_INPUTS)
+$(B)/8_eco.inputs: $(BYPASS_ECO_INPUTS)
+
+$(B)/8_route.odb: $(B)/8_route.inputs $(LIBS)
+	$(call run_stage,8_patch,$(OPENROAD) $(FLOW_DIR)/bypass_patch.tcl)
+
+$(B)/8_eco.odb: $(B)/8_eco.inputs
+	$(call run_stage,8_eco_extract,$(OPENROAD) $(FLOW_DIR)/eco_extract.tcl)
+	$(call run_stage,8_eco,$(OPENROAD) $(FLOW_DIR)/bypass_eco.tcl)
+	@cat $(B)/reports/8_eco.change.rpt
+endif
 
 $(B)/9_final.odb: $(B)/9_final.inputs
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
@@ -185,6 +210,11 @@ check-cases:
 	grep -q "^  die .* is not the frozen" /tmp/pimc_grown.$$$$ || { echo "check_floorplan did not name the outline"; tail -5 /tmp/pimc_grown.$$$$; exit 1; }; \
 	echo "check_floorplan on $(CASES)/floorplan_grown.def: $$(grep 'is not the frozen' /tmp/pimc_grown.$$$$ | head -1 | sed 's/^ *//')"; \
 	rm -f /tmp/pimc_grown.$$$$
+	@if python3 scripts/compare_eco_clock.py $(CASES)/eco_clock_before.tsv $(CASES)/eco_clock_gated.tsv SS /tmp/pimc_clock.$$$$ \
+	    > /tmp/pimc_clock.$$$$.txt 2>&1; then echo "compare_eco_clock passed on eco_clock_gated.tsv"; exit 1; fi; \
+	grep -q "^FAIL: .*clock gate" /tmp/pimc_clock.$$$$.txt || { echo "compare_eco_clock did not name the gate"; tail -3 /tmp/pimc_clock.$$$$.txt; exit 1; }; \
+	echo "compare_eco_clock on eco_clock_gated.tsv: $$(grep -m1 '^FAIL' /tmp/pimc_clock.$$$$.txt | cut -c1-90)"; \
+	rm -f /tmp/pimc_clock.$$$$*
 	@SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/scan_small.tsv | tail -1
 	@for chains in scan_small_length scan_small_order; do \
 	  if SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/$$chains.tsv \
@@ -194,7 +224,7 @@ check-cases:
 
 # the test command: model, bench and mutants, coverage, flow through detailed placement, early sign-off
 .PHONY: test test-model test-function test-coverage test-function-eco test-flow
-test: test-model test-function test-coverage test-flow
+test: test-model test-function test-coverage test-function-eco test-flow
 
 test-model:
 	python3 model/test_model.py
@@ -316,37 +346,72 @@ clock-report:
 	  sed -n '/^clock tree at/,$$p' $(B)/reports/clock_tree_$$corner.log | tee $(B)/reports/clock_tree_$$corner.txt; \
 	done
 
+# insertion delay of every sink before and after the bypass patch, one corner a session
+ECO_CLOCK_START ?= build/pimc
+.PHONY: eco-clock-report
+eco-clock-report:
+	@for corner in SS FF; do \
+	  for side in before after; do \
+	    db=$$([ $$side = before ] && echo $(ECO_CLOCK_START) || echo $(B)); \
+	    CHECK_INPUT=$$db/9_final.odb CHECK_SPEF=$$db/9_final.spef CHECK_SDC=constraints/pimc_func.sdc CHECK_CORNER=$$corner \
+	      CLOCK_TSV=$(B)/reports/eco_clock_$${side}_$$corner.tsv $(OPENROAD) scripts/report_eco_clock.tcl \
+	      > $(B)/logs/eco_clock_$${side}_$$corner.log 2>&1 || { tail -5 $(B)/logs/eco_clock_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	  python3 scripts/compare_eco_clock.py $(B)/reports/eco_clock_before_$$corner.tsv $(B)/reports/eco_clock_after_$$corner.tsv \
+	    $$corner $(B)/reports/eco_clock_$$corner.tsv | tee $(B)/reports/eco_clock_$$corner.txt; \
+	done
+
 scan-shift: $(FINAL_NETLIST)
 	SCAN_BUILD=build/scan-shift scripts/scan_shift.sh $(FINAL_NETLIST) $(B)/reports/scan_chains.tsv
 
 reset-x: $(FINAL_NETLIST)
 	RESET_BUILD=build/reset-x scripts/reset_x.sh $(FINAL_NETLIST)
 
-# the whole sign-off: every stage from a clean checkout to GDS, the sign-off command, then the
-# project's own scripts on the final database; each one's last lines go into the summary
+# the whole sign-off: every stage of release 1.0 from a clean checkout to GDS and its sign-off,
+# beside which the bypass patch builds release 1.1 on 1.0's final database; then 1.1's sign-off
+# and the project's own scripts on 1.1's database. Each one's last lines go into the summary.
 SIGNOFF_OUT ?= build/signoff/pimc
+ECO_SIGNOFF_OUT ?= build/signoff/pimc_eco
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+# 1.0's sign-off shares the machine with the patch's route
+RELEASE_SIGNOFF_JOBS ?= 6
 SUMMARY := $(B)/reports/signoff_summary.txt
 # the inner makes are named plainly, since make -n would run a recipe line that names $(MAKE)
+ECO_MAKE := make --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR)
 .PHONY: signoff
-signoff: $(B)/9_final.gds $(B)/9_final.v views
+signoff: $(B)/9_final.gds $(B)/9_final.v
 	@: > $(SUMMARY); failed=0; \
-	run() { local name=$$1; shift; echo "== $$name"; \
-	  if "$$@" > $(B)/reports/signoff_$$name.txt 2>&1; then result=PASS; else result=FAIL; fi; \
+	judge() { local name=$$1 status=$$2 result; \
+	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(B)/reports/signoff_$$name.txt | tail -1); \
 	  [ -z "$$verdict" ] || result=$$verdict; \
 	  [ $$result = PASS ] || failed=$$((failed + 1)); \
 	  { echo "$$result  $$name"; grep -E "$${pattern:-.}" $(B)/reports/signoff_$$name.txt | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
-	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	lines=30 run final-checks make --no-print-directory final-checks; \
-	lines=20 run view-readback make --no-print-directory view-readback; \
-	lines=14 run clock-report make --no-print-directory clock-report; \
-	run scan-shift make --no-print-directory scan-shift; \
-	run reset-x make --no-print-directory reset-x; \
+	run() { local name=$$1; shift; echo "== $$name"; \
+	  "$$@" > $(B)/reports/signoff_$$name.txt 2>&1; judge $$name $$?; }; \
+	echo "== signoff (release 1.0) beside eco-build (release 1.1)"; \
+	signoff run signoff/pimc.toml -j $(RELEASE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(B)/reports/signoff_signoff.txt 2>&1 & \
+	release=$$!; \
+	{ make --no-print-directory eco-src && $(ECO_MAKE) eco-build; } > $(B)/reports/signoff_eco-build.txt 2>&1; \
+	eco_status=$$?; \
+	wait $$release; release_status=$$?; \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff $$release_status; \
+	pattern='^(==|[0-9]_[a-z_]+: |[0-9]+ buffers|router|cells added|clock:|scan chains|decap removed)' lines=30 judge eco-build $$eco_status; \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff_eco signoff run signoff/pimc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	lines=30 run final-checks $(ECO_MAKE) final-checks; \
+	lines=20 run view-readback $(ECO_MAKE) view-readback; \
+	lines=14 run clock-report $(ECO_MAKE) clock-report; \
+	lines=16 run eco-clock-report $(ECO_MAKE) eco-clock-report; \
+	run scan-shift $(ECO_MAKE) scan-shift; \
+	run reset-x $(ECO_MAKE) reset-x; \
 	run check-cases make --no-print-directory check-cases; \
 	echo "$$failed failed" | tee -a $(SUMMARY); \
 	[ $$failed -eq 0 ]
+
+# release 1.1's database and views, made with BUILD_DIR=$(ECO_BUILD_DIR) once eco-src has run
+.PHONY: eco-build
+eco-build: $(B)/1_synth.v $(B)/9_final.gds $(B)/9_final.v views
 
 # release 1.1: the bypass patch applied to a copy of the RTL, model, bench and cases
 ECO_PATCH := eco/bypass.patch

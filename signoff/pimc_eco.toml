@@ -61,3 +61,19 @@ reason = "read data held on clk from done, and captured on cfg_clk only once the
 
 [power]
 workload = "test=workload"
+
+[frozen]
+start = "build/pimc/9_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["bypass_clock_buffer", "u_fir.stage20_out*", "u_csr.bypass_reg"]
+reason = "the bypass patch adds one clock buffer beside an ungated leaf of the clk tree, and the 32 output flip-flops and the CONTROL bit that it clocks are new sinks of that tree"
+
+# the changed RTL's synthesis adds 131 cells to release 1.0's 60,588; the patch may take half as many
+# again for the buffers that its repair adds
+[[goal]]
+figure = "cells_added"
+max = 196
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -1,0 +1,186 @@
+foreach stage {common synth floorplan pdn place cts route finish eco bypass} {
+  source $::env(FLOW_DIR)/settings/$stage.tcl
+}
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/report_corners.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build/8_route.odb
+source $::env(FLOW_DIR)/liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layers $signal_wire_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+proc worst {side} {
+  return [tcl::mathfunc::min {*}[lmap corner [dict keys $::liberty_corners] {worst_slack -$side -corner $corner}]]
+}
+
+foreach corner [dict keys $liberty_corners] {
+  read_spef -corner $corner $build/8_eco.routed.spef
+}
+report_stage 8_eco.routed
+report_corners 8_eco.routed
+set setup [worst max]
+set hold [worst min]
+set report [open $build/reports/8_eco.change.rpt w]
+puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $setup $hold]
+close $report
+
+if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
+  set report [open $build/reports/8_eco.change.rpt a]
+  puts $report "no change: both within their floors"
+  close $report
+  puts [exec cat $build/reports/8_eco.change.rpt]
+  write_db $build/8_eco.odb
+  exit
+}
+
+# each net's pins and each cell's master, to find what the repair changed
+set block [ord::get_db_block]
+
+# only the patch's cells and nets may change: release 1.0's stay as they are
+set patch {}
+set file [open $build/reports/8_patch.cells]
+foreach name [split [string trim [read $file]] \n] {
+  dict set patch $name 1
+}
+close $file
+set untouched {}
+foreach inst [$block getInsts] {
+  if {![dict exists $patch [$inst getName]]} {
+    lappend untouched $inst
+  }
+}
+foreach net [$block getNets] {
+  set patch_net 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+      set patch_net 1
+    }
+  }
+  if {!$patch_net} {
+    lappend untouched $net
+  }
+}
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair with routed parasitics; buffer removal and cloning stay off, so that every change is a
+# new buffer or a resized cell
+global_route -start_incremental
+repair_timing -hold -hold_margin $bypass_hold_margin_ps -max_utilization $max_repair_utilization
+repair_timing -setup -setup_margin $bypass_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization \
+  -skip_buffer_removal -skip_gate_cloning
+foreach object $untouched {
+  $object setDoNotTouch 0
+}
+
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    incr resized
+  }
+}
+
+# only the new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# nets whose pins changed, and every net on a changed cell, lose their wires
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# the router can lose access to a pin on a net it was not asked to route (DRT-1231): that net
+# loses its wire too, and the route is tried again
+set attempt 0
+while {[catch {detailed_route -output_drc $build/reports/8_eco.drc.rpt -verbose 1} message]} {
+  incr attempt
+  if {$attempt > $bypass_route_retries || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set found 0
+  foreach line [split [exec cat $build/logs/8_eco.log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        puts "route attempt $attempt: $pin lost access, [[$iterm getNet] getName] is routed again"
+        incr found
+      }
+    }
+  }
+  if {!$found} {
+    error $message
+  }
+}
+
+set file [open $build/reports/8_eco.drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+
+set report [open $build/reports/8_eco.change.rpt a]
+puts $report "$added buffers added, $resized cells resized, [dict size $touched] nets routed again, $attempt retries"
+puts $report "router violations $markers"
+close $report
+puts [exec cat $build/reports/8_eco.change.rpt]
+if {$markers} {
+  error "$markers router violations after the change"
+}
+write_db $build/8_eco.odb
