@@ -36,6 +36,7 @@ if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
   set report [open $build/reports/8_eco.change.rpt a]
   puts $report "no change: both within their floors"
   close $report
+  file copy -force $build/reports/8_patch.cells $build/reports/8_eco.cells
   puts [exec cat $build/reports/8_eco.change.rpt]
   write_db $build/8_eco.odb
   exit
@@ -183,4 +184,14 @@ puts [exec cat $build/reports/8_eco.change.rpt]
 if {$markers} {
   error "$markers router violations after the change"
 }
+set file [open $build/reports/8_eco.cells w]
+foreach name [dict keys $patch] {
+  puts $file $name
+}
+foreach inst $changed {
+  if {![dict exists $patch [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
 write_db $build/8_eco.odb

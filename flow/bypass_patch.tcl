@@ -394,76 +394,178 @@ foreach flop $new_flops {
 }
 global_connect
 
-# place at the targets, then legalize with every start cell locked
-proc legalize {} {
-  global block added targets start_status
-  foreach inst $added {
-    lassign [dict get $targets [$inst getName]] x y
+# placement in free sites: each new cell takes the nearest run of sites that no start cell covers,
+# and decap comes out only where that saves more than the decap cost in distance
+proc row_occupancy {} {
+  global block row_count row_height core_y
+  set occupancy {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
     set box [$inst getBBox]
-    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
+    set decap [string match DECAP* [[$inst getMaster] getName]]
+    set first [expr {max(0, ([$box yMin] - $core_y) / $row_height)}]
+    set last [expr {min($row_count - 1, ([$box yMax] - $core_y - 1) / $row_height)}]
+    for {set row $first} {$row <= $last} {incr row} {
+      dict lappend occupancy $row [list [$box xMin] [$box xMax] $decap $inst]
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-      $inst setPlacementStatus [dict get $start_status [$inst getName]]
-    }
-  }
+  return $occupancy
 }
 
-# decap goes only where a new cell lands too far from its target
-proc displaced {} {
-  global added targets dbu bypass_max_displacement_um
-  set far {}
-  foreach inst $added {
-    lassign [dict get $targets [$inst getName]] x y
-    lassign [inst_center $inst] placed_x placed_y
-    set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
-    if {$distance > $bypass_max_displacement_um} {
-      lappend far $inst
+proc place_cell {inst x y} {
+  global segments row_count row_height core_y occupancy dbu bypass_search_um bypass_decap_cost_um removed_decap start_status
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  if {$height != $row_height} {
+    error "[$inst getName] is not one row high"
+  }
+  set target_row [expr {int(round(double($y - $height / 2 - $core_y) / $row_height))}]
+  set reach [expr {int($bypass_search_um * $dbu / $row_height)}]
+  set best ""
+  set best_cost 0
+  for {set row [expr {max(0, $target_row - $reach)}]} {$row <= min($row_count - 1, $target_row + $reach)} {incr row} {
+    set dy [expr {abs($row - $target_row) * $row_height}]
+    if {($best ne "" && $dy >= $best_cost) || ![dict exists $segments $row]} {
+      continue
     }
+    set cells [expr {[dict exists $occupancy $row] ? [lsort -integer -index 0 [dict get $occupancy $row]] : {}}]
+    foreach segment [dict get $segments $row] {
+    lassign $segment row_x row_end site orient
+    # soft runs lie between cells that are not decap
+    set runs {}
+    set start $row_x
+    set soft {}
+    foreach cell $cells {
+      lassign $cell low high decap
+      if {$high <= $row_x || $low >= $row_end} {
+        continue
+      }
+      if {$decap} {
+        lappend soft $cell
+        continue
+      }
+      if {$low > $start} {
+        lappend runs [list $start $low $soft]
+      }
+      set start [expr {max($start, $high)}]
+      set soft {}
+    }
+    if {$row_end > $start} {
+      lappend runs [list $start $row_end $soft]
+    }
+    foreach run $runs {
+      lassign $run low high soft
+      if {$high - $low < $width} {
+        continue
+      }
+      # free gaps of the run first, then the run as a whole with its decap taken out
+      set gaps {}
+      set free $low
+      foreach cell $soft {
+        lassign $cell decap_low decap_high
+        if {$decap_low > $free} {
+          lappend gaps [list $free $decap_low 0]
+        }
+        set free [expr {max($free, $decap_high)}]
+      }
+      if {$high > $free} {
+        lappend gaps [list $free $high 0]
+      }
+      if {[llength $soft]} {
+        lappend gaps [list $low $high 1]
+      }
+      foreach gap $gaps {
+        lassign $gap gap_low gap_high with_decap
+        set first [expr {$row_x + int(ceil(double($gap_low - $row_x) / $site)) * $site}]
+        set last [expr {$row_x + int(floor(double($gap_high - $width - $row_x) / $site)) * $site}]
+        if {$last < $first} {
+          continue
+        }
+        set wanted [expr {$row_x + int(round(double($x - $width / 2 - $row_x) / $site)) * $site}]
+        set place [expr {min(max($wanted, $first), $last)}]
+        set removed {}
+        if {$with_decap} {
+          foreach cell $soft {
+            lassign $cell decap_low decap_high decap decap_inst
+            if {$decap_low < $place + $width && $decap_high > $place} {
+              lappend removed $decap_inst
+            }
+          }
+          if {![llength $removed]} {
+            continue
+          }
+        }
+        set cost [expr {abs($place + $width / 2 - $x) + $dy + ($with_decap ? $bypass_decap_cost_um * $dbu : 0)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $row $place $orient $removed]
+          set best_cost $cost
+        }
+      }
+    }
+    }
+  }
+  if {$best eq ""} {
+    error "no free sites within $bypass_search_um um of [$inst getName]"
+  }
+  lassign $best row place orient removed
+  foreach decap $removed {
+    lappend removed_decap [$decap getName]
+    dict unset start_status [$decap getName]
+    set box [$decap getBBox]
+    set kept {}
+    foreach cell [dict get $occupancy $row] {
+      if {[lindex $cell 3] ne $decap} {
+        lappend kept $cell
+      }
+    }
+    dict set occupancy $row $kept
+    odb::dbInst_destroy $decap
+  }
+  $inst setOrient $orient
+  $inst setLocation $place [expr {$core_y + $row * $row_height}]
+  $inst setPlacementStatus PLACED
+  dict lappend occupancy $row [list $place [expr {$place + $width}] 0 $inst]
+  return [expr {double($best_cost) / $dbu}]
+}
+
+# rows by index from the bottom of the core, each with its segments beside the macros
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+set row_count 0
+set segments {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site [[$row getSite] getWidth]
+  if {($y - $core_y) % $row_height} {
+    error "row [$row getName] is off the row grid"
+  }
+  set index [expr {($y - $core_y) / $row_height}]
+  set row_count [expr {max($row_count, $index + 1)}]
+  dict lappend segments $index [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient]]
+}
+
+# flip-flops first, since they need the longest runs
+proc place_new {insts} {
+  global targets occupancy
+  set occupancy [row_occupancy]
+  set order [lsort -integer -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $insts]
+  set far 0.0
+  foreach inst $order {
+    $inst setPlacementStatus NONE
+  }
+  set occupancy [row_occupancy]
+  foreach inst $order {
+    lassign [dict get $targets [$inst getName]] x y
+    set far [expr {max($far, [place_cell $inst $x $y])}]
   }
   return $far
 }
 
 set removed_decap {}
-legalize
-for {set round 0} {$round < $bypass_decap_rounds} {incr round} {
-  set far [displaced]
-  if {![llength $far]} {
-    break
-  }
-  foreach inst $far {
-    lassign [dict get $targets [$inst getName]] x y
-    set nearest ""
-    set nearest_distance 0
-    foreach decap [$block getInsts] {
-      if {![string match DECAP* [[$decap getMaster] getName]] || [$decap getPlacementStatus] eq "NONE"} {
-        continue
-      }
-      lassign [inst_center $decap] decap_x decap_y
-      set distance [expr {abs($decap_x - $x) + abs($decap_y - $y)}]
-      if {[[$decap getMaster] getWidth] >= [[$inst getMaster] getWidth] && ($nearest eq "" || $distance < $nearest_distance)} {
-        set nearest $decap
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest ne ""} {
-      lappend removed_decap [$nearest getName]
-      dict unset start_status [$nearest getName]
-      odb::dbInst_destroy $nearest
-    }
-  }
-  legalize
-}
-set far [displaced]
-puts $report "decap removed: [llength $removed_decap] ([join $removed_decap { }])"
-puts $report "cells further than $bypass_max_displacement_um um from their target: [llength $far]"
+set farthest [place_new $added]
+puts $report [format "placed %d cells, the farthest %.1f um from its target (with the decap cost)" [llength $added] $farthest]
 
 # the clock buffer's size: insertion delay at the new flip-flops nearest the leaf's
 estimate_parasitics -placement
@@ -494,7 +596,7 @@ foreach master $bypass_clock_buffers {
   }
 }
 $clock_buffer swapMaster [$db findMaster $best_master]
-legalize
+place_new [list $clock_buffer]
 estimate_parasitics -placement
 puts $report [format "clock: %s (%s) on %s, beside leaf %s (%s, %d sinks); mean insertion %.1f ps at the leaf's sinks, %.1f ps at the new flip-flops (placement estimate, slow corner)" \
   [$clock_buffer getName] $best_master [plain_name [$parent_net getName]] [plain_name [$leaf getName]] \
@@ -510,13 +612,16 @@ repair_design -max_utilization $max_repair_utilization
 foreach object $untouched {
   $object setDoNotTouch 0
 }
+set repair_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]] && [lsearch -exact $added $inst] < 0} {
     lappend added $inst
+    lappend repair_buffers $inst
     dict set targets [$inst getName] [inst_center $inst]
   }
 }
-legalize
+place_new $repair_buffers
+puts $report "decap removed: [llength $removed_decap] ([join [lmap name $removed_decap {plain_name $name}] { }])"
 global_connect
 check_placement -verbose
 

@@ -38,9 +38,9 @@ set bypass_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
   BUFx24_ASAP7_75t_L}
 set bypass_clock_gate_masters {^ICG}
 
-# placement
-set bypass_max_displacement_um 8.0
-set bypass_decap_rounds 4
+# placement: a free run up to 8 um further is taken before decap comes out
+set bypass_search_um 20
+set bypass_decap_cost_um 8.0
 
 # repair and route
 set bypass_setup_margin_ps 5
