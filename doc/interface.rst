@@ -21,7 +21,8 @@ port              dir    width   clock      edge  function
 ``rx_tdata``      in     32      ``clk``    W     receive sample, same format
 ``rx_tvalid``     in     1       ``clk``    W     receive sample valid
 ``rx_tuser``      in     1       ``clk``    W     receive sample branch
-``out_tdata``     out    32      ``clk``    E     cancelled sample, same format
+``out_tdata``     out    32      ``clk``    E     cancelled sample, or the receive sample while
+                                                  ``BYPASS`` is set, same format
 ``out_tvalid``    out    1       ``clk``    E     cancelled sample valid
 ``out_tuser``     out    1       ``clk``    E     cancelled sample branch
 ``csr_req``       in     1       cfg_clk    S     register request
@@ -46,10 +47,12 @@ receive streams are independent, and either can carry a sample in every cycle. S
 two branches can arrive in any order.
 
 Each accepted receive sample produces exactly one cancelled sample, with the same branch on
-``out_tuser``, 22 cycles after the edge that accepted it. Cancelled samples leave in the order in
-which the receive samples arrived. ``out_tvalid`` is high for one cycle per sample, and
-``out_tdata`` and ``out_tuser`` hold their last values in the other cycles. After reset
-``out_tvalid``, ``out_tuser`` and ``out_tdata`` are low.
+``out_tuser``, 22 cycles after the edge that accepted it. In release 1.1, while ``BYPASS`` is set,
+the beat carries the receive sample itself at the same cycle, as the specification gives in
+section Output bypass. Cancelled samples leave in the order in which the receive samples
+arrived. ``out_tvalid`` is high for one cycle per sample, and ``out_tdata`` and ``out_tuser`` hold
+their last values in the other cycles. After reset ``out_tvalid``, ``out_tuser`` and ``out_tdata``
+are low.
 
 Transmit samples are written into the branch's buffer and produce no output of their own.
 Transmit samples must already be shifted by the duplex offset.
@@ -92,7 +95,8 @@ address    name              access  reset       fields
 =========  ================  ======  ==========  ==============================================
 0x0000     ``ID``            RO      0x50494D43  block identifier
 0x0001     ``CONFIG``        RO      see text    7:0 ``TAPS``, 15:8 ``N`` (20)
-0x0004     ``CONTROL``       RW      0x00000000  0 ``COEF_FREEZE``, 1 ``RATE_FREEZE``
+0x0004     ``CONTROL``       RW      0x00000000  0 ``COEF_FREEZE``, 1 ``RATE_FREEZE``,
+                                                 2 ``BYPASS`` (release 1.1, reserved in 1.0)
 0x0005     ``STATUS``        RW1C    0x00000000  0 ``LEAD_ERR0``, 1 ``LEAD_ERR1`` (write 1 to
                                                  clear), 4 ``ALIGNED0``, 5 ``ALIGNED1`` (RO)
 0x0008     ``STEP``          RW      0x00000004  3:0 ``STEP``, the update step is 2^-STEP
@@ -143,6 +147,10 @@ follows.
 +--------------------------------------------+----------------------------------------------------+
 | ``RATE_FREEZE`` cleared                    | each branch's first correlator sample afterwards   |
 |                                            | is skipped                                         |
++--------------------------------------------+----------------------------------------------------+
+| ``BYPASS`` set or cleared with samples in  | a sample whose edge R+19 is at or after the write  |
+| flight                                     | takes the new source, and earlier samples keep the |
+|                                            | old one                                            |
 +--------------------------------------------+----------------------------------------------------+
 | lead write and a re-centring of the same   | the aligned bit stays clear, and the next sample   |
 | branch in the same cycle                   | of the branch re-centres on the new lead           |
@@ -219,6 +227,9 @@ same outcome at either edge.
 | ``RATE_FREEZE`` cleared  | R+20         | the sample is skipped and | the sample and the        |
 |                          |              | the branch's next sample  | branch's next sample are  |
 |                          |              | is correlated             | both skipped              |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``BYPASS`` set or        | R+19         | the sample's beat takes   | the sample's beat keeps   |
+| cleared                  |              | the new source            | the old source            |
 +--------------------------+--------------+---------------------------+---------------------------+
 | ``STEP``, ``PFLOOR`` or  | R+22         | reaches the sample's      | reaches only later        |
 | ``RATE_GAIN`` write      |              | update and loop filter    | samples                   |

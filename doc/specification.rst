@@ -15,6 +15,9 @@ layout. It runs at 1.0 GHz on the ASAP7 kit and holds about 50,000 cells and fou
 document. This document fixes the arithmetic, the pipeline timing that the reference model
 follows, the clocks, the floorplan and the sign-off targets.
 
+Release 1.1 adds the output bypass of section Output bypass and is otherwise the same as release
+1.0. It is made as a functional ECO on the final database of release 1.0.
+
 Notation
 ========
 
@@ -248,7 +251,8 @@ the coefficient rounded to 12 bits, with a value of ``c12 / 2^13``::
     e   = (sat16(rxi - yre), sat16(rxq - yim))
 
 ``y`` is the estimate in Q1.15 and ``e`` is the residual, which is the sample sent on
-``out_tdata`` with the receive sample's branch on ``out_tuser``.
+``out_tdata`` with the receive sample's branch on ``out_tuser``, unless the output is bypassed
+(section Output bypass).
 
 Coefficient update
 ------------------
@@ -312,6 +316,23 @@ frozen loop therefore keeps the integral term that matches the converter ratio a
 proportional term of the last residual. The nominal step is 2^23 for equal rates, and 100 ppm is
 839 LSBs.
 
+Output bypass
+-------------
+
+In release 1.1, bit 2 of ``CONTROL`` is ``BYPASS``, read-write with a reset value of 0. A core
+reset clears it like the other ``CONTROL`` bits, and a register port reset leaves it unchanged. In
+release 1.0 the bit is reserved, reads 0 and ignores writes.
+
+While ``BYPASS`` is set, each output beat carries its receive sample unchanged, I and Q together,
+instead of the residual ``e``. ``out_tvalid`` and ``out_tuser`` are the same as with the bit clear,
+and the latency stays N = 20 cycles from edge R on both branches. The estimate, the residual, the
+power estimates, the coefficient update and the rate loop run exactly as with the bit clear,
+because the residual keeps a register of its own (``stage20_residual``) that feeds the update
+pipeline and the correlator. The register driving ``out_tdata`` (``stage20_out``) is loaded at
+the same edges with either the saturated residual or the receive sample that the residual is
+formed from. The filters can therefore converge before their estimate is applied, and the
+uncancelled level can be measured at the output.
+
 Pipeline timing
 ===============
 
@@ -336,6 +357,8 @@ round-robin counter taken, advanced    R+15         only if coefficient freeze i
                                                     edge R+14
 power estimate update                  R+16
 residual in the output register        R+20         edge R+N
+output source selected                 R+20         the receive sample if ``BYPASS`` is set after
+                                                    edge R+19
 update issued                          R+21         only if the counter was taken and
                                                     coefficient freeze is clear after edge R+20,
                                                     ``p[t]`` taken after edge R+20
@@ -354,7 +377,17 @@ same edge, and the update is lost. A write of ``STEP``, ``PFLOOR`` or ``RATE_GAI
 reaches the sample's own update and loop filter update, and a write at edge R+23 reaches only
 later samples. A write of ``NOMINAL_STEP`` at edge R-2, the edge that accepts the receive sample,
 reaches the sample's own accumulator update and so its read position, and a write at edge R-1
-reaches only later samples.
+reaches only later samples. A write of ``BYPASS`` at edge R+19 reaches the sample's own output beat,
+and a write at edge R+20 reaches only later samples. In stream terms, the sample accepted at edge E
+leaves after edge E+22, and a ``BYPASS`` write at edge E+21 is the last one that changes its beat.
+
+An access lands at the edge planned from the ``cfg_clk`` edge that captures its request, or one
+``clk`` edge later when the request synchronizer takes one more cycle to resolve (interface
+document, section Register port). The outcomes that can move with it are listed in the interface
+document, section Requests that meet. For ``BYPASS``, a write planned at edge R+19 of a sample
+can land at its edge R+20, so the beat of that sample, the boundary beat, may carry either source.
+Every beat of a sample accepted before it carries the old source, and every beat of a sample
+accepted after it carries the new one.
 
 Coefficient freeze is checked only where an update is issued and where it commits. An update
 between the two is dropped by a freeze set after any edge from R+21 to R+24, because such a freeze

@@ -521,6 +521,217 @@ ended with ``COVERAGE FAIL build failed, see build/coverage/build.log``. ``tb/co
 and ended with a malformed line reported ``COVERAGE FAIL`` with the file and line number of the
 unparsed line.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``BYPASS`` (specification, section Output bypass). Its changes to the RTL, the
+model, the bench and the cases are the patch ``eco/bypass.patch``, which ``make eco-src`` applies to
+a copy of ``design.json``, ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` in ``build/eco/src``.
+It also writes ``build/eco/design.json``, the copy's design file with paths from the project root,
+which ``signoff/pimc_eco.toml`` reads. The sign-off bench runs from the project root, so the copy's
+``design.json`` gives the bench the define ``CASES`` with the folder ``build/eco/src/tests/cases/``.
+Without the define the bench reads ``tests/cases/``.
+
+=================================================  ==============================================
+command                                            what it does
+=================================================  ==============================================
+``make eco-src``                                   applies the patch to the copy and writes its
+                                                   design file
+``python3 build/eco/src/model/test_model.py``      the model's self-checks, on the copy
+``python3 build/eco/src/model/cases.py --check``   regenerates the copy's cases and fails on any
+                                                   difference
+``make test-function-eco``                         ``signoff run signoff/pimc_eco.toml --only
+                                                   lock,design,bench``
+=================================================  ==============================================
+
+``tb/run.sh`` and ``tb/coverage.sh`` of the copy do not build there, because they compile
+``macros/*.sv`` from the tree they run in and the copy holds no ``macros/``.
+
+Bench check of BYPASS
+---------------------
+
+The bench follows ``BYPASS`` as the core holds it after each edge, from the landing edges of its
+own ``CONTROL`` writes and the core resets that it drives, as it follows ``COEF_FREEZE`` for the
+freeze window check. In every run, the beat of a sample accepted at edge E must be that sample's
+``rx_tdata`` when ``BYPASS`` is set after edge E+21 (R+19). In the vector runs the bench also fails
+when the expected beat of such a sample is not its receive sample, which holds the model against
+the bench's own reading of the specification. Each run ends by printing the number of beats with
+``BYPASS`` set and of the other beats that differ from their receive sample.
+
+Cases
+-----
+
+The bench has twelve runs, the most that the sign-off bench allows, so the release 1.1 segments
+are appended to four of them. Every check of release 1.0 stays, and the release 1.0 part of each
+stimulus is unchanged.
+
+===================  =========================================================================
+run                  added in release 1.1
+===================  =========================================================================
+``freeze``           ``BYPASS`` set and cleared in flight in full-rate traffic at the walking
+                     ``cfg_clk`` phase of the case, four writes that land at edge R+19 of a
+                     sample, of branch 0 for the first set and the last clear and of branch 1
+                     for the other two, with the samples accepted one edge before and after it
+                     cancelled (residual not equal to the receive sample); then, with ``BYPASS``
+                     set, ``COEF_FREEZE`` and ``RATE_FREEZE`` each set and cleared in flight in
+                     full-rate traffic, and ``BYPASS`` cleared and set again while each of them
+                     is set, nine writes, each followed by reads of ``CONTROL``, ``CORR``,
+                     ``INTEG`` and every coefficient
+``reset_core``       the same 1,500 cycles of full-rate traffic twice, each from a core reset,
+                     with ``CONTROL`` at 0 and then at 4, each pass followed by reads of
+                     ``STATUS``, ``CORR``, ``INTEG`` and every coefficient; then a core reset of
+                     three cycles in mid-traffic with ``BYPASS`` set, a ``CONTROL`` read and 800
+                     cycles of traffic
+``csr_reset``        the ``CONTROL`` write of 0xFFFFFFFD reads back 0x00000005 (0x00000001 in
+                     release 1.0); at the end, ``CONTROL`` at 7 in full traffic with the written
+                     coefficients, a register port reset of three cycles and one of one cycle,
+                     and a ``CONTROL`` read in the first ``cfg_clk`` cycle after the second
+``core_reset_csr``   five core resets in full traffic with ``BYPASS`` set, each with a
+                     ``CONTROL`` read requested during the reset and the reset released 0, 3, 6,
+                     9 and 12 cycles after the request, which must return 0
+===================  =========================================================================
+
+For each ``BYPASS`` write in flight, ``model/cases.py`` runs the model with the same write one edge
+earlier and one edge later and stops with an error when either gives the same beats, so the beats on
+both sides of the boundary are compared in the run. For the two passes of ``reset_core`` it stops
+unless the read-backs are the same with the loop and every coefficient moved from its reset value,
+every beat of the second pass is its receive sample, and more than three quarters of the first
+pass's beats differ from it. It also stops when fewer than 400 of the 800 beats after the core
+reset with ``BYPASS`` set are cancelled. The read-backs of both passes are compared with the same
+expected values in the run, so the RTL is held to bit-exact equal coefficients, ``CORR`` and
+``INTEG`` with the bit set and clear.
+
+The directed runs have no model. ``csr_reset`` fails with fewer than 200 beats with ``BYPASS`` set
+across the register port resets, or with fewer than 200 beats that differ from their receive
+sample in the 300 cycles after ``BYPASS`` is cleared, which shows that the bypassed beats would
+have been cancelled. ``core_reset_csr`` fails with fewer than 90 beats with ``BYPASS`` set before
+any of its resets, or with fewer than 200 differing beats in 300 cycles once the core has adapted
+after the last one.
+
+The model's self-checks ``test_bypass_keeps_adaptation``, ``test_bypass_at_one_edge`` and
+``test_control_fields`` run 600 samples of full-rate traffic with the bit clear and set and compare
+the coefficients, loop, accumulators and power estimates, write ``BYPASS`` at each edge from E+18
+to E+24 of the last sample accepted at edge E and check its beat and the one before, and check the
+``CONTROL`` fields and their core reset.
+
+=====================  ====================  =============================================
+run                    beats with            other beats that differ from their
+                       ``BYPASS`` set        receive sample
+=====================  ====================  =============================================
+``freeze``             1,424                 6,856
+``reset_core``         1,780                 5,889
+``csr_reset``          745                   382
+``core_reset_csr``     875                   2,195
+=====================  ====================  =============================================
+
+The figures are from the bench logs of the sign-off run below. The other eight runs write no
+``BYPASS``.
+
+Planted faults
+--------------
+
+Each fault below was planted in a copy of the patched RTL, and the copy was run with all twelve
+runs of the bench, built and run as ``tb/run.sh`` does. The copy with ``BYPASS`` unable to be
+cleared was run with ``csr_reset``, ``core_reset_csr``, ``freeze`` and ``reset_core`` only.
+
++--------------------------------------+-------------------------+-----------------------------------------------+
+| fault                                | runs that failed        | first failure                                 |
++======================================+=========================+===============================================+
+| ``BYPASS`` taken one edge late (one  | ``freeze``,             | ``freeze``: beat 6,317, stim cycle 6,669, the |
+| more register before the select)     | ``core_reset_csr``      | first ``BYPASS`` set at a boundary            |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| ``BYPASS`` ignored by the output     | ``reset_core``,         | ``freeze``: beat 6,317 as above;              |
+| register                             | ``freeze``,             | ``reset_core``: beat 5,966, in the second     |
+|                                      | ``csr_reset``,          | pass                                          |
+|                                      | ``core_reset_csr``      |                                               |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| output register held while           | ``reset_core``,         | ``freeze``: beat 1,901, in release 1.0's rate |
+| ``RATE_FREEZE`` is set               | ``freeze``,             | freeze                                        |
+|                                      | ``csr_reset``           |                                               |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| ``BYPASS`` not cleared by a core     | ``reset_core``,         | ``reset_core``: ``CONTROL`` read 00000004,    |
+| reset                                | ``core_reset_csr``      | expected 00000000, after the core reset       |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| ``BYPASS`` never written             | ``reset_core``,         | ``csr_reset``: ``CONTROL`` read 00000001,     |
+|                                      | ``freeze``,             | expected 00000005                             |
+|                                      | ``csr_reset``,          |                                               |
+|                                      | ``core_reset_csr``      |                                               |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| ``BYPASS`` unable to be cleared      | ``freeze``,             | ``csr_reset``: only 0 beats differ from their |
+|                                      | ``csr_reset``           | receive sample after ``BYPASS`` was cleared   |
++--------------------------------------+-------------------------+-----------------------------------------------+
+| output register loaded in every      | all twelve              | ``out_tdata`` changed without ``out_tvalid``  |
+| cycle                                |                         |                                               |
++--------------------------------------+-------------------------+-----------------------------------------------+
+
+The checks were also seen to fail on bad models. A copy of the model that takes ``BYPASS`` one edge
+late failed ``test_bypass_at_one_edge``, and ``model/cases.py --check`` reported ``freeze.expect``
+as different. The ``freeze`` run of the unchanged patched RTL on the cases of that model ended with
+exit status 1 and::
+
+    BENCH FAIL freeze: expect line for stim cycle 6669 (accepted at edge 31135) is 00640037, not the
+    receive sample 005e0021, with BYPASS set
+
+A copy of the model that ignores ``BYPASS`` stopped the generator with ``BYPASS beats are not the
+receive samples`` in ``reset_core``, and, with that segment left out, with ``CONTROL 4 written in
+traffic: -1 edges looks alike`` in ``freeze``.
+
+Sign-off results
+----------------
+
+``signoff run signoff/pimc_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/function_eco_dev``, after ``make eco-src`` with the patch of commit e36c657, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        16 of 16 items passed, 179 s
+    PASS  coverage     3 of 3 items passed, 180 s
+            note: 3 points in constant functions, or in code that constants switch off, are not counted
+    PASS  mutants      2 of 2 items passed, 384 s
+    figures: bench_samples_per_cycle=1 bench_cycles=8137
+
+Coverage came to 650 of 654 lines (99.4%) and 173 of 177 branches (97.7%). The points not reached
+are those of release 1.0, lines 60, 63 and 64 of ``pimc_nlms.sv`` and lines 209 and 210 of
+``pimc_rate.sv``, for the reasons given in section Coverage. Both arms of the new output select
+and the reset of both new registers were reached. The mutant report gives 30 of 30 caught over all
+modules and 20 of 20 in control logic, with 4 and 2 others proved equivalent. One of the 56 drawn
+lies in the logic of the new output register, mutant 26, a constant bit of ``sat16`` in the
+saturated residual that ``stage20_out`` takes, caught by ``saturation``. None was drawn on the
+output select or on the ``CONTROL`` bit itself.
+
+Three more draws were made for review with ``--only mutants --seed N -j 4`` and ``--out
+build/signoff/function_eco_seedN``. Each passed both bars, and the survivors are listed below. Two
+mutants of seed 2 lie in the logic of ``stage20_out``, mutant 5 (a bit of the loaded value inverted
+against the reset value, caught by ``startup``) and mutant 8 (the upper limit of ``sat16`` stuck,
+caught by ``saturation``). Every survivor lies in RTL that release 1.1 leaves unchanged.
+
+======  ===============  ======================================================================
+seed    caught           survivors
+======  ===============  ======================================================================
+2       29 of 30,        11, read enable of ``u_bank_b1_odd`` stuck at 1; 103, bit 0 of
+        19 of 20         ``wptr[b]`` stuck at 0 in the load of ``u_buffer.pair``
+3       29 of 30,        27, a constant bit of the invalid-window zero of ``win_x0``; 97, the
+        19 of 20         even-index term of the ``u_buffer.pair`` load stuck at 1
+4       29 of 30,        8, bit 0 of the lower limit of ``sat21`` in ``stage06_v2``; 93,
+        17 of 20         ``stage19_valid`` stuck at 1 in the load of ``stage20_residual``; 95, the
+                         core reset of ``u_rate.previous_valid`` lost; 96, the reset of
+                         ``history_good`` lost
+======  ===============  ======================================================================
+
+Survivor 93 is new with release 1.1. It loads ``stage20_residual`` in every cycle instead of only
+with a sample. In release 1.0 that register drove ``out_tdata``, and the bench caught the change
+between beats. In release 1.1 its only readers are the stage 21 registers of the update pipeline and
+of the correlator, which take it at edge R+21 of each sample, where the mutant and the design hold
+the same value, so no test at the ports can tell them apart. The ``pair`` load survivors 97 and 103
+write the pair register on odd-indexed samples too, where the word write at the same edge still
+takes the old, even-indexed value. Neither was investigated further, and no test was added for the
+survivors of the review draws.
+
+With the link ``build/eco/src/macros`` to ``macros/`` made by hand, and removed afterwards,
+``tb/run.sh`` of the copy passed all twelve runs, and ``tb/coverage.sh`` of the copy ended with
+``COVERAGE PASS lines 98.3% branches 96.1%``, with ``pimc_fir.sv`` at 24 of 24 lines and 14 of 14
+branches.
+
 Known gaps
 ==========
 
@@ -545,6 +756,17 @@ Known gaps
   for its own ``CONTROL`` writes, not from the design, and counts every accepted receive sample as
   an update.
 * Scan mode is not simulated by the bench, and ``scan_en`` is held low.
+* ``BYPASS`` is written in flight only in ``freeze``, at its walking ``cfg_clk`` phase. Its other
+  writes land after a drain or in the directed runs at the fixed 10 ns period. As for every access,
+  a ``BYPASS`` write that lands one edge late is not simulated, and the boundary beat's other
+  source is shown only by the generator's replay with the write one edge later.
+* The bench follows ``BYPASS`` from the landing edges that it predicts for its own ``CONTROL``
+  writes, not from the design. In the directed runs only the bypassed beats are compared bit-exactly,
+  and the cancelled beats are only counted.
+* No fault was planted that clears ``BYPASS`` at a register port reset. The ``CONTROL`` read in the
+  first ``cfg_clk`` cycle after the reset in ``csr_reset`` would show it, but this was not run.
+* The release 1.1 bench was run on the changed RTL only. Its runs on the synthesized and final
+  netlists of the ECO belong to the full sign-off of ``pimc_eco`` and were not made here.
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency, the reset timing, a
   freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
