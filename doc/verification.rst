@@ -766,7 +766,11 @@ Known gaps
 * No fault was planted that clears ``BYPASS`` at a register port reset. The ``CONTROL`` read in the
   first ``cfg_clk`` cycle after the reset in ``csr_reset`` would show it, but this was not run.
 * The release 1.1 bench was run on the changed RTL only. Its runs on the synthesized and final
-  netlists of the ECO belong to the full sign-off of ``pimc_eco`` and were not made here.
+  netlists of the ECO belong to the full sign-off of ``pimc_eco`` and were not made here. Its
+  twelve runs take 230,698 ``clk`` cycles against 192,151 in release 1.0, with ``freeze`` at
+  54,269 against 31,112 and ``reset_core`` at 18,887 against 9,037 (``FIGURE cycles`` of each
+  run), so the gate-level runs take about a fifth longer. Their time on the netlists was not
+  measured.
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency, the reset timing, a
   freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
