@@ -603,8 +603,8 @@ expected values in the run, so the RTL is held to bit-exact equal coefficients, 
 
 The directed runs have no model. ``csr_reset`` fails with fewer than 200 beats with ``BYPASS`` set
 across the register port resets, or with fewer than 200 beats that differ from their receive
-sample in the 300 cycles after ``BYPASS`` is cleared, which shows that the bypassed beats would
-have been cancelled. ``core_reset_csr`` fails with fewer than 90 beats with ``BYPASS`` set before
+sample in the 300 cycles after ``BYPASS`` is cleared, which shows that the same traffic and
+coefficients give cancelled beats once the bit is clear. ``core_reset_csr`` fails with fewer than 90 beats with ``BYPASS`` set before
 any of its resets, or with fewer than 200 differing beats in 300 cycles once the core has adapted
 after the last one.
 
