@@ -416,12 +416,12 @@ eco-build: $(B)/1_synth.v $(B)/9_final.gds $(B)/9_final.v views
 # release 1.1: the bypass patch applied to a copy of the RTL, model, bench and cases
 ECO_PATCH := eco/bypass.patch
 ECO_SRC := build/eco/src
-ECO_COPIED := design.json $(shell find rtl model tb tests/cases -type f -not -name '*.pyc')
+ECO_COPIED := design.json $(shell find rtl model tb tests/cases macros -type f -not -name '*.pyc')
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 $(ECO_DESIGN): $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r --parents design.json rtl model tb tests/cases $(ECO_SRC)/
+	@cp -r --parents design.json rtl model tb tests/cases macros $(ECO_SRC)/
 	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
