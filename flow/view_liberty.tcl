@@ -50,18 +50,8 @@ proc worst_end {port edge side {direction from} {capture ""}} {
   return $worst
 }
 
-set constraint_pattern {related_pin : "([^"]*)";\s*timing_type : CHECK;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]*)"\)}
-set file [open $build/views/${mode}_$corner.lib]
-set text [read $file]
-close $file
-set replaced 0
-# the resets keep the writer's arcs: their bound ignores clock latency, which a check arc can't carry
-set asynchronous {rst_n cfg_rst_n}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_name $port]
-  if {$name in $asynchronous} {
-    continue
-  }
+# the span of a pin's group in the model's text
+proc pin_span {text name} {
   set start [string first "pin(\"$name\")" $text]
   if {$start < 0} {
     error "no pin $name in the model"
@@ -74,7 +64,34 @@ foreach port [get_ports -filter "direction == input"] {
   if {$end < 0} {
     set end [string length $text]
   }
-  set group [string range $text $start [expr {$end - 1}]]
+  return [list $start [expr {$end - 1}]]
+}
+
+set constraint_pattern {related_pin : "([^"]*)";\s*timing_type : CHECK;\s*rise_constraint\(scalar\) \{\s*values\("([^"]*)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]*)"\)}
+set file [open $build/views/${mode}_$corner.lib]
+set text [read $file]
+close $file
+set replaced 0
+
+# reset bounds
+# Each reset port is bounded by set_max_delay -ignore_clock_latency and has no hold check, so
+# its setup arc is written against that bound instead of the period: the bound less the port's
+# arrival and the slack. A top level that bounds its reset net by the same set_max_delay then
+# reads the block's own slack.
+set file [open $::env(VIEW_SDC)]
+set sdc [read $file]
+close $file
+set resets {rst_n cfg_rst_n}
+foreach name $resets {
+  if {![regexp "\nset_max_delay (\[0-9.\]+) -ignore_clock_latency -from \\\[get_ports \\\{\[^\}\]*\\m$name\\M" $sdc -> bound($name)]} {
+    error "no set_max_delay -ignore_clock_latency from $name in $::env(VIEW_SDC)"
+  }
+}
+
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_name $port]
+  lassign [pin_span $text $name] start end
+  set group [string range $text $start $end]
   foreach side {max min} check {setup_rising hold_rising} {
     set found [regexp -indices [string map [list CHECK $check] $constraint_pattern] $group -> related rise fall]
     if {!$found} {
@@ -82,6 +99,9 @@ foreach port [get_ports -filter "direction == input"] {
         error "the model has no $check arc at $name, which the block times"
       }
       continue
+    }
+    if {$name in $resets && $side eq "min"} {
+      error "the model has a $check arc at $name, which the block does not time"
     }
     set capture [string range $group {*}$related]
     set values {}
@@ -92,7 +112,9 @@ foreach port [get_ports -filter "direction == input"] {
       }
       set arrival [get_property [lindex [get_property $path points] 0] arrival]
       set slack [get_property $path slack]
-      if {$side eq "max"} {
+      if {$name in $resets} {
+        dict set values $edge [format %.5f [expr {$bound($name) - $arrival - $slack}]]
+      } elseif {$side eq "max"} {
         set period [get_property [get_property $path endpoint_clock] period]
         dict set values $edge [format %.5f [expr {$period - $arrival - $slack}]]
       } else {
@@ -100,6 +122,9 @@ foreach port [get_ports -filter "direction == input"] {
       }
     }
     if {[dict size $values] < 2} {
+      if {$name in $resets} {
+        error "$check at $name: no path from both edges to $capture"
+      }
       puts "$check at $name kept as written: no path from both edges to $capture within one period"
       continue
     }
@@ -109,12 +134,14 @@ foreach port [get_ports -filter "direction == input"] {
     }
     incr replaced
   }
-  set text [string replace $text $start [expr {$end - 1}] $group]
+  set text [string replace $text $start $end $group]
 }
 
 # clock-to-output tables
 # The writer's tables are moved by a constant, so that each one gives the session's own
-# clock-to-output at the load of the SDC, where they were up to 8 ps off.
+# clock-to-output at the load of the SDC, where they were up to 8 ps off. The writer gives the
+# late clock-to-output alone, which reads hold at the outputs up to 62 ps too good, so a second
+# library, for -min, takes the tables moved to the early one.
 proc table_at {index values load} {
   foreach low [lrange $index 0 end-1] high [lrange $index 1 end] first [lrange $values 0 end-1] second [lrange $values 1 end] {
     if {$load <= $high || $high == [lindex $index end]} {
@@ -122,45 +149,49 @@ proc table_at {index values load} {
     }
   }
 }
-set table_pattern {(cell_EDGE)\(template_[0-9]+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
-foreach port [get_ports -filter "direction == output"] {
-  set name [get_name $port]
-  set start [string first "pin(\"$name\")" $text]
-  if {$start < 0} {
-    error "no pin $name in the model"
-  }
-  set end [string first "    pin(" $text [expr {$start + 1}]]
-  set other [string first "    bus(" $text [expr {$start + 1}]]
-  if {$end < 0 || ($other >= 0 && $other < $end)} {
-    set end $other
-  }
-  if {$end < 0} {
-    set end [string length $text]
-  }
-  set group [string range $text $start [expr {$end - 1}]]
-  if {![regexp {capacitance : ([0-9.]+);} $group -> capacitance]} {
-    error "no capacitance at $name in the model"
-  }
-  set load [expr {$capacitance + [sta::port_ext_pin_cap $port max] * 1e15}]
-  foreach edge {fall rise} {
-    set path [worst_end $port $edge max to]
-    if {$path eq ""} {
-      continue
+
+proc move_tables {text side} {
+  set pattern {(cell_EDGE)\(template_[0-9]+\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}
+  set moved 0
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_name $port]
+    lassign [pin_span $text $name] start end
+    set group [string range $text $start $end]
+    if {![regexp {capacitance : ([0-9.]+);} $group -> capacitance]} {
+      error "no capacitance at $name in the model"
     }
-    if {![regexp -indices [string map [list EDGE $edge] $table_pattern] $group -> label index values]} {
-      error "the model has no clock-to-output table for the $edge edge at $name"
+    set load [expr {$capacitance + [sta::port_ext_pin_cap $port $side] * 1e15}]
+    foreach edge {fall rise} {
+      set path [worst_end $port $edge $side to]
+      if {$path eq ""} {
+        continue
+      }
+      if {![regexp -indices [string map [list EDGE $edge] $pattern] $group -> label index values]} {
+        error "the model has no clock-to-output table for the $edge edge at $name"
+      }
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      set table [split [string map {" " ""} [string range $group {*}$values]] ,]
+      set offset [expr {$arrival - [table_at [split [string map {" " ""} [string range $group {*}$index]] ,] $table $load]}]
+      set group [string replace $group {*}$values [join [lmap value $table {format %.5f [expr {$value + $offset}]}] ,]]
+      incr moved
     }
-    set arrival [get_property [lindex [get_property $path points] end] arrival]
-    set table [split [string map {" " ""} [string range $group {*}$values]] ,]
-    set offset [expr {$arrival - [table_at [split [string map {" " ""} [string range $group {*}$index]] ,] $table $load]}]
-    set moved [join [lmap value $table {format %.5f [expr {$value + $offset}]}] ,]
-    set group [string replace $group {*}$values $moved]
-    incr replaced
+    set text [string replace $text $start $end $group]
   }
-  set text [string replace $text $start [expr {$end - 1}] $group]
+  return [list $text $moved]
+}
+
+lassign [move_tables $text max] late moved
+incr replaced $moved
+lassign [move_tables $text min] early moved
+if {![regsub "^library \\(${mode}_$corner\\)" $early "library (${mode}_${corner}_early)" early]} {
+  error "the model does not begin with library (${mode}_$corner)"
 }
 
 set file [open $build/views/${mode}_$corner.lib w]
-puts -nonewline $file $text
+puts -nonewline $file $late
+close $file
+set file [open $build/views/${mode}_${corner}_early.lib w]
+puts -nonewline $file $early
 close $file
 puts "$replaced constraints and tables replaced in $build/views/${mode}_$corner.lib"
+puts "$moved clock-to-output tables moved to the early arrival in $build/views/${mode}_${corner}_early.lib"

@@ -106,52 +106,76 @@ switch $::env(READBACK_STEP) {
         read_liberty [string map [list _SS_ _${process}_] $lib]
       }
     }
+    # the late model for setup, the early one for hold
     set model [expr {[info exists ::env(READBACK_MODEL)] ? $::env(READBACK_MODEL) : "$views/pimc_${mode}_$corner.lib"}]
-    if {![file exists $model]} {
-      fail "no timing model $model"
+    set early [file rootname $model]_early.lib
+    foreach file [list $model $early] {
+      if {![file exists $file]} {
+        fail "no timing model $file"
+      }
     }
 
-    # bad inputs for the check itself: a hold arc dropped, or a setup arc moved by 20 ps
+    # bad inputs for the check itself: a hold arc dropped, a setup arc moved by 20 ps, or the
+    # late model read for hold too
     if {[info exists ::env(READBACK_BREAK)]} {
-      set file [open $model]
-      set text [read $file]
-      close $file
-      switch $::env(READBACK_BREAK) {
-        drop {
-          set pin [string first {pin("rx_tvalid")} $text]
-          set pattern {timing\(\) \{\s*related_pin : "clk";\s*timing_type : hold_rising;[^\}]*\}[^\}]*\}[^\}]*\}}
-          set changed [expr {$pin >= 0 && [regexp -indices -start $pin $pattern $text span]}]
-          if {$changed} {
-            set text [string replace $text {*}$span ""]
+      set broken {}
+      foreach file [list $model $early] {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        switch $::env(READBACK_BREAK) {
+          drop {
+            set pin [string first {pin("rx_tvalid")} $text]
+            set pattern {timing\(\) \{\s*related_pin : "clk";\s*timing_type : hold_rising;[^\}]*\}[^\}]*\}[^\}]*\}}
+            set changed [expr {$pin >= 0 && [regexp -indices -start $pin $pattern $text span]}]
+            if {$changed} {
+              set text [string replace $text {*}$span ""]
+            }
+          }
+          shift {
+            set pin [string first {pin("tx_tvalid")} $text]
+            set pattern {timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)}
+            set changed [expr {$pin >= 0 && [regexp -indices -start $pin $pattern $text -> span]}]
+            if {$changed} {
+              set text [string replace $text {*}$span [expr {[string range $text {*}$span] + 20.0}]]
+            }
+          }
+          late {
+            set changed [expr {$file eq $model}]
+            if {!$changed} {
+              set channel [open $model]
+              set late [read $channel]
+              close $channel
+              set changed [regsub {^library \(([^)]+)\)} $late {library (\1_early)} text]
+            }
+          }
+          default {
+            fail "READBACK_BREAK must be drop, shift or late"
           }
         }
-        shift {
-          set pin [string first {pin("tx_tvalid")} $text]
-          set pattern {timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)}
-          set changed [expr {$pin >= 0 && [regexp -indices -start $pin $pattern $text -> span]}]
-          if {$changed} {
-            set text [string replace $text {*}$span [expr {[string range $text {*}$span] + 20.0}]]
-          }
+        if {!$changed} {
+          fail "$file could not be broken by $::env(READBACK_BREAK)"
         }
-        default {
-          fail "READBACK_BREAK must be drop or shift"
-        }
+        set file $readback/broken_$::env(READBACK_BREAK)_${corner}_[expr {$file eq $early ? "early" : "late"}].lib
+        set channel [open $file w]
+        puts -nonewline $channel $text
+        close $channel
+        lappend broken $file
       }
-      if {!$changed} {
-        fail "$model could not be broken by $::env(READBACK_BREAK)"
+      lassign $broken model early
+      puts "models broken by $::env(READBACK_BREAK): $broken"
+    }
+    read_liberty -max $model
+    read_liberty -min $early
+    foreach file [list $model $early] {
+      set channel [open $file]
+      if {![regexp {^library \(([^)]+)\)} [gets $channel] -> name]} {
+        fail "$file does not begin with a library group"
       }
-      set model $readback/broken_$::env(READBACK_BREAK)_$corner.lib
-      set file [open $model w]
-      puts -nonewline $file $text
-      close $file
-      puts "model broken by $::env(READBACK_BREAK): $model"
+      close $channel
+      lappend libraries $name
     }
-    read_liberty $model
-    set file [open $model]
-    if {![regexp {^library \(([^)]+)\)} [gets $file] -> library]} {
-      fail "$model does not begin with a library group"
-    }
-    close $file
+    lassign $libraries library
 
     # bus widths from the abstract's pin names
     set buses {}
@@ -286,7 +310,7 @@ switch $::env(READBACK_STEP) {
         fail "u_pimc$copy is not linked to pimc"
       }
     }
-    puts "abstract: [llength [dict keys $abstract]] pins against the final database, model $library, $failures failures"
+    puts "abstract: [llength [dict keys $abstract]] pins against the final database, models $libraries, $failures failures"
 
     set block [open $readback/block_${mode}_$corner.tsv]
     set expected {}
@@ -350,26 +374,30 @@ switch $::env(READBACK_STEP) {
       }
     }
 
+    # reset bounds as in the block
+    # The hold check is kept, so that a hold arc at a reset pin, which the block does not time,
+    # shows as a difference.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {p*_rst_n p*_cfg_rst_n}]
+
     # model against block, port by port
     set groups {
       transmit {tx_*} receive {rx_*} cancelled {out_*} register_in {csr_req csr_we csr_addr* csr_wdata*}
-      register_out {csr_ack csr_rdata*} scan_in {scan_en scan_in*} scan_out {scan_out*}
+      register_out {csr_ack csr_rdata*} scan_in {scan_en scan_in*} scan_out {scan_out*} reset {rst_n cfg_rst_n}
     }
-    # The resets and the head of chain 0 are timed in the block against a bound that ignores
-    # clock latency, which a check arc of the model cannot carry.
-    set excluded {
-      rst_n "asynchronous input, bounded to 1000 ps without clock latency"
-      cfg_rst_n "asynchronous input, bounded to 1000 ps without clock latency"
-    }
+    # The head of chain 0 is timed in the block against a bound that ignores clock latency, from
+    # a clk budget into a cfg_clk register, which a check arc of the model cannot carry.
+    set excluded {}
     if {$mode eq "func"} {
       dict set excluded scan_in\[0\] "enters the cfg_clk chain head from a clk budget, a crossing in func mode"
     }
     set worst 0.0
     set summary {}
+    set compared 0
     dict for {name want} $expected {
       if {[dict exists $excluded $name]} {
         continue
       }
+      incr compared
       set group ""
       foreach {label patterns} $groups {
         foreach pattern $patterns {
@@ -401,9 +429,6 @@ switch $::env(READBACK_STEP) {
           if {![dict exists $summary $key difference] || abs($difference) > abs([dict get $summary $key difference])} {
             dict set summary $key difference $difference
           }
-          if {$check eq "hold" && [get_property [get_ports p${copy}_$name] direction] eq "output"} {
-            continue
-          }
           if {abs($difference) > $tolerance} {
             puts [format "FAIL: %s at %s: block %.2f ps, model %.2f ps on u_pimc%d, %+.2f ps" $check $name $block $model $copy $difference]
             incr failures
@@ -424,7 +449,6 @@ switch $::env(READBACK_STEP) {
         }
       }
     }
-    puts "not compared: hold at the outputs, since the model has one clock-to-output arc, the late one"
     dict for {name reason} $excluded {
       puts "not compared: $name, $reason"
     }
@@ -433,7 +457,7 @@ switch $::env(READBACK_STEP) {
       exit 1
     }
     puts [format "PASS: %d ports of 4 instances in %s at %s within %.1f ps of the block, worst %.2f ps" \
-      [dict size $expected] $mode $corner $tolerance $worst]
+      $compared $mode $corner $tolerance $worst]
   }
 
   default {
