@@ -9,7 +9,9 @@ document, and the arithmetic, the pipeline and the floorplan in the Niesen-PIMC 
 The figures below are those of run 10, the clean build of the release, in which ``make signoff``
 built every stage from an empty build folder, wrote the views from the final database with the
 view scripts of this repository, and passed the sign-off and the read-back. The few figures that
-run 10 did not produce are run 09's and are marked as such.
+run 10 did not produce are run 09's and are marked as such. The read-back of the paired timing
+models and the channel widths come from release 1.0's final database rebuilt at commit 84e4657,
+as stated where they are given.
 
 Outline and pins
 ================
@@ -18,15 +20,15 @@ The outline is fixed at RTL freeze and is 173.664 um wide (east-west) by 108.540
 signal pin is a 24 nm by 240 nm shape on the die edge. Pins on the west and east edges are on M4,
 pins on the south edge on M5, and the north edge has none.
 
-============================================  =====  =====  ==================  ==========
-pins                                          edge   layer  first to last (um)  pitch (um)
-============================================  =====  =====  ==================  ==========
-``rx_tuser``, ``rx_tvalid``, ``rx_tdata``     west   M4     y 36.576 to 54.000  0.528
-``tx_tuser``, ``tx_tvalid``, ``tx_tdata``     west   M4     y 54.528 to 71.952  0.528
-``out_tdata``, ``out_tvalid``, ``out_tuser``  east   M4     y 36.816 to 71.664  0.528
-``clk``, ``rst_n``, ``scan_*``                south  M5     x 37.728 to 50.784  0.384
-``cfg_clk``, ``cfg_rst_n``, ``csr_*``         south  M5     x 51.168 to 83.424  0.384
-============================================  =====  =====  ==================  ==========
+============================================  =====  =====  =====  ==================  ==========
+pins                                          count  edge   layer  first to last (um)  pitch (um)
+============================================  =====  =====  =====  ==================  ==========
+``rx_tuser``, ``rx_tvalid``, ``rx_tdata``     34     west   M4     y 36.576 to 54.000  0.528
+``tx_tuser``, ``tx_tvalid``, ``tx_tdata``     34     west   M4     y 54.528 to 71.952  0.528
+``out_tdata``, ``out_tvalid``, ``out_tuser``  34     east   M4     y 36.816 to 71.664  1.056
+``clk``, ``rst_n``, ``scan_*``                35     south  M5     x 37.728 to 50.784  0.384
+``cfg_clk``, ``cfg_rst_n``, ``csr_*``         85     south  M5     x 51.168 to 83.424  0.384
+============================================  =====  =====  =====  ==================  ==========
 
 The table gives the lower or west edge of the first and the last pin shape of each group, and
 the bus bits run in order between them. Every pin lies on the platform's M4 or M5 track grid
@@ -59,8 +61,42 @@ the pitch of the M9 straps, so that one mesh lands on all of them.
 
 The abstract needs no halo. Two instances can abut on the edge that has no pins, an R0 instance
 below an MX one. Their nearest shapes are 1.3 um from that edge. The edges with pins need a
-channel for the port drivers and loads that the budgets assume (below), and the width of that
-channel follows from the top level's routing. It has not been derived here.
+channel for the port cells that the budgets assume (below) and for the nets that leave the pins.
+
+Channels
+--------
+
+The channel width of an edge is the width of its routing plus that of its port cells. The pins
+counted here are those of the abstract written from the rebuild at commit 84e4657, which agree with
+the table under Outline and pins. Every net leaves its pin straight out on the pin's own layer,
+which needs no extra width, and in the worst case turns in the channel to run along the edge. Its
+turn takes one track on either of the two layers that adjoin the pin layer and run along the edge,
+M3 and M5 beside the M4 pins and M4 and M6 beside the M5 pins. With the router's track pitches (M3
+36 nm, M4 and M5 48 nm, M6 64 nm) and 75% of the tracks usable, as in the block's own global route,
+one micron of channel holds 0.75 x (1/0.036 + 1/0.048) = 36.5 turning nets on the west and east
+edges, and 0.75 x (1/0.048 + 1/0.064) = 27.3 on the south edge. The port cells are one
+``BUFx4_ASAP7_75t_L`` (0.378 um by 0.27 um) for each pin, input driver or output receiver. On the
+west and east edges they stand in one column, since the pins are at least 0.528 um apart, almost
+two rows. On the south edge 120 cells need 45.36 um of row against the pins' 45.72 um, so they take
+two rows.
+
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+edge   pins  layer  pitch (um)  routing (um)  cells (um)  total (um)  on the top's grid (um)
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+west   68    M4     0.528       1.865         0.378       2.243       2.268 (42 sites)
+east   34    M4     1.056       0.933         0.378       1.311       1.350 (25 sites)
+south  120   M5     0.384       4.389         0.540       4.929       5.130 (19 rows)
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+
+The pitch is 11 M4 tracks on the west edge, 22 on the east edge and 8 M5 tracks on the south edge.
+Where two instances stand side by side, the east edge of one faces the west edge of the other, and
+the two need 3.554 um together. The origin rules above bind first there. The x origins are
+multiples of 0.432 um and equal modulo 16.2 um, so they lie a multiple of 32.4 um apart. The
+smallest such spacing above 177.218 um is 194.4 um, which gives a channel of 20.736 um. Where an R0
+instance stands above another, its south edge faces the pinless north edge of the lower one. The y
+origins are multiples of 2.16 um, so the smallest spacing that leaves the south edge its 5.13 um is
+114.48 um, a channel of 5.94 um. The figures count the block's own nets only, and the top level's
+supply straps and other wires in the channel add to them.
 
 Supply
 ======
@@ -78,7 +114,8 @@ net       strap centres, x in um from the origin       width
 The top level joins the block by M9 straps laid on these, net for net, or by vias from a layer
 above. In run 10 the static drop inside the block was 1.78% (12.5 mV) on ``VSS`` and 1.71%
 (12.0 mV) on ``VDD`` at 59.64 mW, with every M9 strap held at the supply. Each SRAM was drawn at
-7.52 mW, its Liberty power on the workload with 2 mW added. The drop of the top level's grid up
+7.52 mW, its Liberty power on the workload (5.52 mW) with 2 mW added, which is above the 2 mW
+that the specification asks the analysis to draw. The drop of the top level's grid up
 to the straps adds to this, so the top level must keep its own share within what is left of the
 specification's 3% per rail, 1.22% at run 10's figure.
 
@@ -120,10 +157,15 @@ not disturb a completed register access, and a register port reset leaves the da
 After a register port reset, a ``csr_req`` that is still high starts a new access, so software
 that is interrupted by that reset should expect a write to be performed once or twice.
 
-Both reset inputs enter a two-flip-flop synchronizer. In the block they are bounded to 1000 ps
-from their clock's edge to the first stage without clock latency, and they have no hold check.
-The timing models carry that bound only as the tool wrote it, which the read-back does not check,
-so the top level should bound its reset nets to the block by its own ``set_max_delay``.
+Both reset inputs enter a two-flip-flop synchronizer whose first stage samples the reset on its
+D input, so their checks are setup and hold, not recovery and removal. In the block they are
+bounded by ``set_max_delay 1000 -ignore_clock_latency`` from the port, counted from their
+clock's reference arrival (section Port budgets), and ``set_false_path -hold`` drops their hold
+check. The timing models carry that bound as a ``setup_rising`` arc against the reset's own
+clock, ``clk`` for ``rst_n`` and ``cfg_clk`` for ``cfg_rst_n``, and no hold arc. The setup arc is
+valid for a top level that bounds its reset net to the block with the same ``set_max_delay
+1000 -ignore_clock_latency``, and it then gives the block's own slack. Timed instead against the
+clock period with the clock latency counted, it reads pessimistic by the block's insertion delay.
 
 Port budgets
 ============
@@ -175,8 +217,8 @@ in functional mode, where it must be held by case analysis.
 
 The top level can give each instance its own 16 inputs and outputs, or join the chains of two
 instances by tying ``scan_out[i]`` of one to ``scan_in[i]`` of the next. A joint is a path between
-two clock trees in ``shift``, and its hold must be checked at the top level on the netlists (see
-below), since the models give only the late clock-to-output.
+two clock trees in ``shift``, and the top level must check its hold, which the early timing
+models give (section Hand-off views).
 
 Register map
 ============
@@ -194,24 +236,28 @@ Hand-off views
 ``make views`` writes the views of the routed block into ``build/pimc/views``, the block's GDS
 among them, and ``make signoff`` adds the stage balance and fanout reports of the final database.
 
-==========================  ==================================================================
-file                        contents
-==========================  ==================================================================
-``pimc.v``                  netlist for timing, without taps, fill and decap cells
-``pimc_lvs.v``              netlist for LVS, with every physical cell and the supply pins
-``pimc.lef``                abstract: outline, signal pins, M9 supply pins, obstructions on
-                            M1 to M8
-``pimc.spef``               parasitics of the final database, extracted with the kit's rules
-``pimc_func.sdc``           constraints of the ``func`` mode
-``pimc_shift.sdc``          constraints of the ``shift`` mode
-``pimc_func_slow.lib``      timing model, ``func`` mode at SS
-``pimc_func_fast.lib``      timing model, ``func`` mode at FF
-``pimc_shift_slow.lib``     timing model, ``shift`` mode at SS
-``pimc_shift_fast.lib``     timing model, ``shift`` mode at FF
-``pimc.gds``                layout, a copy of ``build/pimc/9_final.gds``
-``stage_balance.txt``       stage balance of the final database
-``fanout.txt``              fanout of the copied registers on the named nets
-==========================  ==================================================================
+==============================  ================================================================
+file                            contents
+==============================  ================================================================
+``pimc.v``                      netlist for timing, without taps, fill and decap cells
+``pimc_lvs.v``                  netlist for LVS, with every physical cell and the supply pins
+``pimc.lef``                    abstract: outline, signal pins, M9 supply pins, obstructions on
+                                M1 to M8
+``pimc.spef``                   parasitics of the final database, extracted with the kit's rules
+``pimc_func.sdc``               constraints of the ``func`` mode
+``pimc_shift.sdc``              constraints of the ``shift`` mode
+``pimc_func_slow.lib``          timing model, ``func`` mode at SS, late (``-max``)
+``pimc_func_slow_early.lib``    timing model, ``func`` mode at SS, early (``-min``)
+``pimc_func_fast.lib``          timing model, ``func`` mode at FF, late
+``pimc_func_fast_early.lib``    timing model, ``func`` mode at FF, early
+``pimc_shift_slow.lib``         timing model, ``shift`` mode at SS, late
+``pimc_shift_slow_early.lib``   timing model, ``shift`` mode at SS, early
+``pimc_shift_fast.lib``         timing model, ``shift`` mode at FF, late
+``pimc_shift_fast_early.lib``   timing model, ``shift`` mode at FF, early
+``pimc.gds``                    layout, a copy of ``build/pimc/9_final.gds``
+``stage_balance.txt``           stage balance of the final database
+``fanout.txt``                  fanout of the copied registers on the named nets
+==============================  ================================================================
 
 The SDC files are the committed constraints with their comments, so every exception keeps its
 reason. The sign-off command's procedure that finds the mean clock arrival at run time is replaced
@@ -228,6 +274,22 @@ timing. The view script therefore replaces each of them, and moves each clock-to
 the block's own figure in that session. The models contain no clock uncertainty, so the top level
 applies its own.
 
+The writer gives only the late clock-to-output, which reads hold at the outputs too good (by up
+to 62 ps at SS and 38 ps at FF in run 10). Each mode and corner therefore has a pair of models
+from one session. The late model (``pimc_MODE_CORNER.lib``) has each clock-to-output table moved
+to the session's latest arrival at the output, and the early one (``pimc_MODE_CORNER_early.lib``)
+to its earliest. The two are the same in every other arc, so the input constraints, the clock
+tree arcs and the reset arcs do not depend on which is read. The top level reads the pair as the
+maximum and minimum library of one corner, for example::
+
+    read_liberty -corner slow -max pimc_func_slow.lib
+    read_liberty -corner slow -min pimc_func_slow_early.lib
+
+Setup then takes the late model and hold the early one. A top level that reads the late model
+alone gets the output hold of release 1.0's models, which is not safe. The early tables keep the
+late tables' slope against load and the late output slews, so they are exact only at the 10 fF
+of the budgets.
+
 The GDS is streamed from the final DEF by KLayout with the platform's layer map (``asap7.lyt``),
 with the LEFs given by their whole paths, since the layer map's own LEF paths count from the
 DEF's folder. It contains the fill. The standard cells take their layout from the kit's GDS.
@@ -241,48 +303,78 @@ Read-back of the views
 
 The read-back (``scripts/view_readback.tcl``) times the block on its own for each mode and corner
 (final database, its SPEF, the committed SDC) and then a top level of four instances linked in
-OpenSTA against the abstract, the cells' Liberty and the model of that mode and corner. The top
-level drives every input with a ``BUFx4_ASAP7_75t_L``, loads every output with 10 fF, applies the
-block's budgets and derates, and moves the budgets by the reference pin's arrival. That pin is the
-one the committed SDC finds in the block's own session for that corner, and in run 10 its arrivals
-were within 0.4 ps of those given under Port budgets. It fails on a link error, on an abstract whose
-pins, outline, supply layer or obstructions differ from the final database, on a check that exists
-in only one of the two, and on a port whose slack differs by more than 6 ps. On run 10's database,
-in ``func``:
+OpenSTA against the abstract, the cells' Liberty and the pair of models of that mode and corner,
+the late one read with ``-max`` and the early one with ``-min``. The top level drives every input
+with a ``BUFx4_ASAP7_75t_L``, loads every output with 10 fF, applies the block's budgets and
+derates, moves the budgets by the reference pin's arrival, and bounds the reset inputs by the
+block's ``set_max_delay 1000 -ignore_clock_latency``. It keeps their hold check, so a hold arc at a
+reset pin would show. The reference pin is the one the committed SDC finds in the block's own
+session for that corner, and in run 10 its arrivals were within 0.4 ps of those given under Port
+budgets. The read-back fails on a link error, on an abstract whose pins, outline, supply layer or
+obstructions differ from the final database, on a check that exists in only one of the two, and on
+a port whose slack differs by more than 6 ps. Every signal port is compared, setup and hold,
+except ``scan_in[0]`` in ``func`` (a crossing from a ``clk`` budget into the ``cfg_clk`` chain
+head, bounded without clock latency).
 
-================  =====  ===============  ===============  ===============  ===============
-ports             check  block SS (ps)    model SS (ps)    block FF (ps)    model FF (ps)
-================  =====  ===============  ===============  ===============  ===============
-``tx_*``          setup  372.47           375.43           472.66           476.64
-``tx_*``          hold   44.02            43.35            17.46            13.74
-``rx_*``          setup  298.97           301.94           411.23           415.23
-``rx_*``          hold   39.43            38.73            14.61            11.28
-``out_*``         setup  243.86           246.31           381.70           379.80
-``csr_*`` in      setup  5105.96          5106.40          5280.81          5281.00
-``csr_*`` in      hold   34.43            35.30            10.30            10.53
-``csr_*`` out     setup  5221.35          5226.08          5349.37          5351.47
-``scan_in``       setup  335.69           338.31           421.48           425.10
-``scan_in``       hold   18.14            17.53            11.54            7.90
-``scan_out``      setup  243.62           246.08           364.82           362.92
-================  =====  ===============  ===============  ===============  ===============
+The figures below come from release 1.0's final database rebuilt at commit 84e4657, whose stage
+scripts are those of run 10 and whose final timing equals run 10's (setup +15.1 ps at SS, hold
++9.9 ps at FF in the flow's report). The views were written and read back with the view scripts
+of commit b9e0621 and, for the release 1.0 column, with those of run 10. In ``func``:
 
-Each row is the worst slack of its ports. The largest difference on one port was 4.74 ps at SS, on
-the register port outputs, which read better through the model, and 4.16 ps at FF, on the transmit
-inputs. In ``shift`` every port agreed within 4.74 ps at SS and 4.16 ps at FF, and the scan inputs'
-worst hold was 16.75 ps in the block and 16.14 ps through the model at SS, 5.58 ps and 5.85 ps at
-FF. The models are written without the ports' drivers, so their arcs do not see the drivers' slew at
-the clock pins. The remaining differences are of that size and were not traced further.
+=============  ======  ========  ========  =======  ========  ========  =======
+ports          check   block SS  1.0 SS    pair SS  block FF  1.0 FF    pair FF
+=============  ======  ========  ========  =======  ========  ========  =======
+``tx_*``       setup   372.47    375.43    375.43   472.66    476.64    476.64
+``tx_*``       hold    44.02     43.35     43.35    17.46     13.74     13.74
+``rx_*``       setup   298.97    301.94    301.94   411.23    415.23    415.23
+``rx_*``       hold    39.43     38.73     38.73    14.61     11.28     11.28
+``out_*``      setup   243.86    246.31    246.31   381.70    379.80    379.80
+``out_*``      hold    157.92    (209.21)  156.14   77.73     (109.57)  79.65
+``csr_*`` in   setup   5105.96   5106.40   5106.40  5280.81   5281.00   5281.00
+``csr_*`` in   hold    34.43     35.30     35.30    10.30     10.53     10.53
+``csr_*`` out  setup   5221.35   5226.08   5226.08  5349.37   5351.47   5351.47
+``csr_*`` out  hold    108.59    (157.33)  104.59   53.93     (81.33)   52.15
+``scan_in``    setup   335.69    338.31    338.31   421.48    425.10    425.10
+``scan_in``    hold    18.14     17.53     17.53    11.54     7.90      7.90
+``scan_out``   setup   243.62    246.08    246.08   364.82    362.92    362.92
+``scan_out``   hold    132.90    (181.91)  131.12   67.07     (98.03)   68.99
+resets         setup   647.28    (905.10)  650.78   793.33    (952.22)  794.84
+=============  ======  ========  ========  =======  ========  ========  =======
 
-In run 10 a model with the hold arc of ``rx_tvalid`` removed failed with ``FAIL: hold at
-rx_tvalid: block 39.43 ps, model - ps on u_pimc0``, and one with the setup arc of ``tx_tvalid``
-moved by 20 ps with ``FAIL: setup at tx_tvalid: block 416.06 ps, model 397.87 ps on u_pimc0,
--18.19 ps``.
+Each row is the worst slack of its ports in ps, in the block, through release 1.0's models and
+through the present pair. A figure in parentheses was not compared by run 10's read-back, and the
+present read-back fails on it. With the pair, the largest difference on one port
+was 4.74 ps at SS (register port outputs, setup) and 4.16 ps at FF (transmit inputs, setup), as
+before, and the outputs' hold agreed within 4.01 ps at SS and 1.92 ps at FF. The largest hold
+differences under release 1.0's models were 62.00 ps at SS and 38.28 ps at FF, both on the
+cancelled outputs. ``rst_n`` read 681.58 ps in the block at SS and 809.48 ps at FF,
+``cfg_rst_n`` 647.28 ps and 793.33 ps, and through the pair each agreed within 3.50 ps. Neither
+the block nor the models have a hold check at the resets. In ``shift`` every compared port agreed
+within 4.74 ps at SS and 4.16 ps at FF, outputs' hold and resets included. ``scan_out[5]`` and
+``scan_out[8]`` have no timed path in ``shift``, neither in the block's session nor through the
+models, so the read-back compares nothing there and their model arcs are the writer's. The models
+are written without the ports' drivers, so their arcs do not see the drivers' slew at the clock
+pins. The remaining differences are of that size and were not traced further.
 
-The read-back does not check hold at the outputs, because the model has a single clock-to-output
-arc, the late one. Through the model the outputs' hold read up to 62 ps better at SS and up to 38 ps
-better at FF than in the block (run 10). It does not check the reset inputs, nor ``scan_in[0]`` in
-``func`` (a crossing from a ``clk`` budget into the ``cfg_clk`` chain head), whose bounds ignore
-clock latency.
+Release 1.0's models, read as both members of a pair by the present read-back, failed 340 checks
+in ``func`` at SS, among them ``FAIL: setup at rst_n: block 681.58 ps, model 905.10 ps on
+u_pimc0, +223.52 ps``. The writer's reset arcs count the clock's insertion delay, which a bound
+without clock latency does not, so they read 143 to 266 ps too good under the top level's
+``set_max_delay``.
+
+``make view-readback`` checks itself on three broken models in ``func`` at SS, each of which must
+fail:
+
+==============================================  ==================================================
+broken model                                    result
+==============================================  ==================================================
+hold arc of ``rx_tvalid`` removed               ``FAIL: hold at rx_tvalid: block 39.43 ps, model
+                                                - ps on u_pimc0``
+setup arc of ``tx_tvalid`` moved by 20 ps       ``FAIL: setup at tx_tvalid: block 416.06 ps,
+                                                model 397.87 ps on u_pimc0, -18.19 ps``
+late model read for hold as well (``late``)     ``FAIL: hold at csr_ack: block 108.59 ps, model
+                                                157.33 ps on u_pimc0, +48.74 ps``
+==============================================  ==================================================
 
 Estimates
 =========
@@ -290,7 +382,8 @@ Estimates
 The SRAM has a typical view only, derated by 10% early and late in the SDC. Every figure that
 includes an SRAM path at SS or FF is therefore an estimate: the slack of the buffer's read and write
 paths, the SRAM clock pins' insertion delay (run 10: 235.4 to 245.3 ps at SS), the SRAMs' 30.08 mW
-of the block's power (run 10) and the static drop, which draws each SRAM at 7.52 mW. The port
+of the block's power (run 10) and the static drop, which draws each SRAM at 7.52 mW rather than
+the specification's 2 mW. The port
 budgets and the models' port arcs do not depend on the SRAM, since every port is registered next to
 its pin.
 
@@ -300,10 +393,13 @@ Open points
 - Three comparisons were last made in run 09 and were not repeated on run 10's views: the
   hand-off SDC against the committed one, the writer's input constraints against the block's own
   timing, and the clock tree arcs against a change of derates.
-- Hold at the block's outputs, at scan chain joints between instances and at the neighbours'
-  inputs must be checked on the netlists with their parasitics (``pimc.v`` and ``pimc.spef`` for
-  each instance), since the models give only the late clock-to-output.
 - The register port outputs read 4.7 ps better through the model than in the block at SS in
-  run 10, and this difference was not traced further.
-- The reset inputs' arcs are those of ``write_timing_model`` and are not checked.
-- The channel width that the pin edges need at the top level has not been derived.
+  run 10 and in the rebuild, and this difference was not traced further.
+- The early models take the late output slews and the late tables' slope against load. Their
+  output hold is compared only at the 10 fF of the budgets.
+- In ``shift``, ``scan_out[5]`` and ``scan_out[8]`` have no timed path in OpenSTA, so their model
+  arcs are the writer's late figures in both models and are not compared.
+- The views of release 1.1 (``make views view-readback BUILD_DIR=build/pimc_eco``) have not been
+  written with these scripts, since the ECO's final database did not exist when they were tested.
+- The channel widths count the block's own nets and port cells only, with the turning nets on two
+  layers at 75% of their tracks. They were derived, not routed.
