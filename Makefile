@@ -326,7 +326,7 @@ view-readback: $(B)/views/done
 	    > $(B)/reports/view_readback_$${mode}_$$corner.txt 2>&1 || { grep -E "^(FAIL|not compared)" $(B)/reports/view_readback_$${mode}_$$corner.txt | head -20; exit 1; }; \
 	  echo "== $$mode $$corner"; sed -n '/^group/,$$p' $(B)/reports/view_readback_$${mode}_$$corner.txt; \
 	done; done
-	@for break in drop shift; do \
+	@for break in drop shift late; do \
 	  if READBACK_BREAK=$$break READBACK_STEP=top READBACK_CORNER=slow $(OPENROAD) scripts/view_readback.tcl > $(B)/reports/view_readback_$$break.txt 2>&1; then \
 	    echo "view_readback passed on a model broken by $$break"; exit 1; fi; \
 	  grep -qE "^FAIL: (hold|setup) at" $(B)/reports/view_readback_$$break.txt || { echo "view_readback stopped on $$break"; tail -5 $(B)/reports/view_readback_$$break.txt; exit 1; }; \
