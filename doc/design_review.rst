@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work by reading and hand calculation, without running a
 flow. A second reading of the plan against the requirements added the cases C1 to C6. The cases C7
 to C9 come from the known gaps of the verification document, after RTL freeze, and C10 to C13
-from a reading of the flow, its constraints and its checks after run 09. Each row
+from a reading of the flow, its constraints and its checks after run 09. The cases E1 to E4 come
+from a reading of the plan for release 1.1, the output bypass made as a functional ECO, and F1 to
+F4 from a review of release 1.0's hand-off views and integration notes. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -102,4 +104,37 @@ C13     medium    A block at 1 GHz with about 44% of its core       Decap is pla
                   free carried no decap.                            the global-route repair, ahead of detailed       final database
                                                                     routing, and the rest stays free for the
                                                                     timing ECO.
+E1      medium    The residual register feeds the rate              The new flip-flops take their clock from one     ECO clock report (``make
+                  correlator and the update pipeline, so the        new buffer beside a leaf whose path from         eco-clock-report``, run 11), ``freeze``
+                  nearest clock leaves at its end of the block      ``clk`` has no clock gate, and the report        run of ``pimc_eco`` on RTL and on the
+                  lie behind the rate and update gates. An output   fails on a new flip-flop behind a gate           ECO's netlist (gate simulation),
+                  register on such a leaf repeats a beat once       (``eco_clock_gated.tsv`` as its bad input).      ``equiv`` of ``pimc_eco``
+                  ``RATE_FREEZE`` is set, and ``BYPASS`` on the
+                  coefficient gate's leaf is never written.
+E2      medium    33 flip-flops added to the nearest leaf would     The new buffer is driven from the leaf's         ECO clock report at SS and FF (every
+                  roughly double its load and delay every 1.0       parent, serves only the new flip-flops and is    sink before and after, the largest
+                  sink on it by 10 to 40 ps at SS.                  sized to the leaf's insertion delay. It is       move named), ``slack`` and ``clocks``
+                                                                    listed under ``[frozen]``.                       of ``pimc_eco`` (run 11)
+E3      low       A failing new path makes stock repair upsize a    Every 1.0 cell is locked in placement and        ``frozen`` placement of ``pimc_eco``
+                  1.0 driver, and legalization then moves 1.0       untouched in repair, the patch places its cells  with the goal ``cells_moved`` 0 (run 11)
+                  neighbours.                                       in free row runs itself, and new loads more
+                                                                    than 10 um from a 1.0 net's driver hang behind
+                                                                    a new buffer at that driver.
+E4      low       With ``cfg_clk`` asynchronous, the access edge    The specification names the boundary beat        ``freeze`` run of ``pimc_eco``, with
+                  can move by one ``clk`` edge, so the first        (edge R+19) and lists ``BYPASS`` among the       ``BYPASS`` written at the walking
+                  bypassed beat is one of two adjacent beats.       outcomes that can move by one edge.              ``cfg_clk`` phase on both branches
+F1      high      The timing models carry only the late             Each mode and corner has a late model and an     ``make view-readback``: output hold
+                  clock-to-output arc, so hold at the outputs       early one, read with ``-max`` and ``-min``.      compared within 6 ps, and the late
+                  reads up to 62 ps better through them than in                                                      model read for hold must fail
+                  the block.                                                                                         (``late`` broken model)
+F2      low       The read-back left out the reset inputs.          The reset arcs are setup against their           ``make view-readback`` (integration
+                                                                    1000 ps bound, compared through the models;      notes, section Read-back of the views)
+                                                                    they have no hold check in the block.
+F3      low       The specification and the README said that the    Both now give the 7.52 mW drawn per SRAM         specification, section Floorplan;
+                  IR analysis draws each SRAM at 2 mW.              (Liberty's 5.52 mW on the workload and 2 mW      integration notes
+                                                                    added), above the required 2 mW.
+F4      low       The integration notes gave no channel for the     Pins per edge, layers, pitch and the channel     integration notes, section
+                  pin edges at the four-instance top.               width on the west, east and south edges are      Placement, subsection Channels
+                                                                    derived from the abstract and the track
+                                                                    pitches.
 ======  ========  ================================================  ===============================================  ==========================================

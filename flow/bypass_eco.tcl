@@ -32,7 +32,7 @@ set report [open $build/reports/8_eco.change.rpt w]
 puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $setup $hold]
 close $report
 
-if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
+if {$setup >= $bypass_setup_floor_ps && $hold >= $bypass_hold_floor_ps} {
   set report [open $build/reports/8_eco.change.rpt a]
   puts $report "no change: both within their floors"
   close $report
@@ -45,7 +45,7 @@ if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
 # each net's pins and each cell's master, to find what the repair changed
 set block [ord::get_db_block]
 
-# only the patch's cells and nets may change: release 1.0's stay as they are
+# only the patch's cells may change: release 1.0's keep their masters
 set patch {}
 set file [open $build/reports/8_patch.cells]
 foreach name [split [string trim [read $file]] \n] {
@@ -57,20 +57,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $patch [$inst getName]]} {
     lappend untouched $inst
   }
-}
-foreach net [$block getNets] {
-  set patch_net 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $patch [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
-      set patch_net 1
-    }
-  }
-  if {!$patch_net} {
-    lappend untouched $net
-  }
-}
-foreach object $untouched {
-  $object setDoNotTouch 1
 }
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
@@ -84,12 +70,39 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair with routed parasitics; buffer removal and cloning stay off, so that every change is a
-# new buffer or a resized cell
+# a hold miss at an input of a patch cell gets a buffer in front of that pin; setup is repaired
+# by sizing the patch's cells alone
 global_route -start_incremental
-repair_timing -hold -hold_margin $bypass_hold_margin_ps -max_utilization $max_repair_utilization
+set hold_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach corner [dict keys $liberty_corners] {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 200 -slack_max $bypass_hold_margin_ps] {
+      set pin [get_property $path endpoint]
+      if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      if {$inst ne "NULL" && [dict exists $patch [$inst getName]]} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  if {![dict size $pins]} {
+    break
+  }
+  foreach pin [dict keys $pins] {
+    set name eco_hold_$hold_buffers
+    insert_buffer -buffer_cell $bypass_hold_buffer -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+    dict set patch $name 1
+    incr hold_buffers
+  }
+}
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $bypass_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization \
-  -skip_buffer_removal -skip_gate_cloning
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 foreach object $untouched {
   $object setDoNotTouch 0
 }
@@ -108,18 +121,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# only the new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+# only the new and resized cells move, into free sites near where they stand
+source $::env(FLOW_DIR)/bypass_place.tcl
+set removed_decap {}
+set start_status {}
+set targets {}
+foreach inst $changed {
+  dict set targets [$inst getName] [inst_center $inst]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+place_new $changed
 global_connect
 check_placement -verbose
 
@@ -178,6 +188,7 @@ close $file
 
 set report [open $build/reports/8_eco.change.rpt a]
 puts $report "$added buffers added, $resized cells resized, [dict size $touched] nets routed again, $attempt retries"
+puts $report "decap removed: [llength $removed_decap] ([join [lmap name $removed_decap {plain_name $name}] { }])"
 puts $report "router violations $markers"
 close $report
 puts [exec cat $build/reports/8_eco.change.rpt]

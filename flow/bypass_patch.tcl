@@ -20,13 +20,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $build/reports/8_patch.rpt w]
+source $::env(FLOW_DIR)/bypass_place.tcl
+set removed_decap {}
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
-}
-
-proc plain_name {name} {
-  return [string map {\\ ""} $name]
 }
 
 proc find_inst {name} {
@@ -43,11 +41,6 @@ proc pin_net {name pin} {
     error "$name/$pin is not connected"
   }
   return $net
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # fill comes back at the end; every start cell keeps its place
@@ -300,9 +293,25 @@ foreach flop $new_flops {
   set scan_input [$next findITerm SI]
   set previous [$scan_input getNet]
   $scan_input disconnect
-  [$flop findITerm SI] connect $previous
   $scan_input connect [[$flop findITerm QN] getNet]
   [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+
+  # the new flip-flop's clock comes from its own buffer, so its scan input takes a buffer's delay
+  # at the branch point against hold
+  set driver [$previous getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [inst_center [$driver getInst]] scan_x scan_y
+  } else {
+    lassign [dict get $targets [$flop getName]] scan_x scan_y
+  }
+  set scan_net [new_net "[regsub {_reg$} [plain_name [$flop getName]] ""]_si"]
+  set scan_buffer [odb::dbInst_create $block [$db findMaster $bypass_scan_buffer] \
+    [db_name "eco_scan_[regsub {_reg$} [plain_name [$flop getName]] ""]"]]
+  [$scan_buffer findITerm A] connect $previous
+  [$scan_buffer findITerm Y] connect $scan_net
+  [$flop findITerm SI] connect $scan_net
+  lappend added $scan_buffer
+  dict set targets [$scan_buffer getName] [list $scan_x $scan_y]
 }
 
 set tsv [open $build/reports/scan_chains.tsv w]
@@ -394,178 +403,55 @@ foreach flop $new_flops {
 }
 global_connect
 
-# placement in free sites: each new cell takes the nearest run of sites that no start cell covers,
-# and decap comes out only where that saves more than the decap cost in distance
-proc row_occupancy {} {
-  global block row_count row_height core_y
-  set occupancy {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set decap [string match DECAP* [[$inst getMaster] getName]]
-    set first [expr {max(0, ([$box yMin] - $core_y) / $row_height)}]
-    set last [expr {min($row_count - 1, ([$box yMax] - $core_y - 1) / $row_height)}]
-    for {set row $first} {$row <= $last} {incr row} {
-      dict lappend occupancy $row [list [$box xMin] [$box xMax] $decap $inst]
-    }
-  }
-  return $occupancy
-}
-
-proc place_cell {inst x y} {
-  global segments row_count row_height core_y occupancy dbu bypass_search_um bypass_decap_cost_um removed_decap start_status
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  if {$height != $row_height} {
-    error "[$inst getName] is not one row high"
-  }
-  set target_row [expr {int(round(double($y - $height / 2 - $core_y) / $row_height))}]
-  set reach [expr {int($bypass_search_um * $dbu / $row_height)}]
-  set best ""
-  set best_cost 0
-  for {set row [expr {max(0, $target_row - $reach)}]} {$row <= min($row_count - 1, $target_row + $reach)} {incr row} {
-    set dy [expr {abs($row - $target_row) * $row_height}]
-    if {($best ne "" && $dy >= $best_cost) || ![dict exists $segments $row]} {
-      continue
-    }
-    set cells [expr {[dict exists $occupancy $row] ? [lsort -integer -index 0 [dict get $occupancy $row]] : {}}]
-    foreach segment [dict get $segments $row] {
-    lassign $segment row_x row_end site orient
-    # soft runs lie between cells that are not decap
-    set runs {}
-    set start $row_x
-    set soft {}
-    foreach cell $cells {
-      lassign $cell low high decap
-      if {$high <= $row_x || $low >= $row_end} {
-        continue
-      }
-      if {$decap} {
-        lappend soft $cell
-        continue
-      }
-      if {$low > $start} {
-        lappend runs [list $start $low $soft]
-      }
-      set start [expr {max($start, $high)}]
-      set soft {}
-    }
-    if {$row_end > $start} {
-      lappend runs [list $start $row_end $soft]
-    }
-    foreach run $runs {
-      lassign $run low high soft
-      if {$high - $low < $width} {
-        continue
-      }
-      # free gaps of the run first, then the run as a whole with its decap taken out
-      set gaps {}
-      set free $low
-      foreach cell $soft {
-        lassign $cell decap_low decap_high
-        if {$decap_low > $free} {
-          lappend gaps [list $free $decap_low 0]
-        }
-        set free [expr {max($free, $decap_high)}]
-      }
-      if {$high > $free} {
-        lappend gaps [list $free $high 0]
-      }
-      if {[llength $soft]} {
-        lappend gaps [list $low $high 1]
-      }
-      foreach gap $gaps {
-        lassign $gap gap_low gap_high with_decap
-        set first [expr {$row_x + int(ceil(double($gap_low - $row_x) / $site)) * $site}]
-        set last [expr {$row_x + int(floor(double($gap_high - $width - $row_x) / $site)) * $site}]
-        if {$last < $first} {
-          continue
-        }
-        set wanted [expr {$row_x + int(round(double($x - $width / 2 - $row_x) / $site)) * $site}]
-        set place [expr {min(max($wanted, $first), $last)}]
-        set removed {}
-        if {$with_decap} {
-          foreach cell $soft {
-            lassign $cell decap_low decap_high decap decap_inst
-            if {$decap_low < $place + $width && $decap_high > $place} {
-              lappend removed $decap_inst
-            }
-          }
-          if {![llength $removed]} {
-            continue
-          }
-        }
-        set cost [expr {abs($place + $width / 2 - $x) + $dy + ($with_decap ? $bypass_decap_cost_um * $dbu : 0)}]
-        if {$best eq "" || $cost < $best_cost} {
-          set best [list $row $place $orient $removed]
-          set best_cost $cost
-        }
-      }
-    }
-    }
-  }
-  if {$best eq ""} {
-    error "no free sites within $bypass_search_um um of [$inst getName]"
-  }
-  lassign $best row place orient removed
-  foreach decap $removed {
-    lappend removed_decap [$decap getName]
-    dict unset start_status [$decap getName]
-    set box [$decap getBBox]
-    set kept {}
-    foreach cell [dict get $occupancy $row] {
-      if {[lindex $cell 3] ne $decap} {
-        lappend kept $cell
-      }
-    }
-    dict set occupancy $row $kept
-    odb::dbInst_destroy $decap
-  }
-  $inst setOrient $orient
-  $inst setLocation $place [expr {$core_y + $row * $row_height}]
-  $inst setPlacementStatus PLACED
-  dict lappend occupancy $row [list $place [expr {$place + $width}] 0 $inst]
-  return [expr {double($best_cost) / $dbu}]
-}
-
-# rows by index from the bottom of the core, each with its segments beside the macros
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core_y [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
-set row_count 0
-set segments {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  set site [[$row getSite] getWidth]
-  if {($y - $core_y) % $row_height} {
-    error "row [$row getName] is off the row grid"
-  }
-  set index [expr {($y - $core_y) / $row_height}]
-  set row_count [expr {max($row_count, $index + 1)}]
-  dict lappend segments $index [list $x [expr {$x + [$row getSiteCount] * $site}] $site [$row getOrient]]
-}
-
-# flip-flops first, since they need the longest runs
-proc place_new {insts} {
-  global targets occupancy
-  set occupancy [row_occupancy]
-  set order [lsort -integer -decreasing -command {apply {{a b} {expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $insts]
-  set far 0.0
-  foreach inst $order {
-    $inst setPlacementStatus NONE
-  }
-  set occupancy [row_occupancy]
-  foreach inst $order {
-    lassign [dict get $targets [$inst getName]] x y
-    set far [expr {max($far, [place_cell $inst $x $y])}]
-  }
-  return $far
-}
-
-set removed_decap {}
 set farthest [place_new $added]
 puts $report [format "placed %d cells, the farthest %.1f um from its target (with the decap cost)" [llength $added] $farthest]
+
+# new loads far from a start net's driver hang behind a new buffer at the driver, so that the
+# start net keeps its load and slew
+set patch_cells {}
+foreach inst $added {
+  dict set patch_cells $inst 1
+}
+set branch_buffers {}
+foreach net $start_nets {
+  if {$net eq $parent_net || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $patch_cells [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {![llength $loads] || $driver eq "NULL"} {
+    continue
+  }
+  lassign [inst_center [$driver getInst]] driver_x driver_y
+  set reach 0
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] load_x load_y
+    set reach [expr {max($reach, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
+  }
+  if {$reach <= $bypass_branch_um * $dbu} {
+    continue
+  }
+  set name eco_branch_[llength $branch_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $bypass_branch_buffer] $name]
+  set output [new_net ${name}_y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend added $buffer
+  lappend branch_buffers $buffer
+  dict set targets $name [list $driver_x $driver_y]
+  puts $report [format "branch buffer %s on %s: %d new loads up to %.1f um from its driver" $name \
+    [plain_name [$net getName]] [llength $loads] [expr {double($reach) / $dbu}]]
+}
+place_new $branch_buffers
 
 # the clock buffer's size: insertion delay at the new flip-flops nearest the leaf's
 estimate_parasitics -placement

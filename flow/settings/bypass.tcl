@@ -32,6 +32,11 @@ set bypass_gates {
   ao222 AO222x2_ASAP7_75t_L ao32 AO32x1_ASAP7_75t_L
 }
 
+# buffers at branch points of release 1.0 nets, and in front of each new scan input
+set bypass_branch_buffer BUFx4_ASAP7_75t_L
+set bypass_branch_um 10
+set bypass_scan_buffer BUFx2_ASAP7_75t_L
+
 # the new clock buffer takes the size whose insertion delay is nearest its sibling leaf's
 set bypass_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -42,7 +47,12 @@ set bypass_clock_gate_masters {^ICG}
 set bypass_search_um 20
 set bypass_decap_cost_um 8.0
 
-# repair and route
+# repair and route: only the patch's cells are sized, and a hold miss at a patch input gets a
+# buffer; floors as the timing ECO's, but hold against zero, since taking the ports' load off
+# release 1.0's residual nets shortens its own hold paths by a few ps
+set bypass_setup_floor_ps 2
+set bypass_hold_floor_ps 0
 set bypass_setup_margin_ps 5
 set bypass_hold_margin_ps 10
+set bypass_hold_buffer BUFx2_ASAP7_75t_L
 set bypass_route_retries 3
