@@ -26,15 +26,48 @@ foreach corner [dict keys $liberty_corners] {
 }
 report_stage 8_eco.routed
 report_corners 8_eco.routed
+# the patch's cells, and the pins under the hold margin that a patch cell has or drives
+set block [ord::get_db_block]
+set patch {}
+set file [open $build/reports/8_patch.cells]
+foreach name [split [string trim [read $file]] \n] {
+  dict set patch $name 1
+}
+close $file
+proc patch_hold_pins {} {
+  global liberty_corners bypass_hold_margin_ps block patch
+  set pins {}
+  foreach corner [dict keys $liberty_corners] {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 200 -slack_max $bypass_hold_margin_ps] {
+      set pin [get_property $path endpoint]
+      if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [get_property $pin lib_pin_name]]}]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set driver [expr {[$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+      if {[dict exists $patch [$inst getName]] || ($driver ne "NULL" && [dict exists $patch [[$driver getInst] getName]])} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+set patch_hold [llength [patch_hold_pins]]
+
 set setup [worst max]
 set hold [worst min]
 set report [open $build/reports/8_eco.change.rpt w]
-puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $setup $hold]
+puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners; %d pins of the patch under the %d ps hold margin" \
+  $setup $hold $patch_hold $bypass_hold_margin_ps]
 close $report
 
-if {$setup >= $bypass_setup_floor_ps && $hold >= $bypass_hold_floor_ps} {
+if {$setup >= $bypass_setup_floor_ps && $hold >= $bypass_hold_floor_ps && !$patch_hold} {
   set report [open $build/reports/8_eco.change.rpt a]
-  puts $report "no change: both within their floors"
+  puts $report "no change: both within their floors, and no patch pin under the hold margin"
   close $report
   file copy -force $build/reports/8_patch.cells $build/reports/8_eco.cells
   puts [exec cat $build/reports/8_eco.change.rpt]
@@ -43,15 +76,7 @@ if {$setup >= $bypass_setup_floor_ps && $hold >= $bypass_hold_floor_ps} {
 }
 
 # each net's pins and each cell's master, to find what the repair changed
-set block [ord::get_db_block]
 
-# only the patch's cells may change: release 1.0's keep their masters
-set patch {}
-set file [open $build/reports/8_patch.cells]
-foreach name [split [string trim [read $file]] \n] {
-  dict set patch $name 1
-}
-close $file
 set untouched {}
 foreach inst [$block getInsts] {
   if {![dict exists $patch [$inst getName]]} {
@@ -70,28 +95,16 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# a hold miss at an input of a patch cell gets a buffer in front of that pin; setup is repaired
-# by sizing the patch's cells alone
+# a pin under the hold margin that a patch cell has or drives gets a buffer in front of it; setup
+# is repaired by sizing the patch's cells alone
 global_route -start_incremental
 set hold_buffers 0
 for {set round 0} {$round < 3} {incr round} {
-  set pins {}
-  foreach corner [dict keys $liberty_corners] {
-    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 200 -slack_max $bypass_hold_margin_ps] {
-      set pin [get_property $path endpoint]
-      if {[catch {get_full_name [get_cells -of_objects $pin]} cell]} {
-        continue
-      }
-      set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
-      if {$inst ne "NULL" && [dict exists $patch [$inst getName]]} {
-        dict set pins [get_full_name $pin] 1
-      }
-    }
-  }
-  if {![dict size $pins]} {
+  set pins [patch_hold_pins]
+  if {![llength $pins]} {
     break
   }
-  foreach pin [dict keys $pins] {
+  foreach pin $pins {
     set name eco_hold_$hold_buffers
     insert_buffer -buffer_cell $bypass_hold_buffer -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
     dict set patch $name 1

@@ -47,12 +47,13 @@ set bypass_clock_gate_masters {^ICG}
 set bypass_search_um 20
 set bypass_decap_cost_um 8.0
 
-# repair and route: only the patch's cells are sized, and a hold miss at a patch input gets a
-# buffer; floors as the timing ECO's, but hold against zero, since taking the ports' load off
-# release 1.0's residual nets shortens its own hold paths by a few ps
+# repair and route: only the patch's cells are sized, and a pin that a patch cell has or drives
+# gets a buffer in front of it under 5 ps of hold, the margin release 1.0 signed off with in
+# shift at FF; the floors are the timing ECO's, but hold against zero, since taking the ports'
+# load off release 1.0's residual nets shortens its own hold paths by a few ps
 set bypass_setup_floor_ps 2
 set bypass_hold_floor_ps 0
 set bypass_setup_margin_ps 5
-set bypass_hold_margin_ps 10
+set bypass_hold_margin_ps 5
 set bypass_hold_buffer BUFx2_ASAP7_75t_L
 set bypass_route_retries 3
