@@ -47,7 +47,8 @@ for inst in top.each_inst():
     elif name in patch:
         group = 'clock' if name == 'bypass_clock_buffer' else 'patch'
         found.add(name)
-        window += box
+        if name.startswith(('u_fir.stage20_out', 'u_csr.bypass_reg', 'bypass_clock_buffer')):
+            window += box
     elif master.startswith('DECAP'):
         group = 'decap'
     else:
@@ -76,4 +77,4 @@ while not layer.at_end():
 grow = int(margin / placed.dbu)
 view.zoom_box(window.enlarged(grow, grow).to_dtype(placed.dbu))
 view.save_image(image_file, 1200, 800)
-print(f'{len(found)} patch cells in a window of {window.width() * placed.dbu:.1f} x {window.height() * placed.dbu:.1f} um')
+print(f'{len(found)} patch cells; the new flip-flops and their clock buffer span {window.width() * placed.dbu:.1f} x {window.height() * placed.dbu:.1f} um')

@@ -24,8 +24,10 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 08     128d8ba  routed        16.1       0.0         -3.2  0         0    70,707      56.66%        ``08_clean_build.rst``
 09     57f67cf  ECO, routed   16.1       0.0         7.8   0         0    70,784      56.69%        ``09_timing_eco.rst``
 10     6ddaec9  routed        15.1       0.0         5.7   0         0    71,041      56.85%        ``10_release.rst``
+11     a863174  bypass ECO    15.1       0.0         0.3   0         0    71,230      57.00%        ``11_bypass.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Cells count every placed instance but the taps and the macros; for runs 06, 08, 09 and 10 the count
-is that of the routed database, before fill, and run 10's leaves out its decap. Hold is the worst
+is that of the routed database, before fill, and runs 10 and 11 leave out their decap. Run 11 is
+release 1.1, the bypass patch on run 10's database rebuilt. Hold is the worst
 over both modes and all corners.

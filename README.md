@@ -17,6 +17,11 @@ checks passed, the locked limits and the frozen outline's area goal compared, an
 script passed. The release bars, `signoff run signoff/pimc.toml --release` on the same build, gave **SIGNOFF
 PASS** with 29 checks passed, the recorded figures of run 09 compared, and nothing open.
 
+Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final database.
+Its first build, run 11, ended in **SIGNOFF PASS** for both `pimc` and `pimc_eco`, but it is not
+released: its hold margin at FF is 0.34 ps, the utilization check fails by 0.004 points, and the
+release run from an empty build folder has not been made (section Release 1.1).
+
 ## RTL freeze
 
 The RTL is frozen for closure as of run 06. Since then it has changed once: the freeze checks at
@@ -53,7 +58,7 @@ cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3, run 03).
 | stage balance | 55% to 100% of the period at SS | 66.4% to 98.5% on the final database, extracted, propagated clocks | met |
 | utilization | 56% | 56.85% of cells, taps and macros on the final database; decap 18.55% apart | met |
 | decap | placed | 19,908 cells, 3,356.3 um2, before detailed routing | met |
-| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.5 mV) at 59.64 mW | met |
+| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.5 mV) at 59.64 mW, each SRAM drawn at 7.52 mW (Liberty's 5.52 mW on the workload and 2 mW added), above the 2 mW required | met |
 | DRC and LVS | no marker beyond a stock block's | 0 violations; LVS traced clean | met |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
 | scan | 16 chains within 5% | 16 chains of 330 flip-flops; `make scan-shift` passes on the final netlist | met |
@@ -83,6 +88,48 @@ the timing ECO in the chain. Later commits change only the records, the document
 targets of the Makefile, none of which a stage of the flow reads. What stays open is listed
 below.
 
+## Release 1.1
+
+While `BYPASS` is set, `out_tdata` carries each beat's receive sample unchanged, with the same
+`out_tvalid`, `out_tuser` and latency of 20 on both branches, and the estimate, residual,
+coefficient update and rate loop run exactly as with the bit clear. A core reset clears the bit.
+A write at edge R+19 of a sample changes that sample's beat (specification, sections Output bypass
+and Pipeline timing). In release 1.0 the bit reads 0.
+
+The change to the RTL, the model, the bench and the cases is `eco/bypass.patch`, which `make
+eco-src` applies to a copy in `build/eco/src`; `rtl/` and release 1.0's flow, settings and
+constraints are unchanged, so `make` still rebuilds release 1.0's database. With
+`BUILD_DIR=build/pimc_eco`, make synthesizes the patched RTL and runs `flow/bypass_patch.tcl` on
+release 1.0's final database: it adds the 33 flip-flops and their gates by query on the netlist,
+places them in free row runs with every release 1.0 cell locked (taking out decap only where a
+scan flip-flop needs the sites), hangs far new loads of release 1.0 nets behind new buffers,
+stitches the flip-flops into 11 chains, clocks them from one new buffer beside an ungated leaf,
+and routes incrementally. `flow/bypass_eco.tcl` then repairs only the patch's cells with
+extracted parasitics, and release 1.0's finish stage writes the final database and GDS.
+
+Run 11 (`runs/11_bypass.rst`), a development build of release 1.1 on release 1.0's rebuilt
+database:
+
+| target | specification | release 1.1, run 11 | status |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | `pimc_eco`: SIGNOFF PASS, 29 passed; `pimc` on release 1.0: SIGNOFF PASS, 29 passed | met |
+| core clock, setup at SS | 1.0 GHz | +15.1 ps | met |
+| hold, func and shift | 8 ps uncertainty | +17.6 ps SS, +8.9 ps TT, +0.34 ps FF | met, no margin |
+| ECO | release 1.0 kept | 189 cells added, 0 removed, resized or moved; 27 decap cells taken out; 486 nets rerouted | met |
+| clock of the new flip-flops | no clock gate, 1.0 sinks kept | largest move of a 1.0 sink +6.2 ps at SS, +4.3 ps at FF; port skew 14.8 ps | met |
+| scan | 16 chains within 5% | 5 of 330 and 11 of 333 flip-flops; `make scan-shift` passes | met |
+| utilization | 56% | 57.00% (57.004%), outside one point | missed |
+| static IR drop, power | 3% | 1.78% at 59.79 mW | met |
+| DRC and LVS | as release 1.0 | 0 violations; LVS traced clean | met |
+| coverage, mutants | 90%, as the sign-off command sets | 99.4% and 97.7%; 30 of 30 and 20 of 20 | met |
+| views | read back within 6 ps | every mode and corner within 4.74 ps, output hold and resets compared, three broken models fail | met |
+
+Still open for the release: commit f2d13d3 buffers every pin under 5 ps of hold that a patch cell
+has or drives, which run 11 did not include; the utilization check; one `make signoff` from an
+empty build folder, which now builds release 1.0, signs it off beside release 1.1's build, and
+signs off release 1.1 with the own scripts on its database; and `signoff run
+signoff/pimc_eco.toml --release`.
+
 ## Open points
 
 - The ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again, was
@@ -94,9 +141,8 @@ below.
 - The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
   a few cells.
 - DRC runs on 40 of the die's 198 windows, as the sign-off command draws them.
-- The timing models carry one clock-to-output arc, the late one, so hold at the outputs and at
-  chain joints between instances must be checked at the top level on the netlists (integration
-  notes, section Read-back of the views).
+- The early timing models keep the late tables' slope against load and the late output slews,
+  so they are exact only at the 10 fF load (integration notes, section Read-back of the views).
 - The bench's open points are listed in the verification document, section Known gaps.
 
 ## Layout of the repository
@@ -106,6 +152,7 @@ below.
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macro and the clock-gate cell |
+| `eco/` | release 1.1's patch of the RTL, model, bench and cases |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking top-level testbench, coverage script, gate-level scan shift and reset benches |
 | `tests/cases/` | generated stimulus and expected output, and bad inputs for the project's checks |
@@ -128,13 +175,14 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), and the
+lock,design,bench,mutants`, `signoff run signoff/pimc_eco.toml --only lock,design,bench` on the
+patched copy, the line and branch coverage of the RTL (at least 90% each), and the
 flow through detailed placement. On the placed database seven jobs of two threads then run side
 by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
 its bad input.
-`.ci/run` in a fresh clone at d103a92, with an empty HOME, passed (3 passed, 0 failed) in 29
+Before the patched copy's job was added, `.ci/run` in a fresh clone at d103a92, with an empty HOME, passed (3 passed, 0 failed) in 29
 minutes, while a 22-minute sign-off run with 8 threads shared the machine: the flow to detailed
 placement took 24 minutes of it and the placed checks 4.
 
@@ -144,9 +192,13 @@ placement took 24 minutes of it and the placed checks 4.
 | `make cts`, `make grt` | clock tree with setup and hold repair, global route with repair |
 | `make route`, `make finish`, `make gds` | detailed route, the timing ECO, fill and final database, GDS |
 | `make eco` | the timing ECO on the routed database: hold and setup repair with extracted parasitics, where either misses its floor, then incremental routing |
-| `make views` | hand-off views in `build/pimc/views/`: timing and LVS netlists, LEF, SPEF, SDC per mode, Liberty models of each mode at SS and FF, GDS |
-| `make view-readback` | a top of four instances linked against the LEF and each model, its port timing compared with the block's own within 6 ps, and two broken models that must fail |
-| `make signoff` | every stage to GDS, the timing ECO included, and the views, `signoff run signoff/pimc.toml`, then the own scripts (final-database checks, view read-back, clock report, scan shift, reset run, bad-input cases), into `build/pimc/reports/signoff_summary.txt`; `SIGNOFF_ARGS=--record` records the run's figures in `runs/signoff.csv` |
+| `make views` | hand-off views in `$(BUILD_DIR)/views/`: timing and LVS netlists, LEF, SPEF, SDC per mode, a late and an early Liberty model of each mode at SS and FF, GDS |
+| `make view-readback` | a top of four instances linked against the LEF and each model pair, its port timing (output hold and resets included) compared with the block's own within 6 ps, and three broken models that must fail |
+| `make signoff` | every stage of release 1.0 to GDS and `signoff run signoff/pimc.toml` on it, beside which release 1.1 is built; then `signoff run signoff/pimc_eco.toml` and the own scripts on release 1.1's database (final-database checks, view read-back, clock report, ECO clock report, scan shift, reset run, bad-input cases), into `build/pimc/reports/signoff_summary.txt`; `SIGNOFF_ARGS=--record` records both runs' figures in `runs/signoff.csv` |
+| `make eco-src` | applies `eco/bypass.patch` to a copy in `build/eco/src` and writes its design file |
+| `make eco-build BUILD_DIR=build/pimc_eco` | release 1.1: synthesis of the patched RTL, the bypass patch on release 1.0's final database, its timing repair, fill, GDS and views |
+| `make eco-clock-report BUILD_DIR=build/pimc_eco` | insertion delay of every clock sink before and after the patch at SS and FF, and each new flip-flop's clock path |
+| `make test-function-eco` | `signoff run signoff/pimc_eco.toml --only lock,design,bench` on the patched copy |
 | `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
