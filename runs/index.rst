@@ -25,6 +25,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 09     57f67cf  ECO, routed   16.1       0.0         7.8   0         0    70,784      56.69%        ``09_timing_eco.rst``
 10     6ddaec9  routed        15.1       0.0         5.7   0         0    71,041      56.85%        ``10_release.rst``
 11     a863174  bypass ECO    15.1       0.0         0.3   0         0    71,230      57.00%        ``11_bypass.rst``
+12     f2d13d3  bypass ECO    15.1       0.0         2.6   0         0    71,235      57.01%        ``12_hold_margin.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Cells count every placed instance but the taps and the macros; for runs 06, 08, 09 and 10 the count

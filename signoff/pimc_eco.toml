@@ -65,16 +65,11 @@ workload = "test=workload"
 [frozen]
 start = "build/pimc/9_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "bypass_clock_buffer", "u_fir.stage20_out*", "u_csr.bypass_reg", "DECAP_180_2443",
-  "DECAP_184_2414", "DECAP_179_2384", "DECAP_182_2469", "DECAP_183_2509", "DECAP_183_2553",
-  "DECAP_180_2540", "DECAP_189_2582", "DECAP_201_2567", "DECAP_196_2626", "DECAP_202_2562",
-  "DECAP_194_2038", "DECAP_204_2043", "DECAP_203_2062", "DECAP_201_2101", "DECAP_207_2078",
-  "DECAP_201_1979", "DECAP_178_2111", "DECAP_192_2233", "DECAP_183_2216", "DECAP_230_2176",
-  "DECAP_179_2213", "DECAP_178_2221", "DECAP_179_2257", "DECAP_180_2268", "DECAP_181_2300",
-  "DECAP_182_2312"
-]
-reason = "the bypass patch adds one clock buffer beside an ungated leaf of the clk tree, and the 32 output flip-flops and the CONTROL bit that it clocks are new sinks of that tree; it takes out the 27 decap cells that sat in the row runs its scan flip-flops needed (flow/bypass_patch.tcl, report 8_patch.rpt)"
+# the 27 decap cells that the patch takes out where its scan flip-flops need the sites are not
+# listed: [frozen] counts no decap as a start cell, and an except entry for one fails as matching
+# no change (run 12); flow/bypass_patch.tcl names them in 8_patch.rpt
+except = ["bypass_clock_buffer", "u_fir.stage20_out*", "u_csr.bypass_reg"]
+reason = "the bypass patch adds one clock buffer beside an ungated leaf of the clk tree, and the 32 output flip-flops and the CONTROL bit that it clocks are new sinks of that tree"
 
 # the changed RTL's synthesis adds 131 cells to release 1.0's 60,588; the patch may take half as many
 # again for the buffers that its repair adds

@@ -124,8 +124,12 @@ database:
 | coverage, mutants | 90%, as the sign-off command sets | 99.4% and 97.7%; 30 of 30 and 20 of 20 | met |
 | views | read back within 6 ps | every mode and corner within 4.74 ps, output hold and resets compared, three broken models fail | met |
 
-Still open for the release: commit f2d13d3 buffers every pin under 5 ps of hold that a patch cell
-has or drives, which run 11 did not include; the utilization check; one `make signoff` from an
+Run 12 (`runs/12_hold_margin.rst`) repeated the build with commit f2d13d3, which buffers every pin
+under 5 ps of hold that a patch cell has or drives: hold at FF rose to +2.6 ps (release 1.0's own
+path from `stage20_residual` to `u_rate.stage21_residual`), 194 cells added, and every sign-off
+check passed but `frozen`, which failed on the 27 decap names then listed under `except`; they are
+taken out again, and `frozen` passes without them on run 12's build. Still open for the release:
+the utilization check; one `make signoff` from an
 empty build folder, which now builds release 1.0, signs it off beside release 1.1's build, and
 signs off release 1.1 with the own scripts on its database; and `signoff run
 signoff/pimc_eco.toml --release`.
