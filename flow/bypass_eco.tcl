@@ -107,7 +107,15 @@ for {set round 0} {$round < 3} {incr round} {
   foreach pin $pins {
     set name eco_hold_$hold_buffers
     insert_buffer -buffer_cell $bypass_hold_buffer -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
-    dict set patch $name 1
+    # the buffer's name has a number appended: it is found as the new driver of the pin
+    set load [get_pins $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $load]]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [get_property $load lib_pin_name]]}]
+    set driver [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ${name}* [[$driver getInst] getName]]} {
+      error "no buffer $name in front of $pin after insert_buffer"
+    }
+    dict set patch [[$driver getInst] getName] 1
     incr hold_buffers
   }
 }

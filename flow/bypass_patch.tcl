@@ -244,8 +244,11 @@ set control_next [gate ao32 bypass_control_next [dict create A1 $write_n A2 $byp
   B1 $write_control B2 $write_bit] $center_x $center_y]
 [$control findITerm D] connect $control_next
 
-# scan: each new flip-flop goes in front of the nearest clk flip-flop of a chain that has
-# taken fewest so far, never between a synchronizer's two stages
+# scan: the new flip-flops form strings of at most bypass_scan_string flip-flops, each a
+# nearest-neighbour path through their target points, and each string goes in front of the
+# nearest clk flip-flop of a chain of its own, never between a synchronizer's two stages. The
+# flip-flops of a string share one clock buffer, so only its head, whose scan input comes from a
+# release 1.0 flip-flop, takes a buffer's delay at the branch point against hold.
 set chains {}
 set file [open $bypass_start_dir/reports/scan_chains.tsv]
 gets $file
@@ -254,25 +257,61 @@ while {[gets $file line] >= 0} {
   dict lappend chains $chain [list $name $master $clock]
 }
 close $file
-set chain_count [dict size $chains]
 set new_flops [concat $output_flops [list $control]]
-set per_chain [expr {int(ceil(double([llength $new_flops]) / $chain_count))}]
+set string_count [expr {int(ceil(double([llength $new_flops]) / $bypass_scan_string))}]
+if {$string_count > [dict size $chains]} {
+  error "[llength $new_flops] new flip-flops need more strings than there are chains"
+}
+
+# one path through every new flip-flop, from the one with the smallest x + y, cut into strings
+# of near-equal length
+set left $new_flops
+set first ""
+foreach flop $left {
+  lassign [dict get $targets [$flop getName]] x y
+  if {$first eq "" || $x + $y < $first_sum} {
+    set first $flop
+    set first_sum [expr {$x + $y}]
+  }
+}
+set tour [list $first]
+set left [lsearch -all -inline -not -exact $left $first]
+while {[llength $left]} {
+  lassign [dict get $targets [[lindex $tour end] getName]] x y
+  set best ""
+  foreach flop $left {
+    lassign [dict get $targets [$flop getName]] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  lappend tour $best
+  set left [lsearch -all -inline -not -exact $left $best]
+}
+set strings {}
+set begin 0
+for {set index 0} {$index < $string_count} {incr index} {
+  set size [expr {([llength $tour] - $begin) / ($string_count - $index)}]
+  lappend strings [lrange $tour $begin [expr {$begin + $size - 1}]]
+  incr begin $size
+}
+
 set taken {}
 set insert_before {}
-foreach flop $new_flops {
-  lassign [dict get $targets [$flop getName]] x y
+foreach string $strings {
+  # the string's tail goes in front of the nearest free clk flip-flop
+  lassign [dict get $targets [[lindex $string end] getName]] x y
   set best ""
   set best_distance 0
   dict for {chain members} $chains {
-    if {[dict exists $taken $chain] && [dict get $taken $chain] >= $per_chain} {
+    if {[dict exists $taken $chain]} {
       continue
     }
     foreach member $members {
       lassign $member name master clock
       if {$clock ne $core_clock || ![string match SDF* $master] || [string match "*.[lindex $sync_stage_names 1]" $name]} {
-        continue
-      }
-      if {[dict exists $insert_before $name]} {
         continue
       }
       lassign [inst_center [find_inst $name]] member_x member_y
@@ -284,34 +323,42 @@ foreach flop $new_flops {
     }
   }
   if {$best eq ""} {
-    error "no chain position for [$flop getName]"
+    error "no chain position for the string from [[lindex $string 0] getName]"
   }
   lassign $best chain name
-  dict incr taken $chain
-  dict set insert_before $name [$flop getName]
+  dict set taken $chain 1
+  dict set insert_before $name [lmap flop $string {$flop getName}]
   set next [find_inst $name]
   set scan_input [$next findITerm SI]
   set previous [$scan_input getNet]
   $scan_input disconnect
-  $scan_input connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  $scan_input connect [[[lindex $string end] findITerm QN] getNet]
+  foreach flop $string following [lrange $string 1 end] {
+    [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+    if {$following ne ""} {
+      [$following findITerm SI] connect [[$flop findITerm QN] getNet]
+    }
+  }
 
-  # the new flip-flop's clock comes from its own buffer, so its scan input takes a buffer's delay
-  # at the branch point against hold
+  # the string's clock comes from its own buffer, so its head's scan input takes a buffer's
+  # delay at the branch point against hold
+  set head [lindex $string 0]
   set driver [$previous getFirstOutput]
   if {$driver ne "NULL"} {
     lassign [inst_center [$driver getInst]] scan_x scan_y
   } else {
-    lassign [dict get $targets [$flop getName]] scan_x scan_y
+    lassign [dict get $targets [$head getName]] scan_x scan_y
   }
-  set scan_net [new_net "[regsub {_reg$} [plain_name [$flop getName]] ""]_si"]
+  set scan_net [new_net "[regsub {_reg$} [plain_name [$head getName]] ""]_si"]
   set scan_buffer [odb::dbInst_create $block [$db findMaster $bypass_scan_buffer] \
-    [db_name "eco_scan_[regsub {_reg$} [plain_name [$flop getName]] ""]"]]
+    [db_name "eco_scan_[regsub {_reg$} [plain_name [$head getName]] ""]"]]
   [$scan_buffer findITerm A] connect $previous
   [$scan_buffer findITerm Y] connect $scan_net
-  [$flop findITerm SI] connect $scan_net
+  [$head findITerm SI] connect $scan_net
   lappend added $scan_buffer
   dict set targets [$scan_buffer getName] [list $scan_x $scan_y]
+  puts $report [format "scan string of %d in chain %s in front of %s, from %s to %s" [llength $string] $chain \
+    $name [plain_name [$head getName]] [plain_name [[lindex $string end] getName]]]
 }
 
 set tsv [open $build/reports/scan_chains.tsv w]
@@ -323,10 +370,12 @@ dict for {chain members} $chains {
   foreach member $members {
     lassign $member name master clock
     if {[dict exists $insert_before $name]} {
-      set flop [$block findInst [dict get $insert_before $name]]
-      puts $tsv "$chain\t$position\t[plain_name [$flop getName]]\t[[$flop getMaster] getName]\t$core_clock"
-      incr position
-      incr flops
+      foreach flop_name [dict get $insert_before $name] {
+        set flop [$block findInst $flop_name]
+        puts $tsv "$chain\t$position\t[plain_name [$flop getName]]\t[[$flop getMaster] getName]\t$core_clock"
+        incr position
+        incr flops
+      }
     }
     puts $tsv "$chain\t$position\t$name\t$master\t$clock"
     incr position

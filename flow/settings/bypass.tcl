@@ -25,17 +25,22 @@ set bypass_control_register u_csr.bypass_reg
 set bypass_output_port {out_tdata[%d]}
 set bypass_width 32
 
-# gates of the patch
+# gates of the patch, at the smallest size that the flow's cell list allows; the repair after extraction sizes
+# up where timing needs it
 set bypass_gates {
-  inv INVx2_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L nor3 NOR3x1_ASAP7_75t_L nand3 NAND3x1_ASAP7_75t_L
+  inv INVx1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L nor3 NOR3x1_ASAP7_75t_L nand3 NAND3x1_ASAP7_75t_L
   and3 AND3x1_ASAP7_75t_L and4 AND4x1_ASAP7_75t_L and5 AND5x1_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
   ao222 AO222x2_ASAP7_75t_L ao32 AO32x1_ASAP7_75t_L
 }
 
-# buffers at branch points of release 1.0 nets, and in front of each new scan input
-set bypass_branch_buffer BUFx4_ASAP7_75t_L
+# buffers at branch points of release 1.0 nets, and in front of each scan string's head
+set bypass_branch_buffer BUFx2_ASAP7_75t_L
 set bypass_branch_um 10
 set bypass_scan_buffer BUFx2_ASAP7_75t_L
+
+# the new flip-flops go into the chains as strings of at most 11, so that a chain that takes one
+# grows from 330 to 341 flip-flops, 3.3% longer than the others and within the 5% of the plan
+set bypass_scan_string 11
 
 # the new clock buffer takes the size whose insertion delay is nearest its sibling leaf's
 set bypass_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L

@@ -103,7 +103,8 @@ constraints are unchanged, so `make` still rebuilds release 1.0's database. With
 release 1.0's final database: it adds the 33 flip-flops and their gates by query on the netlist,
 places them in free row runs with every release 1.0 cell locked (taking out decap only where a
 scan flip-flop needs the sites), hangs far new loads of release 1.0 nets behind new buffers,
-stitches the flip-flops into 11 chains, clocks them from one new buffer beside an ungated leaf,
+stitches the flip-flops into three chains as strings of 11 with one buffer at each string's head,
+clocks them from one new buffer beside an ungated leaf,
 and routes incrementally. `flow/bypass_eco.tcl` then repairs only the patch's cells with
 extracted parasitics, and release 1.0's finish stage writes the final database and GDS.
 
