@@ -13,7 +13,9 @@ SDC_INPUTS := $(SDC_FILE) constraints/pimc_func.sdc
 ECO_BUILD_DIR := build/pimc_eco
 ECO_DESIGN := build/eco/design.json
 DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),design.json)
-RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
+# set here from the design file, never taken from the environment: make signoff's inner make of
+# release 1.1 would otherwise inherit release 1.0's list; a command-line value still overrides
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
 PYTHON_EXE ?= python3
 export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
 
@@ -90,6 +92,9 @@ endef
 
 $(B)/1_synth.v: $(B)/1_synth.inputs $(LIBS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	@if [ "$(B)" = "$(ECO_BUILD_DIR)" ]; then for file in $(RTL_FILES); do \
+	  case $$file in $(ECO_SRC)/*) ;; *) echo "release 1.1 synthesis reads $$file, outside $(ECO_SRC)"; exit 1;; esac; \
+	done; fi
 	$(call run_stage,1_synth,TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl)
 	@grep -E "Number of cells|Chip area" $(B)/reports/synth_stat.txt | tail -2
 
