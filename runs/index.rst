@@ -27,6 +27,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 11     a863174  bypass ECO    15.1       0.0         0.3   0         0    71,230      57.00%        ``11_bypass.rst``
 12     f2d13d3  bypass ECO    15.1       0.0         2.6   0         0    71,235      57.01%        ``12_hold_margin.rst``
 13     a505e23  bypass ECO    15.1       0.0         2.4   0         0    71,189      56.98%        ``13_scan_strings.rst``
+14     8035236  release 1.1   15.1       0.0         2.4   0         0    71,189      56.98%        ``14_release.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Cells count every placed instance but the taps and the macros; for runs 06, 08, 09 and 10 the count

@@ -18,9 +18,12 @@ script passed. The release bars, `signoff run signoff/pimc.toml --release` on th
 PASS** with 29 checks passed, the recorded figures of run 09 compared, and nothing open.
 
 Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final database.
-Its first build, run 11, ended in **SIGNOFF PASS** for both `pimc` and `pimc_eco`, but it is not
-released: its hold margin at FF is 0.34 ps, the utilization check fails by 0.004 points, and the
-release run from an empty build folder has not been made (section Release 1.1).
+It is released from run 14 (`runs/14_release.rst`): `make signoff` at commit 8035236 ended with
+**SIGNOFF PASS** for `pimc` (29 passed) and `pimc_eco` (30 passed) and every own script passed,
+and the release bars, `signoff run signoff/pimc_eco.toml --release`, gave **SIGNOFF PASS** with 30
+passed and nothing open. Run 14's build folder started empty, but no single invocation built it
+all: release 1.0's stages were built first, and release 1.1's synthesis ran again after a
+Makefile fault (section Release 1.1).
 
 ## RTL freeze
 
@@ -108,35 +111,40 @@ clocks them from one new buffer beside an ungated leaf,
 and routes incrementally. `flow/bypass_eco.tcl` then repairs only the patch's cells with
 extracted parasitics, and release 1.0's finish stage writes the final database and GDS.
 
-Run 11 (`runs/11_bypass.rst`), a development build of release 1.1 on release 1.0's rebuilt
-database:
+Figures are from run 14 (`runs/14_release.rst`), `signoff run signoff/pimc_eco.toml` in `make
+signoff` at commit 8035236 on release 1.1's final database, unless the row says otherwise:
 
-| target | specification | release 1.1, run 11 | status |
+| target | specification | release 1.1, run 14 | status |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | `pimc_eco`: SIGNOFF PASS, 29 passed; `pimc` on release 1.0: SIGNOFF PASS, 29 passed | met |
+| sign-off | SIGNOFF PASS | `pimc_eco`: SIGNOFF PASS, 30 passed, `--release`: SIGNOFF PASS, 30 passed; `pimc` on release 1.0: SIGNOFF PASS, 29 passed, `--release` passed | met |
 | core clock, setup at SS | 1.0 GHz | +15.1 ps | met |
-| hold, func and shift | 8 ps uncertainty | +17.6 ps SS, +8.9 ps TT, +0.34 ps FF | met, no margin |
-| ECO | release 1.0 kept | 189 cells added, 0 removed, resized or moved; 27 decap cells taken out; 486 nets rerouted | met |
-| clock of the new flip-flops | no clock gate, 1.0 sinks kept | largest move of a 1.0 sink +6.2 ps at SS, +4.3 ps at FF; port skew 14.8 ps | met |
-| scan | 16 chains within 5% | 5 of 330 and 11 of 333 flip-flops; `make scan-shift` passes | met |
-| utilization | 56% | 57.00% (57.004%), outside one point | missed |
-| static IR drop, power | 3% | 1.78% at 59.79 mW | met |
+| hold, func and shift | 8 ps uncertainty | +17.7 ps SS, +12.0 ps TT, +2.4 ps FF (release 1.0's own path from `stage20_residual[2]` to `u_rate.stage21_residual[2]`) | met |
+| ECO | release 1.0 kept | 148 cells added, 0 removed, resized or moved; 27 decap cells taken out; 395 nets rerouted; `frozen` 7 of 7 | met |
+| clock of the new flip-flops | no clock gate, 1.0 sinks kept | largest move of a 1.0 sink +5.77 ps at SS, +3.86 ps at FF; port skew 14.9 ps | met |
+| scan | 16 chains within 5% | 13 of 330 and 3 of 341 flip-flops; `make scan-shift` passes | met |
+| utilization | 56% | 56.98% of cells, taps and macros; decap 18.51% apart | met |
+| static IR drop, power | 3% | 1.78% at 59.76 mW | met |
 | DRC and LVS | as release 1.0 | 0 violations; LVS traced clean | met |
 | coverage, mutants | 90%, as the sign-off command sets | 99.4% and 97.7%; 30 of 30 and 20 of 20 | met |
-| views | read back within 6 ps | every mode and corner within 4.74 ps, output hold and resets compared, three broken models fail | met |
+| views | read back within 6 ps | every mode and corner within 4.75 ps, output hold and resets compared, three broken models fail | met |
 
-Run 12 (`runs/12_hold_margin.rst`) repeated the build with commit f2d13d3, which buffers every pin
-under 5 ps of hold that a patch cell has or drives: hold at FF rose to +2.6 ps (release 1.0's own
-path from `stage20_residual` to `u_rate.stage21_residual`), 194 cells added, and every sign-off
-check passed but `frozen`, which failed on the 27 decap names then listed under `except`; they are
-taken out again, and `frozen` passes without them on run 12's build. Still open for the release:
-the utilization check; one `make signoff` from an
-empty build folder, which now builds release 1.0, signs it off beside release 1.1's build, and
-signs off release 1.1 with the own scripts on its database; and `signoff run
-signoff/pimc_eco.toml --release`.
+Runs 11 and 12 built release 1.1 with a scan buffer at every new flip-flop and larger branch
+buffers, and failed the utilization check at 57.004% and 57.006%; run 13 stitched the new
+flip-flops as three strings of 11 with one buffer at each head and used the smallest inverter and
+branch buffer, which took the patch from 194 cells to 148. In run 14 the first `make signoff` (at
+189ceb5) synthesized release 1.0's RTL for release 1.1, because the inner make inherited the
+exported `RTL_FILES`, and `pimc_eco` failed `equiv` and `gatesim`; commit 8035236 fixed the
+Makefile and guards the synthesis against it.
 
 ## Open points
 
+- Release 1.1's worst hold at FF is +2.4 ps, on release 1.0's own path from
+  `u_fir.stage20_residual[2]_reg` to `u_rate.stage21_residual[2]_reg` (+10.1 ps in release 1.0):
+  taking the output port's buffer off the residual register's net shortened it. The ECO buffers
+  only pins that a patch cell has or drives, so it leaves this path.
+- Run 14, release 1.1's release run, was made of three invocations on one build folder that
+  started empty (release 1.0's stages, then two `make signoff`); no single `make signoff` from an
+  empty folder has run since the Makefile fix of commit 8035236.
 - The ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again, was
   not needed in runs 09 and 10 (0 retries). In a trial on run 06's routed database the retry
   passed the point where the first route had stopped, but it has not been seen to finish clean.
