@@ -7,15 +7,26 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build/$(DESIGN)
 FLOW_DIR := flow
+# the derivative pimc_t2 builds in a folder of its own from its patched copy, with a flow folder
+# in which each stage's settings are followed by the derivative's own (t2-flow below)
+T2_BUILD_DIR := build/pimc_t2
+T2_SRC := build/t2/src
+T2_DESIGN := build/t2/design.json
+T2_FLOW := build/t2/flow
+T2_SETTINGS := flow/settings/pimc_t2.tcl
+ifeq ($(BUILD_DIR),$(T2_BUILD_DIR))
+DESIGN := pimc_t2
+FLOW_DIR := $(T2_FLOW)
+endif
 SDC_FILE ?= constraints/pimc_flow.sdc
 SDC_INPUTS := $(SDC_FILE) constraints/pimc_func.sdc
 # release 1.1 builds in a folder of its own from the patched copy's design file
 ECO_BUILD_DIR := build/pimc_eco
 ECO_DESIGN := build/eco/design.json
-DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),design.json)
+DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),$(if $(filter $(T2_BUILD_DIR),$(BUILD_DIR)),$(T2_DESIGN),design.json))
 # set here from the design file, never taken from the environment: make signoff's inner make of
 # release 1.1 would otherwise inherit release 1.0's list; a command-line value still overrides
-RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR) $(T2_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
 PYTHON_EXE ?= python3
 export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
 
@@ -63,6 +74,10 @@ $(B)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B)/1_synth.inputs: $(SYNTH_INPUTS)
+ifeq ($(B),$(T2_BUILD_DIR))
+# every stage's checksum is taken after the derivative's flow folder is laid out
+$(B)/%.inputs: | t2-flow
+endif
 ifneq ($(B),$(ECO_BUILD_DIR))
 $(B)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(B)/3_pdn.inputs: $(PDN_INPUTS)
@@ -94,6 +109,9 @@ $(B)/1_synth.v: $(B)/1_synth.inputs $(LIBS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	@if [ "$(B)" = "$(ECO_BUILD_DIR)" ]; then for file in $(RTL_FILES); do \
 	  case $$file in $(ECO_SRC)/*) ;; *) echo "release 1.1 synthesis reads $$file, outside $(ECO_SRC)"; exit 1;; esac; \
+	done; fi
+	@if [ "$(B)" = "$(T2_BUILD_DIR)" ]; then for file in $(RTL_FILES); do \
+	  case $$file in $(T2_SRC)/*) ;; *) echo "pimc_t2 synthesis reads $$file, outside $(T2_SRC)"; exit 1;; esac; \
 	done; fi
 	$(call run_stage,1_synth,TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl)
 	@grep -E "Number of cells|Chip area" $(B)/reports/synth_stat.txt | tail -2
@@ -227,13 +245,22 @@ check-cases:
 	  echo "scan_shift on $$chains.tsv: $$(tail -1 build/scan-shift/cases.log)"; \
 	done
 
-# the test command: model, bench and mutants, coverage, flow through detailed placement, early sign-off
-.PHONY: test test-model test-function test-coverage test-function-eco test-flow
-test: test-model test-function test-coverage test-function-eco test-flow
+# the test command: model, bench and mutants, coverage, flow and early sign-off, for pimc through
+# detailed placement and for pimc_t2 through global placement. .ci/run lays the same targets out
+# on the cores and fails on any that it leaves out.
+TEST_TARGETS := test-model test-model-t2 test-function test-coverage test-function-eco test-function-t2 \
+  test-coverage-t2 test-place test-flow test-flow-t2 test-flow-t2-early test-flow-t2-floorplan
+.PHONY: test test-model test-model-t2 test-function test-coverage test-function-eco test-place test-flow
+test: $(TEST_TARGETS)
 
 test-model:
 	python3 model/test_model.py
 	python3 model/cases.py --check
+
+# the derivative's model and its cases at two taps, in its copy
+test-model-t2: $(T2_DESIGN)
+	python3 -B $(T2_SRC)/model/test_model.py
+	python3 -B $(T2_SRC)/model/cases.py --check
 
 test-function:
 	signoff run signoff/pimc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
@@ -245,6 +272,14 @@ test-coverage:
 test-function-eco: $(ECO_DESIGN)
 	signoff run signoff/pimc_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_eco
 
+# the derivative's design and bench at two taps, with mutants and coverage drawn on its RTL
+.PHONY: test-function-t2 test-coverage-t2
+test-function-t2: $(T2_DESIGN)
+	signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function_t2
+
+test-coverage-t2: $(T2_DESIGN)
+	COVERAGE_DESIGN=$(T2_DESIGN) COVERAGE_BUILD=build/coverage_t2 tb/coverage.sh
+
 # the flow through detailed placement, as CI runs it; the checks on that
 # database run side by side, two threads each
 CI_PLACED := $(B)/5_dpl
@@ -252,6 +287,10 @@ FLOW_CHECKS := test-flow-constraints test-flow-early test-flow-placed test-flow-
 .PHONY: $(FLOW_CHECKS)
 test-flow: $(CI_PLACED).odb $(CI_PLACED).v
 	$(MAKE) --no-print-directory -j7 --output-sync=target $(FLOW_CHECKS) THREADS=2
+
+# the placed database and netlist alone, so that CI can hold the checks' seven two-thread jobs
+# until the cores are free
+test-place: $(CI_PLACED).odb $(CI_PLACED).v
 
 test-flow-constraints:
 	@for sdc in constraints/pimc_func.sdc constraints/pimc_shift.sdc; do \
@@ -284,17 +323,31 @@ test-flow-reset-early:
 	    > $(B)/reports/reset_x_early.txt 2>&1; then echo "reset_x passed with an early core release"; exit 1; fi
 	@echo "reset_x with an early core release: $$(tail -1 $(B)/reports/reset_x_early.txt)"
 
+# the derivative through global placement, then its early sign-off and floorplan check there
+T2_PLACED := $(T2_BUILD_DIR)/4_gpl.odb
+.PHONY: test-flow-t2 test-flow-t2-early test-flow-t2-floorplan
+test-flow-t2: t2-src
+	make --no-print-directory BUILD_DIR=$(T2_BUILD_DIR) global_place
+
+test-flow-t2-early test-flow-t2-floorplan: test-flow-t2
+
+test-flow-t2-early:
+	signoff run signoff/pimc_t2.toml --early $(T2_PLACED) -j $(THREADS) --out build/signoff/early_t2
+
+test-flow-t2-floorplan:
+	make --no-print-directory BUILD_DIR=$(T2_BUILD_DIR) check-floorplan PLACED=$(T2_PLACED)
+
 # placement picture, cells of each unit in their own colour
 IMAGE_DB ?= $(B)/5_dpl.odb
 IMAGE ?= $(B)/reports/layout.png
 .PHONY: image
-image:
+image: $(FLOW_DIR)/write_def.tcl $(FLOW_DIR)/layout_image.py
 	@IMAGE_DB=$(IMAGE_DB) IMAGE_DEF=$(B)/image.def $(OPENROAD) $(FLOW_DIR)/write_def.tcl > $(B)/logs/image.log 2>&1
 	$(PYTHON_EXE) $(FLOW_DIR)/layout_image.py $(B)/image.def $(IMAGE)
 
 # routed picture from the GDS, wires by metal
 .PHONY: route-image
-route-image: $(B)/9_final.gds
+route-image: $(B)/9_final.gds $(FLOW_DIR)/route_image.py
 	$(PYTHON_EXE) $(FLOW_DIR)/route_image.py $(B)/9_final.gds $(B)/reports/routed.png
 
 $(B)/%.v: $(B)/%.odb $(FLOW_DIR)/write_netlist.tcl
@@ -309,14 +362,24 @@ VIEWS_INPUTS := $(B)/9_final.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_sdc.tcl 
 .PHONY: views
 views: $(B)/views/done
 $(B)/views.inputs: $(VIEWS_INPUTS)
-$(B)/views/done: $(B)/views.inputs $(B)/9_final.gds
+# The SDC and timing views are named after the mode file, so the derivative's are written from
+# copies named after it, which keeps both macros' models apart in one library.
+VIEW_SDC_DIR := $(if $(filter pimc,$(DESIGN)),constraints,$(B)/constraints)
+VIEW_FUNC_SDC := $(VIEW_SDC_DIR)/$(DESIGN)_func.sdc
+VIEW_SHIFT_SDC := $(VIEW_SDC_DIR)/$(DESIGN)_shift.sdc
+ifneq ($(DESIGN),pimc)
+$(B)/constraints/$(DESIGN)_%.sdc: constraints/pimc_%.sdc
+	@mkdir -p $(@D)
+	@{ echo "# copied by make (views) from $<"; cat $<; } > $@
+endif
+$(B)/views/done: $(B)/views.inputs $(B)/9_final.gds | $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
 	$(call run_stage,10_views,$(OPENROAD) $(FLOW_DIR)/views.tcl)
-	$(call run_stage,10_views_func_sdc,VIEW_SDC=constraints/pimc_func.sdc $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
-	$(call run_stage,10_views_shift_sdc,VIEW_SDC=constraints/pimc_shift.sdc $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
-	$(call run_stage,10_views_func_slow,VIEW_SDC=constraints/pimc_func.sdc VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
-	$(call run_stage,10_views_func_fast,VIEW_SDC=constraints/pimc_func.sdc VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
-	$(call run_stage,10_views_shift_slow,VIEW_SDC=constraints/pimc_shift.sdc VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
-	$(call run_stage,10_views_shift_fast,VIEW_SDC=constraints/pimc_shift.sdc VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_func_sdc,VIEW_SDC=$(VIEW_FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
+	$(call run_stage,10_views_shift_sdc,VIEW_SDC=$(VIEW_SHIFT_SDC) $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl)
+	$(call run_stage,10_views_func_slow,VIEW_SDC=$(VIEW_FUNC_SDC) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_func_fast,VIEW_SDC=$(VIEW_FUNC_SDC) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_shift_slow,VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
+	$(call run_stage,10_views_shift_fast,VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_CORNER=fast $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl)
 	@cp $(B)/9_final.gds $(B)/views/$(DESIGN).gds
 	@ls $(B)/views
 	@touch $@
@@ -341,7 +404,10 @@ view-readback: $(B)/views/done
 # own scripts on the final database and netlist
 FINAL_DB ?= $(B)/9_final.odb
 FINAL_NETLIST ?= $(B)/9_final.v
-FINAL_SPEF ?= $(B)/views/pimc.spef
+FINAL_SPEF ?= $(B)/views/$(DESIGN).spef
+# the derivative simulates in folders of its own, since make signoff runs it beside release 1.1
+SCAN_BUILD_DIR := build/scan-shift$(if $(filter-out pimc,$(DESIGN)),/$(DESIGN))
+RESET_BUILD_DIR := build/reset-x$(if $(filter-out pimc,$(DESIGN)),/$(DESIGN))
 .PHONY: clock-report scan-shift reset-x
 clock-report:
 	@for corner in SS FF; do \
@@ -367,50 +433,90 @@ eco-clock-report:
 	done
 
 scan-shift: $(FINAL_NETLIST)
-	SCAN_BUILD=build/scan-shift scripts/scan_shift.sh $(FINAL_NETLIST) $(B)/reports/scan_chains.tsv
+	SCAN_BUILD=$(SCAN_BUILD_DIR) scripts/scan_shift.sh $(FINAL_NETLIST) $(B)/reports/scan_chains.tsv
 
 reset-x: $(FINAL_NETLIST)
-	RESET_BUILD=build/reset-x scripts/reset_x.sh $(FINAL_NETLIST)
+	RESET_BUILD=$(RESET_BUILD_DIR) scripts/reset_x.sh $(FINAL_NETLIST)
 
-# the whole sign-off: every stage of release 1.0 from a clean checkout to GDS and its sign-off,
-# beside which the bypass patch builds release 1.1 on 1.0's final database; then 1.1's sign-off
-# and the project's own scripts on 1.1's database. Each one's last lines go into the summary.
+# the whole sign-off: every stage of release 1.0 from a clean checkout to GDS, the bypass patch
+# that builds release 1.1 on 1.0's final database, and the derivative pimc_t2 from synthesis,
+# each with its sign-off, and the project's own scripts on the final databases of 1.1 and
+# pimc_t2. Each one's last lines go into the summary.
 SIGNOFF_OUT ?= build/signoff/pimc
 ECO_SIGNOFF_OUT ?= build/signoff/pimc_eco
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+T2_SIGNOFF_OUT ?= build/signoff/pimc_t2
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-# 1.0's sign-off shares the machine with the patch's route
+# Two lanes share the cores. Releases 1.0 and 1.1 run at THREADS and the derivative at
+# T2_THREADS, beside 1.0's build from the start. 1.0's sign-off needs the derivative's lane to
+# be done, so it runs there afterwards with one job less, beside whatever is left of 1.1's.
+T2_THREADS := 7
+T2_SIGNOFF_JOBS := $(T2_THREADS)
 RELEASE_SIGNOFF_JOBS ?= 6
 SUMMARY := $(B)/reports/signoff_summary.txt
 # the inner makes are named plainly, since make -n would run a recipe line that names $(MAKE)
+RELEASE_MAKE := make --no-print-directory BUILD_DIR=$(B)
 ECO_MAKE := make --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR)
+T2_MAKE := make --no-print-directory BUILD_DIR=$(T2_BUILD_DIR) THREADS=$(T2_THREADS)
 .PHONY: signoff
-signoff: $(B)/9_final.gds $(B)/9_final.v
-	@: > $(SUMMARY); failed=0; \
-	judge() { local name=$$1 status=$$2 result; \
+signoff:
+	@[ $$(( $(THREADS) + $(T2_THREADS) )) -le $$(nproc) ] && [ $(RELEASE_SIGNOFF_JOBS) -le $(T2_THREADS) ] || \
+	  { echo "THREADS $(THREADS), T2_THREADS $(T2_THREADS) and RELEASE_SIGNOFF_JOBS $(RELEASE_SIGNOFF_JOBS) do not fit in two lanes on $$(nproc) cores"; exit 1; }
+	@mkdir -p $(B)/reports; rm -f $(B)/reports/signoff_*.status; : > $(SUMMARY); failed=0; blocked=; \
+	judge() { local name=$$1 report=$(B)/reports/signoff_$$1.txt status result; \
+	  status=$$(cat $(B)/reports/signoff_$$name.status 2> /dev/null || echo 1); \
+	  [ -f $$report ] || echo "not run: no report" > $$report; \
 	  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
-	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(B)/reports/signoff_$$name.txt | tail -1); \
+	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $$report | tail -1); \
 	  [ -z "$$verdict" ] || result=$$verdict; \
 	  [ $$result = PASS ] || failed=$$((failed + 1)); \
-	  { echo "$$result  $$name"; grep -E "$${pattern:-.}" $(B)/reports/signoff_$$name.txt | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
-	run() { local name=$$1; shift; echo "== $$name"; \
-	  "$$@" > $(B)/reports/signoff_$$name.txt 2>&1; judge $$name $$?; }; \
-	echo "== signoff (release 1.0) beside eco-build (release 1.1)"; \
-	signoff run signoff/pimc.toml -j $(RELEASE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(B)/reports/signoff_signoff.txt 2>&1 & \
-	release=$$!; \
-	{ make --no-print-directory eco-src && $(ECO_MAKE) eco-build; } > $(B)/reports/signoff_eco-build.txt 2>&1; \
-	eco_status=$$?; \
-	wait $$release; release_status=$$?; \
-	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff $$release_status; \
-	pattern='^(==|[0-9]_[a-z_]+: |[0-9]+ buffers|router|cells added|clock:|scan chains|decap removed)' lines=30 judge eco-build $$eco_status; \
-	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 run signoff_eco signoff run signoff/pimc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	lines=30 run final-checks $(ECO_MAKE) final-checks; \
-	lines=20 run view-readback $(ECO_MAKE) view-readback; \
-	lines=14 run clock-report $(ECO_MAKE) clock-report; \
-	lines=16 run eco-clock-report $(ECO_MAKE) eco-clock-report; \
-	run scan-shift $(ECO_MAKE) scan-shift; \
-	run reset-x $(ECO_MAKE) reset-x; \
-	run check-cases make --no-print-directory check-cases; \
+	  { echo "$$result  $$name"; { grep -E "$${pattern:-.}|^not run: " $$report || :; } | tail -$${lines:-3} | sed 's/^/      /'; } | tee -a $(SUMMARY); }; \
+	run() { local name=$$1; shift; echo "== $$name"; last=0; \
+	  if [ -n "$$blocked" ]; then echo "not run: $$blocked" > $(B)/reports/signoff_$$name.txt; last=1; \
+	  else "$$@" > $(B)/reports/signoff_$$name.txt 2>&1 || last=$$?; fi; \
+	  echo $$last > $(B)/reports/signoff_$$name.status; }; \
+	eco_build() { make --no-print-directory eco-src && $(ECO_MAKE) eco-build; }; \
+	t2_build() { make --no-print-directory t2-src && $(T2_MAKE) gds views $(T2_BUILD_DIR)/9_final.v; }; \
+	echo "== release 1.0 at $(THREADS) threads beside pimc_t2 at $(T2_THREADS)"; \
+	( run build_t2 t2_build; \
+	  [ $$last -eq 0 ] || blocked="the build of pimc_t2 failed"; \
+	  run signoff_t2 signoff run signoff/pimc_t2.toml -j $(T2_SIGNOFF_JOBS) --out $(T2_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	  run final-checks_t2 $(T2_MAKE) final-checks; \
+	  run view-readback_t2 $(T2_MAKE) view-readback; \
+	  run clock-report_t2 $(T2_MAKE) clock-report; \
+	  run scan-shift_t2 $(T2_MAKE) scan-shift; \
+	  run reset-x_t2 $(T2_MAKE) reset-x ) & derivative=$$!; \
+	$(RELEASE_MAKE) $(B)/9_final.gds $(B)/9_final.v || blocked="the build of release 1.0 failed"; \
+	( run eco-build eco_build; \
+	  [ $$last -eq 0 ] || blocked=$${blocked:-"the build of release 1.1 failed"}; \
+	  run signoff_eco signoff run signoff/pimc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	  run final-checks $(ECO_MAKE) final-checks; \
+	  run view-readback $(ECO_MAKE) view-readback; \
+	  run clock-report $(ECO_MAKE) clock-report; \
+	  run eco-clock-report $(ECO_MAKE) eco-clock-report; \
+	  run scan-shift $(ECO_MAKE) scan-shift; \
+	  run reset-x $(ECO_MAKE) reset-x; \
+	  blocked=; run check-cases make --no-print-directory check-cases ) & patched=$$!; \
+	wait $$derivative || :; \
+	run signoff signoff run signoff/pimc.toml -j $(RELEASE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	wait $$patched || :; \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff; \
+	pattern='^(==|[0-9]_[a-z_]+: |[0-9]+ buffers|router|cells added|clock:|scan chains|decap removed)' lines=30 judge eco-build; \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff_eco; \
+	lines=30 judge final-checks; \
+	lines=20 judge view-readback; \
+	lines=14 judge clock-report; \
+	lines=16 judge eco-clock-report; \
+	judge scan-shift; \
+	judge reset-x; \
+	judge check-cases; \
+	pattern='^[0-9]+_[a-z_]+: [0-9]+ s$$|^make(\[[0-9]+\])?: \*\*\*' lines=24 judge build_t2; \
+	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff_t2; \
+	lines=30 judge final-checks_t2; \
+	lines=20 judge view-readback_t2; \
+	lines=14 judge clock-report_t2; \
+	judge scan-shift_t2; \
+	judge reset-x_t2; \
 	echo "$$failed failed" | tee -a $(SUMMARY); \
 	[ $$failed -eq 0 ]
 
@@ -430,3 +536,35 @@ $(ECO_DESIGN): $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
 	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# derivative pimc_t2: release 1.1's copy with the derivative patch on top, two memory taps per
+# term; its cases are generated by the patched model at two taps
+T2_PATCH := derivative/pimc_t2.patch
+.PHONY: t2-src t2-flow
+t2-src: $(T2_DESIGN)
+$(T2_DESIGN): $(ECO_PATCH) $(T2_PATCH) $(ECO_COPIED) scripts/eco_design.py
+	@rm -rf $(T2_SRC) && mkdir -p $(T2_SRC)
+	@cp -r --parents design.json rtl model tb tests/cases macros $(T2_SRC)/
+	@find $(T2_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	patch -s -d $(T2_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -s -d $(T2_SRC) -p1 --no-backup-if-mismatch < $(T2_PATCH)
+	python3 $(T2_SRC)/model/cases.py
+	@find $(T2_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@python3 scripts/eco_design.py $(T2_SRC)/design.json $(T2_SRC) $@
+
+# the derivative's flow folder: copies of the project's flow scripts, and each stage's settings
+# followed by the derivative's own, so that the same scripts build it and its checksums see both;
+# a file is rewritten only when its content differs
+T2_FLOW_SOURCES := $(filter-out $(T2_SETTINGS),$(wildcard flow/*.tcl flow/*.py flow/*.script flow/settings/*.tcl))
+t2-flow:
+	@mkdir -p $(T2_FLOW)/settings
+	@for source in $(T2_FLOW_SOURCES); do \
+	  target=$(T2_FLOW)/$${source#flow/}; \
+	  case $$source in \
+	    flow/settings/*) { echo "# generated by make (t2-flow) from $$source and $(T2_SETTINGS)"; cat $$source; echo; \
+	      cat $(T2_SETTINGS); } > $$target.new;; \
+	    *) cp $$source $$target.new;; \
+	  esac; \
+	  if cmp -s $$target.new $$target; then rm $$target.new; else mv $$target.new $$target; fi; \
+	done
+$(T2_FLOW)/%: | t2-flow ;

@@ -7,7 +7,8 @@ flow. A second reading of the plan against the requirements added the cases C1 t
 to C9 come from the known gaps of the verification document, after RTL freeze, and C10 to C13
 from a reading of the flow, its constraints and its checks after run 09. The cases E1 to E4 come
 from a reading of the plan for release 1.1, the output bypass made as a functional ECO, and F1 to
-F4 from a review of release 1.0's hand-off views and integration notes. Each row
+F4 from a review of release 1.0's hand-off views and integration notes, and D1 to D5 from a
+reading of the plan for the derivative ``pimc_t2`` with two memory taps per term. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -137,4 +138,24 @@ F4      low       The integration notes gave no channel for the     Pins per edg
                   pin edges at the four-instance top.               width on the west, east and south edges are      Placement, subsection Channels
                                                                     derived from the abstract and the track
                                                                     pitches.
+D1      medium    Four instances set the die's cost, and the        ``pimc`` keeps its frozen outline, and           floorplan check of ``pimc_t2`` in runs 15
+                  derivative's cells grow by about 16%, so its      ``pimc_t2`` is a separate macro with an outline  and 16, integration notes, section
+                  outline at 56% is larger and a top of four pays   of its own, frozen once and never grown. The     Derivative pimc_t2
+                  for it four times.                                integration notes give both areas.
+D2      medium    After an invalid window the tap delay holds       The correlator skips the invalid sample and the  ``lead`` and ``freeze_directed`` runs at
+                  zero, so the correlator's first difference after  branch's next ``TAPS`` samples. The              ``TAPS`` 2, with a lead write in
+                  a re-centring carries the whole tap-1 term and    specification states what the first valid        mid-traffic checked against the model
+                  kicks the rate loop.                              sample's update does and why.
+D3      medium    Whether the adder tree over four products needs   A trial outline from the first synthesis, a      run 15 (trial placement), its
+                  its own stage, and which register copies the      trial placement that settles N and the copies,   stage-balance and fanout reports,
+                  fanout report asks for, is known only after       then the RTL and outline frozen together.        floorplan check
+                  placement in the outline.
+D4      medium    Updates held while the coefficients are frozen    None needed: no update is issued or committed    ``freeze`` and ``freeze_directed`` runs at
+                  could commit at unfreeze with stale residuals,    while frozen, and each branch's first            ``TAPS`` 2
+                  and the first correlator difference after a rate  correlated sample after the rate unfreeze is
+                  unfreeze spans the freeze.                        skipped.
+D5      medium    The derivative's CI jobs cost as much as          The jobs of both levels are laid out on the      CI log of a fresh clone, time recorded in
+                  ``pimc``'s, so in series CI takes about twice as  cores with pinned thread counts, the longest     the README, section Commands
+                  long, and two 8-thread flows need 16 of the 15    first, and the measured time is recorded.
+                  cores.
 ======  ========  ================================================  ===============================================  ==========================================

@@ -403,3 +403,149 @@ Open points
   written with these scripts, since the ECO's final database did not exist when they were tested.
 - The channel widths count the block's own nets and port cells only, with the turning nets on two
   layers at 75% of their tracks. They were derived, not routed.
+
+Derivative pimc_t2
+==================
+
+``pimc_t2`` is the same design with two memory taps per basis term, for radio units whose
+intermodulation shows memory. Its ports, clocks, modes and register map are those of ``pimc``,
+and its top module, its views and its macro in the library are named ``pimc_t2``, so both macros
+can sit in one library. It is a separate macro in an outline of its own, frozen with its RTL and
+never grown. The same floorplan and power grid scripts placed its memories, its pins and its M9
+straps, with the pin pitches derived from the longer edges.
+
+The pins and straps below are read from the derivative's database after the power grid stage
+(``build/pimc_t2/3_pdn.odb``), since its routed database does not exist yet. The later stages
+place and route the core and move neither pins nor straps. The derivative's database after
+global placement gives the same pins and straps, and in ``pimc``'s build those of the power grid
+stage's database are the same as those of the final one.
+
+``scripts/report_pins.tcl`` prints the outline, the pin groups of the pin tables and the M9 supply
+pins of a database. It gives the pin table and the strap figures of this section::
+
+    CHECK_INPUT=build/pimc_t2/3_pdn.odb openroad -no_init -no_splash -exit scripts/report_pins.tcl
+
+Run on ``build/pimc/9_final.odb``, it gives the table under Outline and pins and the straps under
+Supply exactly.
+
+Outline and area
+----------------
+
+=========  ==================  ==================  ==========  ===========  ==================
+macro      die (um)            core (um)           die (um2)   core (um2)   in a top of four
+                                                                            (um2 per instance)
+=========  ==================  ==================  ==========  ===========  ==================
+pimc       173.664 x 108.540   170.964 x 105.840   18,849.5    18,094.8     22,254.9
+pimc_t2    187.056 x 116.910   184.356 x 114.210   21,868.7    21,055.3     23,934.5
+=========  ==================  ==================  ==========  ===========  ==================
+
+Both outlines are 1.6:1 with a 1.35 um core margin. The derivative's die is 16.0% larger, 3,019.2
+um2 for each instance. The last column is the area that a top level of four instances, set as two
+columns of two R0 instances, pays for each. It is one step of the side by side spacing times one
+step of the stacked spacing, 194.4 by 114.48 um for ``pimc`` (subsection Channels under
+Placement) and 194.4 by 123.12 um for ``pimc_t2`` (below). Four derivative instances thus take
+95,738.1 um2 against 89,019.6 um2, 7.5% more. The 32.4 um step of the x origins leaves ``pimc``
+a channel of 20.736 um side by side, and the derivative's extra width fits into it.
+
+Pins
+----
+
+Every signal pin is the 24 nm by 240 nm shape of ``pimc``, on the same edge and layer and in
+the same bit order.
+
+============================================  =====  =====  =====  ==================  ==========
+pins                                          count  edge   layer  first to last (um)  pitch (um)
+============================================  =====  =====  =====  ==================  ==========
+``rx_tuser``, ``rx_tvalid``, ``rx_tdata``     34     west   M4     y 37.536 to 58.128  0.624
+``tx_tuser``, ``tx_tvalid``, ``tx_tdata``     34     west   M4     y 58.752 to 79.344  0.624
+``out_tdata``, ``out_tvalid``, ``out_tuser``  34     east   M4     y 37.056 to 79.824  1.296
+``clk``, ``rst_n``, ``scan_*``                35     south  M5     x 37.728 to 50.784  0.384
+``cfg_clk``, ``cfg_rst_n``, ``csr_*``         85     south  M5     x 51.168 to 83.424  0.384
+============================================  =====  =====  =====  ==================  ==========
+
+All 222 pins lie on the M4 or M5 tracks of the macro's origin. The stream pins spread over the
+west edge between the two memory pairs, and the output pins over a span of the same length at
+mid-height on the east edge. The longer edges therefore give them a pitch of 13 and 27 M4
+tracks, against 11 and 22 in ``pimc``. The south pins start at the same distance east of the
+south-west memory pair and keep the pitch of 8 M5 tracks, so they have the same positions as in
+``pimc``.
+
+Placement and supply
+--------------------
+
+The orientations are R0 and MX, for the reasons given under Placement.
+
+=============  ======================================  ======================================
+orientation    origin x                                origin y
+=============  ======================================  ======================================
+R0             a multiple of 0.432 um                  a multiple of 2.16 um
+MX             a multiple of 0.432 um                  0.81 um plus a multiple of 2.16 um
+=============  ======================================  ======================================
+
+In MX a point at height y in the macro lands at the origin plus the die height minus y. The M4
+pins then stay on the top level's tracks, and the outline on the 0.27 um rows, only where the
+origin plus the die height lies 1.08 um past a multiple of 2.16 um. The derivative's height is
+54 x 2.16 um plus 0.27 um, against 50 x 2.16 um plus 0.54 um for ``pimc``, so its MX origin lies
+0.81 um past the grid where ``pimc``'s lies 0.54 um past it. The M9 straps end 1.341 um short of
+both the north and the south edge, so they cover the same span in both orientations, and their x
+positions do not change.
+
+The x origins of all four instances must be equal modulo 16.2 um, as for ``pimc``. The straps lie
+at the same offsets from the origin in both macros, so one top level M9 mesh also serves ``pimc``
+and ``pimc_t2`` instances together. Each strap is 1.6 um wide and runs from y = 1.341 um to
+115.569 um.
+
+========  ===========================================  =====  =========
+net       strap centres, x in um from the origin       count  width
+========  ===========================================  =====  =========
+``VSS``   5.35 + 16.2 k, k = 0 to 11                   12     1.6 um
+``VDD``   8.55 + 16.2 k, k = 0 to 10                   11     1.6 um
+========  ===========================================  =====  =========
+
+The wider outline adds a twelfth ``VSS`` strap at 183.55 um. The next ``VDD`` strap would lie at
+186.75 um, beyond the core's east edge at 185.706 um, so the macro has one ``VSS`` strap more
+than ``VDD`` straps.
+
+An R0 instance and an MX one above it cannot abut as two ``pimc`` instances can, because the MX
+origin would then lie 0.27 um off its grid. The smallest gap between them is 0.54 um, two rows.
+Their nearest shapes are 1.327 um inside each edge in the power grid database, so they are then
+3.194 um apart.
+
+Channels and spacing
+--------------------
+
+The channels are derived by the method of the subsection Channels under Placement. The pin counts
+and layers are those of ``pimc``, so the routing and the port cells take the same widths. The
+west and east pins are 0.624 um and 1.296 um apart, more than two rows, so their port cells stand
+in one column.
+
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+edge   pins  layer  pitch (um)  routing (um)  cells (um)  total (um)  on the top's grid (um)
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+west   68    M4     0.624       1.865         0.378       2.243       2.268 (42 sites)
+east   34    M4     1.296       0.933         0.378       1.311       1.350 (25 sites)
+south  120   M5     0.384       4.389         0.540       4.929       5.130 (19 rows)
+=====  ====  =====  ==========  ============  ==========  ==========  ======================
+
+Side by side, two derivative instances need 187.056 um plus 3.554 um, 190.610 um. Their x
+origins lie a multiple of 32.4 um apart, so the spacing is 194.4 um as for ``pimc``, which leaves
+a channel of 7.344 um. Stacked with an R0 instance above another, the south edge needs 5.13 um
+above the lower instance's 116.910 um. The y origins are multiples of 2.16 um, so the spacing is
+123.12 um and the channel 6.21 um. The figures count the block's own nets only, as for ``pimc``.
+
+================  ============  ============  ============  ============
+arrangement       ``pimc``      ``pimc``      ``pimc_t2``   ``pimc_t2``
+                  spacing (um)  channel (um)  spacing (um)  channel (um)
+================  ============  ============  ============  ============
+side by side, x   194.4         20.736        194.4         7.344
+R0 above R0, y    114.48        5.94          123.12        6.21
+MX above R0, y    108.54        0             117.45        0.54
+================  ============  ============  ============  ============
+
+Views and figures to come
+-------------------------
+
+The clock insertion delays, the reference pins of the port budgets, the timing views and their
+read-back, and the static drop of ``pimc_t2`` are not given here. They come from the derivative's
+own build and are given in its run records once its views have been written. ``pimc``'s figures
+do not carry over to it.

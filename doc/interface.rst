@@ -268,3 +268,34 @@ reset values, at the third ``cfg_clk`` edge after ``cfg_rst_n`` is first sampled
 released earlier can start an access with the power-up contents of the held address and data,
 which overwrites registers and coefficients after their reset. The four-state reset run in the
 verification notes applies this order, and shows the overwrite when it is broken.
+
+Derivative pimc_t2
+==================
+
+The derivative ``pimc_t2`` has the ports, streams, register port, resets and register map of
+release 1.1, with ``TAPS`` at 2 (specification, section Derivative pimc_t2). Its top module is
+``pimc_t2``. The differences seen at the ports and registers are given below.
+
+``CONFIG`` reads 0x00001402, ``TAPS`` 2 in bits 7:0 and N 20 in bits 15:8. Each accepted receive
+sample still leaves 22 cycles after the edge that accepted it.
+
+Tap 1 of every term and branch is mapped, so the block has 16 coefficient words. The addresses
+follow the formula of section Register map.
+
+======  ====  ==============  ==============  ==============  ==============
+branch  term  tap 0 real      tap 0 imag      tap 1 real      tap 1 imag
+======  ====  ==============  ==============  ==============  ==============
+0       0     0x0100          0x0101          0x0102          0x0103
+0       1     0x0108          0x0109          0x010A          0x010B
+1       0     0x0120          0x0121          0x0122          0x0123
+1       1     0x0128          0x0129          0x012A          0x012B
+======  ====  ==============  ==============  ==============  ==============
+
+Addresses with tap 2 or 3, such as 0x0104 to 0x0107, stay unmapped. Each coefficient of a branch is
+updated on every fourth receive sample of the branch while ``COEF_FREEZE`` is clear, in the order
+tap 0 and tap 1 of term 0, then tap 0 and tap 1 of term 1.
+
+``CORR`` and ``INTEG`` of a branch keep their values for a sample with an invalid window and for
+the branch's next two samples, so after a lead write or a lead range error the third sample after
+the re-centring sample is the first that can move them. They also keep their values for the first two samples of
+a branch after a core reset and for the first sample of a branch after ``RATE_FREEZE`` is cleared.

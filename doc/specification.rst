@@ -599,3 +599,74 @@ utilization                            56%
 static IR drop                         3% per rail, each SRAM at 2 mW
 throughput                             1.0 sample per cycle
 =====================================  =================================================
+
+Derivative pimc_t2
+==================
+
+``pimc_t2`` is release 1.1's design, ``BYPASS`` included, with ``TAPS`` at 2. It is a hard macro of
+its own, whose ports, registers, clocks, modes and instance names are those of ``pimc``. Only what
+differs from the sections above is given here. Its registers are in the interface document, section
+Derivative pimc_t2.
+
+Filter and pipeline
+-------------------
+
+Each branch has two complex coefficients per term and a tap delay line of one entry per term,
+which holds the basis value of the branch's previous receive sample. The line shifts on every
+receive sample of its branch, and an invalid window shifts in zero. A core reset clears it, while a
+lead write or a lead range error leaves it as it is. The estimate of a re-centring sample therefore
+holds only its tap-1 term, and that of the next sample only its tap-0 term.
+
+Two taps double the coefficient parts that the branch select of stage 14 feeds, and the tap
+delay line adds a select of its own in front of the multipliers. Each coefficient part takes two
+copies of the branch select over bits 23:11, the only bits that the rounding to 12 bits reads,
+and each term's delay line takes one copy per 8 bits in a select module of its own
+(``pimc_branch_select``). Synthesis otherwise folds the selects into the rounding and into the
+multipliers, where single copies drove up to 77 sinks against the limit of 24 (run 15).
+
+The filter sums four complex products, two terms by two taps. N stays 20, so the port-to-port
+latency is N + 2 = 22 cycles, and ``CONFIG`` reads ``TAPS`` 2 and N 20. The stage cut is that of
+section Pipeline timing except for the row below. The stage-balance figures of the derivative come
+from its own placement and are not repeated here.
+
+========  ====================================================================
+stage     work
+========  ====================================================================
+18        adder tree over four complex products, terms 0 and 1 by taps 0 and 1
+========  ====================================================================
+
+Round-robin order
+-----------------
+
+The counter ``j`` of section Coefficient update runs from 0 to 3. In that order it selects term 0
+tap 0, term 0 tap 1, term 1 tap 0 and term 1 tap 1, so each coefficient of a branch is updated on
+every fourth receive sample of the branch while the coefficient freeze bit is clear. A sample with
+an invalid window takes its turn like any other and changes nothing.
+
+The first valid sample after an invalid window issues its update as usual. When the counter
+selects a tap-1 coefficient, ``bs`` is the zero that the invalid window left in the tap delay line,
+so ``EB`` and ``D`` are zero, the coefficient keeps its value and the counter moves on. When the
+counter selects a tap-0 coefficient, the update takes the sample's own basis value and its
+residual, which was formed without a tap-1 term. Neither update is held back, because
+``e * conj(bs)`` is the gradient of the error that the filter made with the tap values it was given.
+A tap that held zero takes no step, and the tap-0 step follows the error of the estimate as it was
+formed. The rate correlator differs, because it compares two estimates of which only the second
+holds the tap-1 term.
+
+Correlator skip
+---------------
+
+The difference between the estimate of the first valid sample after an invalid window and that of
+the next sample carries the whole tap-1 term, which would kick the rate loop after every
+re-centring. Each branch therefore counts its run of valid windows ``w`` at edge R+21 of each of its
+receive samples. An invalid window sets ``w`` to 0, and a valid one adds 1 up to ``TAPS``. The count
+runs whether the rate freeze bit is set or not, and apart from an invalid window only a core reset
+clears it. A sample is correlated only when its window is valid, the branch's previous correlated
+sample had a valid window, it is not the branch's first sample after reset or after the rate freeze
+bit is cleared (section Rate estimator), and ``w`` equals ``TAPS`` before the sample.
+
+With ``TAPS`` at 2 the correlator thus skips an invalid sample and the branch's next two samples,
+the first two samples of a branch after a core reset, and the first sample of a branch after the
+rate freeze bit is cleared. A re-centring made while the rate loop is frozen is counted too, so
+the samples after the freeze are skipped until ``w`` has reached 2. With ``TAPS`` at 1 the count
+adds nothing to the rules of section Rate estimator, so ``pimc`` keeps its behaviour.

@@ -972,3 +972,215 @@ Gaps of the gate-level runs
 * The reset run keeps every input idle and performs no register access, so it does not show
   whether an unknown left in a data register reaches ``out_tdata`` once samples arrive.
 * The latches inside the clock-gate model are not counted among the unknown storage.
+
+Derivative pimc_t2
+==================
+
+The derivative ``pimc_t2`` is verified with release 1.1's model, bench and cases at ``TAPS`` 2.
+Their changes, with those of the RTL, are the patch ``derivative/pimc_t2.patch``, which ``make
+t2-src`` applies after ``eco/bypass.patch`` to a copy in ``build/t2/src``. Make then runs the copy's
+``model/cases.py``, so the derivative's cases and expected beats are generated in
+``build/t2/src/tests/cases`` and never committed. ``build/t2/design.json`` is the copy's design file
+with paths from the project root, and its bench define ``CASES`` names that folder. The copy holds
+``macros/``, so its own ``tb/run.sh`` builds and runs there.
+
+===================================================  ==============================================
+command                                              what it does
+===================================================  ==============================================
+``make t2-src``                                      applies both patches to the copy, generates
+                                                     its cases and writes its design file
+``make test-model-t2``                               the copy's model self-checks and
+                                                     ``cases.py --check``
+``cd build/t2/src && tb/run.sh``                     the twelve runs on the derivative's RTL
+``make test-function-t2``                            ``signoff run signoff/pimc_t2.toml --only
+                                                     lock,design,bench,mutants``
+``make test-coverage-t2``                            ``tb/coverage.sh`` with ``COVERAGE_DESIGN``
+                                                     set to ``build/t2/design.json``, into
+                                                     ``build/coverage_t2``
+===================================================  ==============================================
+
+``tb/coverage.sh`` reads the design file named by ``COVERAGE_DESIGN``, ``design.json`` by default,
+and builds the bench with that file's bench defines.
+
+Model
+-----
+
+The model's default ``TAPS`` is 2, and its correlator counts each branch's run of valid windows as
+the specification gives in section Derivative pimc_t2. Set to ``TAPS`` 1 and run with release 1.1's
+generator, the changed model gave cases byte-identical to those of release 1.1. The self-checks run at ``TAPS`` 2. Those of a lone update
+feed ``TAPS`` + 1 samples, because the updates of the samples after the re-centring one go to the
+zeros in the tap delay line, and those of a correlated sample feed ``TAPS`` + 2. Two self-checks are
+new, and both run at ``TAPS`` 1, 2 and 3.
+
+===========================  ====================================================================
+self-check                   what it checks
+===========================  ====================================================================
+``test_round_robin_order``   the counter of every sample, the term and tap of every update in
+                             the order of the specification, and zero updates from the tap delay
+                             line after a re-centring
+``test_correlator_skips``    which samples are correlated after reset, after a lead write, and
+                             after a re-centring made while ``RATE_FREEZE`` is set with 0 to
+                             ``TAPS`` + 1 valid samples before it is cleared
+===========================  ====================================================================
+
+A copy of the model that skips only one sample after an invalid window failed
+``test_correlator_skips`` with ``(2, [False, False, True, True, True])``, one whose run stands still
+while the rate loop is frozen failed it with ``(2, 0, [False, True, True, True])``, and one that
+steps the term before the tap failed ``test_round_robin_order``.
+
+Runs
+----
+
+The sign-off bench allows twelve runs and the bench has twelve, so the derivative's checks are
+segments appended to existing runs, and the runs keep their names. A thirteenth entry failed the
+design check with ``fail bench/runs: 13 runs (at most 12)``. Every run reads its cases at
+``TAPS`` 2, and the directed runs require ``CONFIG`` to read ``TAPS`` 2 and N 20. The existing
+checks of each run stay as they were.
+
+===================  =========================================================================
+run                  added for the derivative
+===================  =========================================================================
+``workload``         the read-back of all 16 coefficient words, and the generator stops unless
+                     every one of them has moved from zero
+``startup``          a core reset, 16 coefficients written with ``COEF_FREEZE`` set, then
+                     start-up of both streams at lead 64, so every beat shows the tap delay
+                     line from the reset and from each invalid window
+``lead``             adaptation at ``KP`` 5 and ``KI`` 11, then ``LEAD0`` written in flight in
+                     full-rate traffic and the loop read back; ``LEAD0`` written again and five
+                     lone samples of branch 0 with ``CORR0`` and ``INTEG0`` read after each;
+                     a transmit pause of branch 1 that runs its lead out of range
+``lowpower``         one lone update of each tap-1 coefficient, with the eight coefficients of
+                     its branch read before and after it
+``reset_core``       a core reset of three cycles in full-rate traffic, then 16 coefficients
+                     written with ``COEF_FREEZE`` set before the streams resume
+``freeze``           ``LEAD0`` written while ``RATE_FREEZE`` is set, with one and then three
+                     lone samples taken while frozen and the loop read after every sample
+                     before and after the clear; ``COEF_FREEZE`` set in flight in full-rate
+                     traffic with updates in the pipeline, cleared with the streams idle, and
+                     every coefficient read before, after and once adaptation has resumed
+``freeze_directed``  every tap-1 coefficient word must change with adaptation running; with
+                     the streams idle, the first sample after ``RATE_FREEZE`` is cleared must
+                     leave the loop registers as they were and the second must move ``INTEG0``
+                     and ``CORR0``; after a ``LEAD0`` write the re-centring sample and the next
+                     two must leave the loop registers and the third must move them
+===================  =========================================================================
+
+``rate``, ``ratio``, ``saturation``, ``csr_reset`` and ``core_reset_csr`` have the stimulus of
+release 1.1 with the expected results at ``TAPS`` 2. ``csr_reset`` writes and reads back all 16
+coefficient words, tap 1 included, and finds the tap 2 and tap 3 addresses unmapped.
+
+In the lone-sample segments the generator also stops unless the loop registers stay the same for
+the samples that the specification skips and change at the first correlated one. For the new
+segments it runs the same stimulus from the same state on copies of the model that are wrong in
+one way, and stops when a copy gives the same beats and read-backs. With each wrong copy replaced
+by the model itself, every one of these checks stopped the generator.
+
+==============  ==============================  =============================================
+run             wrong copy                      difference from the model
+==============  ==============================  =============================================
+``startup``     tap delay line kept over a      2 of 400 beats (the re-centring samples)
+                core reset
+``lead``        one sample skipped after an     16 of 300 beats and 2 read-backs in traffic,
+                invalid window                  6 read-backs with lone samples, 12 beats and
+                                                2 read-backs in the transmit pause
+``lead``        tap delay line shifted only by  28 of 300 beats and 2 read-backs in traffic,
+                valid windows                   2 beats in the transmit pause
+``lowpower``    term stepped before the tap     28 read-backs and 4 beats
+``reset_core``  tap delay line kept over a      2 of 502 beats
+                core reset
+``freeze``      one sample skipped, run held    6 read-backs each with one frozen sample
+                while frozen
+``freeze``      run cleared while frozen        4 read-backs with three frozen samples
+==============  ==============================  =============================================
+
+Planted faults
+--------------
+
+Each fault below was planted in a copy of ``build/t2/src`` and run with ``tb/run.sh`` of the copy on
+the runs listed, which include every run that holds a segment meant for it. Every fault failed at
+least one run.
+
++--------------------------------------+-----------------------------+--------------------------------------------+
+| fault                                | runs                        | failed, first failure                      |
++======================================+=============================+============================================+
+| correlator requires a run of 1, not  | ``startup``, ``lead``,      | ``lead`` at beat 7,178 in the traffic      |
+| ``TAPS``                             | ``reset_core``, ``freeze``  | after the ``LEAD0`` write in flight;       |
+|                                      |                             | ``freeze`` at the ``CORR0`` read after     |
+|                                      |                             | stim cycle 9,120                           |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| run not counted while ``RATE_FREEZE``| ``freeze``                  | ``freeze`` at the ``CORR0`` read after     |
+| is set                               |                             | stim cycle 9,120                           |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| run cleared while ``RATE_FREEZE`` is | ``freeze``                  | ``freeze`` at beat 3,734, in release 1.0's |
+| set                                  |                             | rate freeze                                |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| tap delay line without core reset    | ``workload``, ``startup``,  | ``startup`` at beat 3,466, the first       |
+|                                      | ``lead``, ``reset_core``,   | re-centring sample after the reset;        |
+|                                      | ``freeze``                  | ``reset_core`` at beat 5,137               |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| tap delay line shifted only by valid | ``workload``, ``startup``,  | ``lead`` at beat 1,203, ``reset_core`` at  |
+| windows                              | ``lead``, ``reset_core``,   | beat 4,359, ``freeze`` at beat 8,797       |
+|                                      | ``freeze``                  |                                            |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| previous-valid bit not cleared by    | ``freeze_directed``,        | both; ``freeze_directed`` with ``the first |
+| ``RATE_FREEZE``                      | ``freeze``                  | sample after RATE_FREEZE was cleared moved |
+|                                      |                             | the rate loop``                            |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| correlator requires a run of 1, not  | ``freeze_directed``         | ``sample 2 after a LEAD0 write moved the   |
+| ``TAPS``                             |                             | rate loop``                                |
++--------------------------------------+-----------------------------+--------------------------------------------+
+| every update goes to tap 0           | ``freeze_directed``         | ``coefficient 0102 of tap 1 did not change |
+|                                      |                             | with adaptation running``                  |
++--------------------------------------+-----------------------------+--------------------------------------------+
+
+Before the derivative's segments were added, the cases generated at ``TAPS`` 2 by a copy of the
+model with one tap's skip rule differed from those of the derivative's model in ``rate`` and
+``saturation`` only, and the other seven were byte-identical. The existing stimulus of ``lead`` and
+``freeze`` therefore did not show the rule.
+
+Sign-off results
+----------------
+
+``signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants -j 4 --out
+build/signoff/t2_function``, after ``make t2-src`` with the patch as it stands, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        16 of 16 items passed, 124 s
+    PASS  mutants      2 of 2 items passed, 377 s
+    figures: bench_samples_per_cycle=1 bench_cycles=9337
+    SIGNOFF PARTIAL pimc_t2 (not signed off): 4 passed; not run: coverage, gatesim, ...
+
+The mutant report gives 30 of 30 caught over all modules and 20 of 20 in control logic, with 3 and
+1 others proved equivalent. Two of the drawn mutants lie in the run count, mutant 20 (its clear
+at an invalid window stuck at 1, caught by ``ratio``) and mutant 93 (its saturation at ``TAPS``
+removed, caught by ``workload``). The twelve runs take 331,209 ``clk`` cycles and 2.2 s of simulation in the bench
+check, against a budget of 40 s, with ``freeze`` the longest at 92,615 cycles.
+
+``make test-coverage-t2`` ended with::
+
+    total                        196/199    98.4%   184/191    96.3%
+    COVERAGE PASS lines 98.4% branches 96.3%
+
+The points not reached lie in ``pimc_rate.sv``, the saturated proportional term at ``KP`` 0 and
+the arms of ``saturate32`` as Verilator counts them, as in release 1.0, and in ``pimc_fir.sv``,
+the shift of a tap delay line deeper than one entry, which ``TAPS`` 2 switches off. The sign-off
+coverage check of the derivative was not run.
+
+Known gaps of the derivative
+----------------------------
+
+* The derivative's checks have no runs of their own, because the bench already has the twelve
+  runs that the sign-off bench allows.
+* The runs were made on the RTL only. Gate-level runs of the derivative belong to its full
+  sign-off and were not made.
+* The tap delay line's core reset shows only in the beat of each branch's first sample after the
+  reset, two beats in each of ``startup`` and ``reset_core``, because every later sample follows
+  an invalid window.
+* No fault was planted that commits an update held over a coefficient freeze. The ``freeze``
+  segment compares the coefficients after the clear with the model, which drops such updates by
+  construction.
+* The directed checks that a sample moves the loop registers depend on a non-zero correlation,
+  which the fixed traffic gives but no property guarantees.
+* N stays 20. Whether the four-product adder tree needs a stage of its own is decided by the
+  derivative's placement, and no stage-balance figure of the derivative is given here.

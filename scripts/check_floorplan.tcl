@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load_design.tcl
-set flow_dir [file dirname [info script]]/../flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "[file dirname [info script]]/../flow"}]
 foreach stage {common synth floorplan pdn place} {
   source $flow_dir/settings/$stage.tcl
 }

@@ -20,7 +20,8 @@ if {$routed} {
   puts "timing: SS, placement parasitics, ideal clocks"
 }
 
-source [file dirname [info script]]/../flow/settings/common.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "[file dirname [info script]]/../flow"}]
+source $flow_dir/settings/common.tcl
 set period [get_property [get_clocks clk] period]
 set low 55.0
 set high 100.0

@@ -21,6 +21,14 @@ for tool in python3 iverilog vvp; do
 done
 mkdir -p "$build" || fail "cannot make $build"
 
+# top module: NETLIST_TOP, or else the netlist's only module
+top=${NETLIST_TOP:-}
+if [ -z "$top" ]; then
+  modules=($(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist"))
+  [ ${#modules[@]} -eq 1 ] || fail "$netlist holds ${#modules[@]} modules, name its top in NETLIST_TOP"
+  top=${modules[0]}
+fi
+
 # storage probes, and the faults that show the check failing
 specification=(+core_reset_edges=${RESET_X_CORE_EDGES:-1} +config_reset_edges=1)
 probe_options=()
@@ -43,7 +51,7 @@ python3 "$root/scripts/cell_models.py" "$netlist" "$build/cells.v" \
 
 # compile
 start=$(date +%s)
-iverilog -g2012 -o "$build/reset_x.vvp" -I "$build" -s reset_x_tb \
+iverilog -g2012 -o "$build/reset_x.vvp" -I "$build" -DTOP_MODULE="$top" -s reset_x_tb \
   "$root/tb/scan/reset_x_tb.sv" "$build/cells.v" "$root/macros/fakeregfile_128x64.sv" "$netlist" \
   > "$build/compile.log" 2>&1 || { tail -20 "$build/compile.log"; fail "compile error, see $build/compile.log"; }
 echo "compiled in $(( $(date +%s) - start )) s"

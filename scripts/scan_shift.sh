@@ -22,6 +22,14 @@ for tool in python3 iverilog vvp; do
 done
 mkdir -p "$build" || fail "cannot make $build"
 
+# top module: NETLIST_TOP, or else the netlist's only module
+top=${NETLIST_TOP:-}
+if [ -z "$top" ]; then
+  modules=($(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$netlist"))
+  [ ${#modules[@]} -eq 1 ] || fail "$netlist holds ${#modules[@]} modules, name its top in NETLIST_TOP"
+  top=${modules[0]}
+fi
+
 # chain table and element probes
 python3 "$root/scripts/scan_chains.py" "$chains" "$netlist" "$build/scan_chains.vh" 2>&1 || fail "chain file $chains rejected"
 
@@ -31,7 +39,7 @@ python3 "$root/scripts/cell_models.py" "$netlist" "$build/cells.v" \
 
 # compile
 start=$(date +%s)
-iverilog -g2012 -o "$build/scan_shift.vvp" -I "$build" -s scan_shift_tb \
+iverilog -g2012 -o "$build/scan_shift.vvp" -I "$build" -DTOP_MODULE="$top" -s scan_shift_tb \
   "$root/tb/scan/scan_shift_tb.sv" "$build/cells.v" "$root/macros/fakeregfile_128x64.sv" "$netlist" \
   > "$build/compile.log" 2>&1 || { tail -20 "$build/compile.log"; fail "compile error, see $build/compile.log"; }
 echo "compiled in $(( $(date +%s) - start )) s"

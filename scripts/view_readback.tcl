@@ -2,6 +2,7 @@ set build $::env(BUILD_DIR)
 set views $build/views
 set readback $build/readback
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_DIR)/settings/common.tcl
 set processes {slow SS fast FF}
 set mode [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
 if {$mode ni {func shift}} {
@@ -51,7 +52,6 @@ proc signal_ports {} {
 switch $::env(READBACK_STEP) {
   block {
     # block on its own: final database, its parasitics, one corner
-    source $::env(FLOW_DIR)/settings/common.tcl
     set corner $::env(READBACK_CORNER)
     set liberty_corners [dict create $corner [dict get $processes $corner]]
     read_db $build/9_final.odb
@@ -93,10 +93,10 @@ switch $::env(READBACK_STEP) {
   top {
     # four instances, linked against the abstract and the models
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    read_lef $views/pimc.lef
-    set master [[ord::get_db] findMaster pimc]
+    read_lef $views/$design.lef
+    set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
-      fail "$views/pimc.lef has no macro pimc"
+      fail "$views/$design.lef has no macro $design"
     }
 
     set corner $::env(READBACK_CORNER)
@@ -107,7 +107,7 @@ switch $::env(READBACK_STEP) {
       }
     }
     # the late model for setup, the early one for hold
-    set model [expr {[info exists ::env(READBACK_MODEL)] ? $::env(READBACK_MODEL) : "$views/pimc_${mode}_$corner.lib"}]
+    set model [expr {[info exists ::env(READBACK_MODEL)] ? $::env(READBACK_MODEL) : "$views/${design}_${mode}_$corner.lib"}]
     set early [file rootname $model]_early.lib
     foreach file [list $model $early] {
       if {![file exists $file]} {
@@ -195,7 +195,7 @@ switch $::env(READBACK_STEP) {
       }
     }
 
-    set netlist $readback/pimc_readback.v
+    set netlist $readback/${design}_readback.v
     set file [open $netlist w]
     set names {}
     set declarations {}
@@ -208,15 +208,15 @@ switch $::env(READBACK_STEP) {
         lappend declarations [expr {$width ? "  $direction \[[expr {$width - 1}]:0\] p${copy}_$bus;" : "  $direction p${copy}_$bus;"}]
         lappend connections ".$bus\(p${copy}_$bus\)"
       }
-      lappend instances "  pimc u_pimc$copy ([join $connections {, }]);"
+      lappend instances "  $design u_$design$copy ([join $connections {, }]);"
     }
-    puts $file "module pimc_readback ([join $names {, }]);"
+    puts $file "module ${design}_readback ([join $names {, }]);"
     puts $file [join $declarations \n]
     puts $file [join $instances \n]
     puts $file "endmodule"
     close $file
     read_verilog $netlist
-    link_design pimc_readback
+    link_design ${design}_readback
 
     # abstract against the final database
     set failures 0
@@ -291,7 +291,7 @@ switch $::env(READBACK_STEP) {
 
     # model ports against the abstract
     set ports {}
-    foreach pin [get_lib_pins -of_objects [get_lib_cells $library/pimc]] {
+    foreach pin [get_lib_pins -of_objects [get_lib_cells $library/$design]] {
       set name [get_name $pin]
       if {!([dict exists $buses $name] && [lindex [dict get $buses $name] 1])} {
         lappend ports $name
@@ -306,8 +306,8 @@ switch $::env(READBACK_STEP) {
       incr failures
     }
     foreach copy {0 1 2 3} {
-      if {[get_property [get_cells u_pimc$copy] ref_name] ne "pimc"} {
-        fail "u_pimc$copy is not linked to pimc"
+      if {[get_property [get_cells u_$design$copy] ref_name] ne $design} {
+        fail "u_$design$copy is not linked to $design"
       }
     }
     puts "abstract: [llength [dict keys $abstract]] pins against the final database, models $libraries, $failures failures"
@@ -339,8 +339,8 @@ switch $::env(READBACK_STEP) {
     set_load 10 [all_outputs]
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
-    set_timing_derate -early 1.0 -cell_delay [get_cells u_pimc*]
-    set_timing_derate -late 1.0 -cell_delay [get_cells u_pimc*]
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_$design*]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_$design*]
 
     set budgets {
       clk {tx_tdata* tx_tvalid tx_tuser} 400
@@ -415,7 +415,7 @@ switch $::env(READBACK_STEP) {
             continue
           }
           if {$block eq "-" || $model eq "-"} {
-            puts "FAIL: $check at $name: block $block ps, model $model ps on u_pimc$copy"
+            puts "FAIL: $check at $name: block $block ps, model $model ps on u_$design$copy"
             incr failures
             continue
           }
@@ -430,7 +430,7 @@ switch $::env(READBACK_STEP) {
             dict set summary $key difference $difference
           }
           if {abs($difference) > $tolerance} {
-            puts [format "FAIL: %s at %s: block %.2f ps, model %.2f ps on u_pimc%d, %+.2f ps" $check $name $block $model $copy $difference]
+            puts [format "FAIL: %s at %s: block %.2f ps, model %.2f ps on u_%s%d, %+.2f ps" $check $name $block $model $design $copy $difference]
             incr failures
           }
           set worst [expr {max($worst, abs($difference))}]

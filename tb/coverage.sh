@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${COVERAGE_BUILD:-build/coverage}
+design=${COVERAGE_DESIGN:-design.json}
 minimum=${COVERAGE_MIN:-90}
 threads=4
 
@@ -13,27 +14,33 @@ fail() {
 
 python3 -c 'import sys; float(sys.argv[1])' "$minimum" 2> /dev/null || fail "COVERAGE_MIN $minimum is not a number"
 
-# runs from design.json unless named on the command line
+# runs from the design file unless named on the command line
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   if ! list=$(python3 -c '
 import json, sys
-for plusarg in json.load(open("design.json"))["bench"]["plusargs"]:
+for plusarg in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     if not plusarg.startswith("+test=") or len(plusarg) == 6:
         sys.exit("unparsed bench plusarg " + plusarg)
-    print(plusarg[6:])'); then
-    fail "cannot read the bench runs from design.json"
+    print(plusarg[6:])' "$design"); then
+    fail "cannot read the bench runs from $design"
   fi
   read -r -d '' -a runs <<< "$list"
 fi
 [ ${#runs[@]} -gt 0 ] || fail "no bench runs"
 
 sources=$(python3 -c '
-import json
-design = json.load(open("design.json"))
-print(" ".join(design["files"] + design["bench"]["files"]))') || fail "cannot read design.json"
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') || fail "cannot read design.json"
-seconds=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])') || fail "cannot read design.json"
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(" ".join(design["files"] + design["bench"]["files"]))' "$design") || fail "cannot read $design"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design") || fail "cannot read $design"
+seconds=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["seconds"])' "$design") || fail "cannot read $design"
+# the bench's defines, such as the case folder of a patched copy
+defines=$(python3 -c '
+import json, sys
+for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items():
+    print("-D%s=%s" % (name, value))' "$design") || fail "cannot read $design"
+read -r -d '' -a define_options <<< "$defines"
 
 # build with line and branch points
 mkdir -p "$build"
@@ -42,7 +49,7 @@ mkdir -p "$build/data"
 echo "building $top with coverage into $build"
 start=$(date +%s)
 if ! verilator --binary --timing --coverage-line -Wno-fatal -j "$threads" --top-module "$top" \
-    -Mdir "$build/obj" -o "$top" macros/*.sv $sources > "$build/build.log" 2>&1; then
+    -Mdir "$build/obj" -o "$top" "${define_options[@]}" macros/*.sv $sources > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   fail "build failed, see $build/build.log"
 fi
@@ -77,7 +84,7 @@ if ! verilator_coverage --write "$build/merged.dat" "${data[@]}" > "$build/merge
   cat "$build/merge.log"
   fail "verilator_coverage could not merge the data"
 fi
-report=$(python3 tb/coverage_report.py "$build/merged.dat" --rtl-data "$build/rtl.dat" --minimum "$minimum")
+report=$(python3 tb/coverage_report.py "$build/merged.dat" --design "$design" --rtl-data "$build/rtl.dat" --minimum "$minimum")
 status=$?
 verdict=$(echo "$report" | tail -1)
 echo "$report" | sed '$d'

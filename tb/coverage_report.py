@@ -52,6 +52,7 @@ def figure(covered, total):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('merged')
+    parser.add_argument('--design', default='design.json')
     parser.add_argument('--rtl-data', required=True)
     parser.add_argument('--minimum', required=True)
     args = parser.parse_args()
@@ -60,7 +61,7 @@ def main():
         minimum = float(args.minimum)
     except ValueError:
         fail('COVERAGE_MIN %r is not a number' % args.minimum)
-    files = json.load(open('design.json'))['files']
+    files = json.load(open(args.design))['files']
     points, lines = read_points(args.merged)
 
     # lines are all points of type line, branches are the points of type branch and the line
@@ -90,7 +91,7 @@ def main():
     print('%-26s %18s %18s' % ('total', figure(total[0], total[1]), figure(total[2], total[3])))
 
     if total[1] == 0 or total[3] == 0:
-        fail('no line or branch points in the RTL files of design.json')
+        fail('no line or branch points in the RTL files of %s' % args.design)
     line_percent = percent(total[0], total[1])
     branch_percent = percent(total[2], total[3])
     passed = 100 * total[0] >= minimum * total[1] and 100 * total[2] >= minimum * total[3]

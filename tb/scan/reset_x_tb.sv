@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE pimc
+`endif
+
 module reset_x_tb;
 
   localparam realtime CORE_PERIOD = 1.0;
@@ -30,7 +34,7 @@ module reset_x_tb;
   int core_errors;
   int config_errors;
 
-  pimc dut (
+  `TOP_MODULE dut (
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef TOP_MODULE
+`define TOP_MODULE pimc
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -23,7 +27,7 @@ module scan_shift_tb;
   int first_wrong [CHAINS];
   string first_wrong_name [CHAINS];
 
-  pimc dut (
+  `TOP_MODULE dut (
     .clk(shift_clock),
     .rst_n(1'b1),
     .cfg_clk(shift_clock),

@@ -194,10 +194,30 @@ flow through detailed placement. On the placed database seven jobs of two thread
 by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
-its bad input.
-Before the patched copy's job was added, `.ci/run` in a fresh clone at d103a92, with an empty HOME, passed (3 passed, 0 failed) in 29
-minutes, while a 22-minute sign-off run with 8 threads shared the machine: the flow to detailed
-placement took 24 minutes of it and the placed checks 4.
+its bad input. For the derivative it runs the model's self-checks and the case check of the copy
+that `make t2-src` writes, `signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants`
+and the coverage of that copy's RTL, and the flow through global placement, on which
+`signoff run signoff/pimc_t2.toml --early` and the floorplan check follow.
+
+`make test` runs these targets one after another at `THREADS`. `.ci/run` runs the same targets
+laid out on the 15 cores with pinned thread counts, the longest first, as in the table below, and
+fails when `make test` holds a target that the layout does not run. Each job writes its log to
+`build/ci/<job>.log`. The run prints each job's result with its time and key lines, then the time
+of the whole run and the count of passed and failed jobs, and exits nonzero when any job failed.
+A check on a placement that failed is not run and counts as failed.
+
+| threads | jobs in order, each with its `THREADS` |
+|---|---|
+| 8 | `test-place` (8), `pimc` through detailed placement |
+| 7 | `test-flow-t2` (7), `pimc_t2` through global placement, then the two lanes below |
+| 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3), `test-flow-t2-floorplan` (3) |
+| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-function-eco` (2), `test-model-t2`, `test-model` |
+| 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
+
+The coverage runs build with 4 threads, and the model checks use one.
+The time of a whole run on a fresh clone is not yet measured, and it will be given here with the
+commit it was measured at. `pimc`'s chain alone, its placement and the placed checks, took about
+34 minutes at f260a53, so the run is expected to stay above its 20-minute aim.
 
 | command | does |
 |---|---|
@@ -205,17 +225,19 @@ placement took 24 minutes of it and the placed checks 4.
 | `make cts`, `make grt` | clock tree with setup and hold repair, global route with repair |
 | `make route`, `make finish`, `make gds` | detailed route, the timing ECO, fill and final database, GDS |
 | `make eco` | the timing ECO on the routed database: hold and setup repair with extracted parasitics, where either misses its floor, then incremental routing |
-| `make views` | hand-off views in `$(BUILD_DIR)/views/`: timing and LVS netlists, LEF, SPEF, SDC per mode, a late and an early Liberty model of each mode at SS and FF, GDS |
+| `make views` | hand-off views in `$(BUILD_DIR)/views/`, each named after the design (`pimc` or `pimc_t2`): timing and LVS netlists, LEF, SPEF, SDC per mode, a late and an early Liberty model of each mode at SS and FF, GDS |
 | `make view-readback` | a top of four instances linked against the LEF and each model pair, its port timing (output hold and resets included) compared with the block's own within 6 ps, and three broken models that must fail |
-| `make signoff` | every stage of release 1.0 to GDS and `signoff run signoff/pimc.toml` on it, beside which release 1.1 is built; then `signoff run signoff/pimc_eco.toml` and the own scripts on release 1.1's database (final-database checks, view read-back, clock report, ECO clock report, scan shift, reset run, bad-input cases), into `build/pimc/reports/signoff_summary.txt`; `SIGNOFF_ARGS=--record` records both runs' figures in `runs/signoff.csv` |
+| `make signoff` | two lanes within the 15 cores. The first builds every stage of release 1.0 to GDS at `THREADS` (8), then release 1.1, and runs `signoff run signoff/pimc_eco.toml` and the own scripts on 1.1's database (final-database checks, view read-back, clock report, ECO clock report, scan shift, reset run, bad-input cases). The second runs `make t2-src`, builds `pimc_t2` from synthesis to GDS and views at `T2_THREADS` (7), runs `signoff run signoff/pimc_t2.toml -j 7` and the same own scripts on its database except the ECO clock report and the cases, and then `signoff run signoff/pimc.toml -j 6`. Every result goes into `build/pimc/reports/signoff_summary.txt`, those of `pimc_t2` under names ending in `_t2`. `SIGNOFF_ARGS=--record` records the three runs' figures in `runs/signoff.csv` |
 | `make eco-src` | applies `eco/bypass.patch` to a copy in `build/eco/src` and writes its design file |
 | `make eco-build BUILD_DIR=build/pimc_eco` | release 1.1: synthesis of the patched RTL, the bypass patch on release 1.0's final database, its timing repair, fill, GDS and views |
+| `make t2-src` | applies `eco/bypass.patch` and then `derivative/pimc_t2.patch` to a copy in `build/t2/src`, regenerates its cases at two taps and writes its design file |
+| `make BUILD_DIR=build/pimc_t2 THREADS=7 gds views` | the derivative `pimc_t2` from synthesis to GDS and views, once `make t2-src` has run. The stage targets, `checks`, `final-checks`, `view-readback`, `clock-report`, `scan-shift`, `reset-x` and `image` take the same `BUILD_DIR` and use the flow folder `build/t2/flow`, in which each settings file is followed by `flow/settings/pimc_t2.tcl` |
 | `make eco-clock-report BUILD_DIR=build/pimc_eco` | insertion delay of every clock sink before and after the patch at SS and FF, and each new flip-flop's clock path |
 | `make test-function-eco` | `signoff run signoff/pimc_eco.toml --only lock,design,bench` on the patched copy |
 | `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
-| `make scan-shift`, `make reset-x` | scan shift through all 16 chains and the four-state reset run, on the final netlist |
+| `make scan-shift`, `make reset-x` | scan shift through all 16 chains and the four-state reset run, on the final netlist. The bench instantiates the netlist's only module, or the one that `NETLIST_TOP` names |
 | `make test-coverage` | `tb/coverage.sh`, line and branch coverage of the RTL |
 | `make check-cases` | each own check on its bad input, which must fail |
 | `make image`, `make route-image` | the placement picture and the routed picture |
