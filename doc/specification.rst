@@ -10,8 +10,11 @@ transmit and receive converters. Two receive branches are interleaved at 491.52 
 complex sample per cycle in total, and every unit is time-shared by them.
 
 The block is one flat hard macro called ``pimc`` at every level: module, sign-off level and
-layout. It runs at 1.0 GHz on the ASAP7 kit and holds about 50,000 cells and four
-``fakeregfile_128x64`` SRAM macros. Ports and registers are given in the Niesen-PIMC interface
+layout. It runs at 1.0 GHz on the ASAP7 kit and holds four ``fakeregfile_128x64`` SRAM macros.
+The requirements estimate about 50,000 cells. Release 1.0 synthesizes to 60,588 cells, and its
+routed database holds 71,041 placed cells in a die of 173.664 by 108.540 um (run 10). The
+derivative ``pimc_t2`` of section Derivative pimc_t2, with two taps per term, synthesizes to
+72,000 cells, and 80,721 are placed in its die of 187.056 by 116.910 um (run 15). Ports and registers are given in the Niesen-PIMC interface
 document. This document fixes the arithmetic, the pipeline timing that the reference model
 follows, the clocks, the floorplan and the sign-off targets.
 

@@ -28,7 +28,11 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 12     f2d13d3  bypass ECO    15.1       0.0         2.6   0         0    71,235      57.01%        ``12_hold_margin.rst``
 13     a505e23  bypass ECO    15.1       0.0         2.4   0         0    71,189      56.98%        ``13_scan_strings.rst``
 14     8035236  release 1.1   15.1       0.0         2.4   0         0    71,189      56.98%        ``14_release.rst``
+15     6c9a3a9  detail place  10.0       0.0         --    --        --   80,721      55.23%        ``15_t2_trial_placement.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
+
+Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.
+Run 15 is its trial placement, which froze its RTL and outline.
 
 Cells count every placed instance but the taps and the macros; for runs 06, 08, 09 and 10 the count
 is that of the routed database, before fill, and runs 10 and 11 leave out their decap. Run 11 is

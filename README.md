@@ -197,7 +197,9 @@ placed netlist, the reset run with an early core release, which must fail, and e
 its bad input. For the derivative it runs the model's self-checks and the case check of the copy
 that `make t2-src` writes, `signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants`
 and the coverage of that copy's RTL, and the flow through global placement, on which
-`signoff run signoff/pimc_t2.toml --early` and the floorplan check follow.
+`signoff run signoff/pimc_t2.toml --early` follows. The floorplan check is not run there: it
+wants a legal placement, and on the global placement it fails on repair buffers that stand inside
+the macros' keep-out (CI at 6c9a3a9).
 
 `make test` runs these targets one after another at `THREADS`. `.ci/run` runs the same targets
 laid out on the 15 cores with pinned thread counts, the longest first, as in the table below, and
@@ -210,14 +212,18 @@ A check on a placement that failed is not run and counts as failed.
 |---|---|
 | 8 | `test-place` (8), `pimc` through detailed placement |
 | 7 | `test-flow-t2` (7), `pimc_t2` through global placement, then the two lanes below |
-| 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3), `test-flow-t2-floorplan` (3) |
+| 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3) |
 | 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-function-eco` (2), `test-model-t2`, `test-model` |
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
-The time of a whole run on a fresh clone is not yet measured, and it will be given here with the
-commit it was measured at. `pimc`'s chain alone, its placement and the placed checks, took about
-34 minutes at f260a53, so the run is expected to stay above its 20-minute aim.
+`.ci/run` in a fresh clone at 6c9a3a9, with an empty HOME, took 1950 s (33 minutes) against the
+aim of 20, while the derivative's place and route ran beside it with 7 threads (CI at nice 10).
+`pimc`'s placement took 1693 s of it and its placed checks 257 s, so `pimc`'s own chain sets the
+time; the derivative's flow through global placement took 862 s and its function job 395 s. That
+run ended with 12 passed and 1 failed: the derivative's floorplan check on its global placement,
+which CI no longer runs, for the reason given above. The layout has not been timed on
+an idle machine.
 
 | command | does |
 |---|---|
