@@ -29,6 +29,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 13     a505e23  bypass ECO    15.1       0.0         2.4   0         0    71,189      56.98%        ``13_scan_strings.rst``
 14     8035236  release 1.1   15.1       0.0         2.4   0         0    71,189      56.98%        ``14_release.rst``
 15     6c9a3a9  detail place  10.0       0.0         --    --        --   80,721      55.23%        ``15_t2_trial_placement.rst``
+16     2d7c5be  ECO, failed   16.5       0.0         -6.6  0         252  --          56.50%        ``16_t2_first_pass.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.

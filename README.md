@@ -136,6 +136,18 @@ branch buffer, which took the patch from 194 cells to 148. In run 14 the first `
 exported `RTL_FILES`, and `pimc_eco` failed `equiv` and `gatesim`; commit 8035236 fixed the
 Makefile and guards the synthesis against it.
 
+## Derivative pimc_t2
+
+`pimc_t2` is release 1.1's design with two memory taps per term, a macro of its own for radio
+units that need them. Its source is `rtl/` with `eco/bypass.patch` and `derivative/pimc_t2.patch`,
+applied by `make t2-src`; it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. Closed: its RTL
+and outline are frozen after the trial placement of run 15 (72,000 cells, die 187.056 x 116.910 um,
+21,868.7 um2, core 184.356 x 114.210 um), with every placed check passing; its bench, mutants and
+coverage (98.4% of lines, 96.3% of branches) pass at commit 6c9a3a9. Open: run 16 routed it with
+0 overflow and 0 router violations, but the timing ECO stopped with 252 router violations after
+adding 93 hold buffers (hold -6.6 ps at FF before it), so the derivative has no final database,
+GDS, views or sign-off run yet, and `make signoff` has not been run with it.
+
 ## Open points
 
 - Release 1.1's worst hold at FF is +2.4 ps, on release 1.0's own path from
