@@ -126,8 +126,8 @@ cells and 3,356.3 um2 in run 10. They are in the LVS netlist and the GDS. The ti
 Clocks and resets
 =================
 
-``clk`` must be the 1.0 GHz clock of the receive decimator, and ``cfg_clk`` any 100 MHz clock.
-The two are asynchronous in functional mode. In scan shift mode both ports must be driven from
+``clk`` must be the 1.0 GHz clock of the receive decimator. ``cfg_clk`` has a period of 10 ns
+within 0.5%, and no faster clock is supported. The two are asynchronous in functional mode. In scan shift mode both ports must be driven from
 the tester's shift clock with the same edge.
 
 The insertion delays for top-level balancing are below, from the clock tree report of run 10
@@ -228,7 +228,9 @@ Register port and Register map. A typical bring-up applies both resets with both
 programs ``LEAD0``, ``LEAD1``, ``NOMINAL_STEP``, ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` where the
 reset values do not suit, starts both streams, polls ``STATUS`` for ``ALIGNED0`` and
 ``ALIGNED1``, and clears any ``LEAD_ERR`` bit. Adaptation runs from reset unless ``CONTROL``
-freezes it.
+freezes it. The reset gains hold the rate loop almost still unless the PIM is strong. Because
+``r`` grows with the square of the PIM level, ``KP`` and ``KI`` are chosen for that level, 2 lower
+for each 6 dB less.
 
 Hand-off views
 ==============

@@ -36,7 +36,8 @@ port              dir    width   clock      edge  function
 ``scan_out``      out    16      ``clk``    S     scan chain outputs
 ================  =====  ======  =========  ====  =================================================
 
-Edges are those of the layout (W west, E east, S south).
+Edges are those of the layout (W west, E east, S south). ``cfg_clk`` has a period of 10 ns within
+0.5%, and no faster clock is supported.
 
 Streams
 =======
@@ -104,8 +105,8 @@ address    name              access  reset       fields
                                                  exponents of terms 0 and 1
 0x000A     ``RATE_GAIN``     RW      0x00001810  5:0 ``KP``, 13:8 ``KI``, loop filter shifts
 0x000B     ``NOMINAL_STEP``  RW      0x00800000  31:0 accumulator step, 2^23 per sample
-0x0010     ``LEAD0``         RW      0x00000100  8:0 programmed read lead of branch 0
-0x0011     ``LEAD1``         RW      0x00000100  8:0 programmed read lead of branch 1
+0x0010     ``LEAD0``         RW      0x00000100  8:0 programmed read lead of branch 0, 8 to 503
+0x0011     ``LEAD1``         RW      0x00000100  8:0 programmed read lead of branch 1, 8 to 503
 0x0014     ``CORR0``         RO      0x00000000  31:0 loop filter output of branch 0
 0x0015     ``CORR1``         RO      0x00000000  31:0 loop filter output of branch 1
 0x0016     ``INTEG0``        RO      0x00000000  31:0 integral term of branch 0
@@ -130,8 +131,8 @@ follows.
 +--------------------------------------------+----------------------------------------------------+
 | case                                       | outcome                                            |
 +============================================+====================================================+
-| coefficient write and an update committing | the write wins, and the update is lost             |
-| to the same coefficient at the same edge   |                                                    |
+| coefficient write and an update committing | the write wins for the word it writes, and the     |
+| to the same coefficient at the same edge   | other half of the coefficient takes the update     |
 +--------------------------------------------+----------------------------------------------------+
 | coefficient write and an update to another | both take effect                                   |
 | coefficient at the same edge               |                                                    |
@@ -196,14 +197,16 @@ same outcome at either edge.
 +--------------------------+--------------+---------------------------+---------------------------+
 | access                   | planned edge | outcome at that edge      | outcome one edge later    |
 +==========================+==============+===========================+===========================+
-| coefficient write, an    | one before   | the update adds to the    | the write wins and the    |
-| update committing to the | the commit   | written value             | update is lost            |
-| same coefficient         |              |                           |                           |
+| coefficient write, an    | one before   | the update adds to the    | the write wins for the    |
+| update committing to the | the commit   | written value             | word it writes, and the   |
+| same coefficient         |              |                           | other half takes the      |
+|                          |              |                           | update                    |
 +--------------------------+--------------+---------------------------+---------------------------+
-| coefficient write, an    | the commit   | the write wins and the    | the update is applied and |
-| update committing to the |              | update is lost            | then overwritten, and a   |
-| same coefficient         |              |                           | filter read between them  |
-|                          |              |                           | takes the updated value   |
+| coefficient write, an    | the commit   | the write wins for the    | the update is applied,    |
+| update committing to the |              | word it writes, and the   | the write then overwrites |
+| same coefficient         |              | other half takes the      | its word, and a filter    |
+|                          |              | update                    | read between them takes   |
+|                          |              |                           | the updated value         |
 +--------------------------+--------------+---------------------------+---------------------------+
 | read of a coefficient,   | the edge at  | returns the value before  | returns the new value     |
 | ``CORR``, ``INTEG`` or   | which it     | the change                |                           |
@@ -250,9 +253,10 @@ same outcome at either edge.
 |                          | error        |                           |                           |
 +--------------------------+--------------+---------------------------+---------------------------+
 
-Two accesses are at least eight ``cfg_clk`` periods apart, so a freeze bit that is set and cleared
-by two accesses stays set for at least 80 ``clk`` cycles (specification, section Pipeline
-timing).
+Two accesses are at least eight ``cfg_clk`` periods apart without a register port reset between
+them and at least two with one, so a freeze bit that is set and cleared by two accesses stays set
+for at least 80 ``clk`` cycles, or 20 across a register port reset (specification, section
+Pipeline timing).
 
 Resets
 ======

@@ -54,6 +54,8 @@ port           kind                        ``func`` mode                   ``shi
 ``cfg_rst_n``  register port reset, low    as ``rst_n``, on ``cfg_clk``    held inactive
 =============  ==========================  ==============================  ==================================
 
+``cfg_clk`` has a period of 10 ns within 0.5%, and no faster clock is supported.
+
 ASAP7 has no scan flip-flop with an asynchronous reset, so every flip-flop has a synchronous
 reset or none. Each reset port drives only a two-flip-flop synchronizer (``pimc_sync``) in its
 own domain, and the synchronizer's output is the domain's reset. When ``rst_n`` is sampled low
@@ -171,7 +173,9 @@ clear re-centres it. Its accumulator update loads::
 with ``wptr`` as it stands after edge R-2, sets the aligned bit, and marks the window invalid.
 A lead register write or a range error at the same edge as a re-centring leaves the aligned bit
 clear, so the next sample of the branch re-centres again. A re-centring read is lead-checked like
-any other.
+any other. ``LEAD0`` and ``LEAD1`` are programmed from 8 to 503, one below the top of the legal
+range, because a transmit sample of the branch accepted with the re-centring receive sample
+advances ``wptr`` at edge R-1 and makes the checked lead one more than the programmed one.
 
 Window validity
 ---------------
@@ -375,14 +379,15 @@ loop filter update                     R+24         dropped if rate freeze is se
 =====================================  ===========  =============================================
 
 A coefficient read by the filter in the cycle of its own update is therefore the old value. A
-register write to a coefficient wins over an update that commits to the same coefficient at the
-same edge, and the update is lost. A write of ``STEP``, ``PFLOOR`` or ``RATE_GAIN`` at edge R+22
-reaches the sample's own update and loop filter update, and a write at edge R+23 reaches only
-later samples. A write of ``NOMINAL_STEP`` at edge R-2, the edge that accepts the receive sample,
-reaches the sample's own accumulator update and so its read position, and a write at edge R-1
-reaches only later samples. A write of ``BYPASS`` at edge R+19 reaches the sample's own output beat,
-and a write at edge R+20 reaches only later samples. In stream terms, the sample accepted at edge E
-leaves after edge E+22, and a ``BYPASS`` write at edge E+21 is the last one that changes its beat.
+register write to a coefficient word wins over an update that commits to the same coefficient at
+the same edge for the word it writes, and the other half of the coefficient takes the update. A
+write of ``STEP``, ``PFLOOR`` or ``RATE_GAIN`` at edge R+22 reaches the sample's own update and
+loop filter update, and a write at edge R+23 reaches only later samples. A write of
+``NOMINAL_STEP`` at edge R-2, the edge that accepts the receive sample, reaches the sample's own
+accumulator update and so its read position, and a write at edge R-1 reaches only later samples. A
+write of ``BYPASS`` at edge R+19 reaches the sample's own output beat, and a write at edge R+20
+reaches only later samples. In stream terms, the sample accepted at edge E leaves after edge E+22,
+and a ``BYPASS`` write at edge E+21 is the last one that changes its beat.
 
 An access lands at the edge planned from the ``cfg_clk`` edge that captures its request, or one
 ``clk`` edge later when the request synchronizer takes one more cycle to resolve (interface
@@ -394,20 +399,23 @@ accepted after it carries the new one.
 
 Coefficient freeze is checked only where an update is issued and where it commits. An update
 between the two is dropped by a freeze set after any edge from R+21 to R+24, because such a freeze
-is still set after edge R+24. Clearing it earlier would take a second register access within
-three ``clk`` cycles of the first. Each access is performed at the third ``clk`` edge after the
+is still set after edge R+24. Clearing it earlier would take a second register access within three
+``clk`` cycles of the first. Each access is performed at the third ``clk`` edge after the
 ``cfg_clk`` edge that captures its request (section Register port crossing). Before the next
 request can be captured, ``done`` must cross into ``cfg_clk`` and raise ``csr_ack`` (three
 ``cfg_clk`` edges after the access), the requester must lower ``csr_req`` (one more edge), and the
 falling request and the falling ``done`` must cross back (at least three more edges) before
-``csr_ack`` falls and a new request is captured. Two accesses are therefore at least eight
-``cfg_clk`` periods apart, 80 ``clk`` cycles at the 10 ns ``cfg_clk`` period. With any faster
-``cfg_clk`` the falling and the rising request still pass the two-flip-flop synchronizer, with
-``done`` cleared in between, which keeps two accesses at least six ``clk`` edges apart. A core
-reset clears the freeze bit and the valid bits of the update pipeline at the same edge, so it
-cannot end a freeze under an update in flight either. The data registers of stages 22 to 24 stand
-behind the update gate and hold while frozen, so a shorter freeze would commit an update from held
-data.
+``csr_ack`` falls and a new request is captured. Two accesses without a register port reset between
+them are therefore at least eight ``cfg_clk`` periods apart, 80 ``clk`` cycles at the 10 ns
+``cfg_clk`` period. A register port reset can clear the captured request at the first ``cfg_clk``
+edge after its capture, and a ``csr_req`` that is high when the reset ends is captured at the next
+edge (section Register port reset alone). The request is then low for one ``cfg_clk`` period, ten
+``clk`` cycles, in which the core sees it fall and clears ``done``, so the new request starts a
+second access. Two accesses with a register port reset between them are therefore at least two
+``cfg_clk`` periods apart, 20 ``clk`` cycles. A core reset clears the freeze bit and the valid bits
+of the update pipeline at the same edge, so it cannot end a freeze under an update in flight
+either. The data registers of stages 22 to 24 stand behind the update gate and hold while frozen,
+so a shorter freeze would commit an update from held data.
 
 The stage cut of the multiplier chain is below. The rounding and the saturation of the estimate
 share one stage, because a rounding add and a saturation alone would each leave a stage well

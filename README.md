@@ -30,7 +30,8 @@ Makefile fault (section Release 1.1).
 The RTL is frozen for closure as of run 06. Since then it has changed once: the freeze checks at
 stages 22 to 24 of the update pipeline were removed before run 10, because they can change an
 outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two register
-accesses are at least 80 cycles apart (specification, section Pipeline timing). A bench check in
+accesses are at least 80 cycles apart, and at least 20 with a register port reset between them
+(specification, section Pipeline timing). A bench check in
 every run shows that no such pulse occurs, and it fails on its bad input.
 
 The outline is frozen. The floorplan stage builds it from its settings and reports beside it the
