@@ -20,13 +20,10 @@ FLOW_DIR := $(T2_FLOW)
 endif
 SDC_FILE ?= constraints/pimc_flow.sdc
 SDC_INPUTS := $(SDC_FILE) constraints/pimc_func.sdc
-# release 1.1 builds in a folder of its own from the patched copy's design file
-ECO_BUILD_DIR := build/pimc_eco
-ECO_DESIGN := build/eco/design.json
-DESIGN_JSON := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),$(ECO_DESIGN),$(if $(filter $(T2_BUILD_DIR),$(BUILD_DIR)),$(T2_DESIGN),design.json))
+DESIGN_JSON := $(if $(filter $(T2_BUILD_DIR),$(BUILD_DIR)),$(T2_DESIGN),design.json)
 # set here from the design file, never taken from the environment: make signoff's inner make of
-# release 1.1 would otherwise inherit release 1.0's list; a command-line value still overrides
-RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(ECO_BUILD_DIR) $(T2_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
+# the derivative would otherwise inherit pimc's list; a command-line value still overrides
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),$(if $(filter $(T2_BUILD_DIR),$(BUILD_DIR)),,$(wildcard rtl/*.sv)))
 PYTHON_EXE ?= python3
 export FLOW_HOME BUILD_DIR FLOW_DIR SDC_FILE RTL_FILES THREADS
 
@@ -78,7 +75,6 @@ ifeq ($(B),$(T2_BUILD_DIR))
 # every stage's checksum is taken after the derivative's flow folder is laid out
 $(B)/%.inputs: | t2-flow
 endif
-ifneq ($(B),$(ECO_BUILD_DIR))
 $(B)/2_floorplan.inputs: $(FLOORPLAN_INPUTS)
 $(B)/3_pdn.inputs: $(PDN_INPUTS)
 $(B)/4_gpl.inputs: $(GPL_INPUTS)
@@ -87,7 +83,6 @@ $(B)/6_cts.inputs: $(CTS_INPUTS)
 $(B)/7_grt.inputs: $(GRT_INPUTS)
 $(B)/8_route.inputs: $(ROUTE_INPUTS)
 $(B)/8_eco.inputs: $(ECO_INPUTS)
-endif
 $(B)/9_final.inputs: $(FINISH_INPUTS)
 
 $(B)/lib/%.lib: $(LIB_NLDM)/%.lib.gz
@@ -107,16 +102,12 @@ endef
 
 $(B)/1_synth.v: $(B)/1_synth.inputs $(LIBS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
-	@if [ "$(B)" = "$(ECO_BUILD_DIR)" ]; then for file in $(RTL_FILES); do \
-	  case $$file in $(ECO_SRC)/*) ;; *) echo "release 1.1 synthesis reads $$file, outside $(ECO_SRC)"; exit 1;; esac; \
-	done; fi
 	@if [ "$(B)" = "$(T2_BUILD_DIR)" ]; then for file in $(RTL_FILES); do \
 	  case $$file in $(T2_SRC)/*) ;; *) echo "pimc_t2 synthesis reads $$file, outside $(T2_SRC)"; exit 1;; esac; \
 	done; fi
 	$(call run_stage,1_synth,TMPDIR=/tmp yosys -c $(FLOW_DIR)/synth.tcl)
 	@grep -E "Number of cells|Chip area" $(B)/reports/synth_stat.txt | tail -2
 
-ifneq ($(B),$(ECO_BUILD_DIR))
 $(B)/2_floorplan.odb: $(B)/2_floorplan.inputs
 	$(call run_stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
 	@cat $(B)/reports/2_floorplan.rpt
@@ -150,27 +141,6 @@ $(B)/8_eco.odb: $(B)/8_eco.inputs
 	$(call run_stage,8_eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 	@cat $(B)/reports/8_eco.change.rpt
 
-else
-# release 1.1: the patch on release 1.0's final database, routed, then timing repaired on the
-# patch's own cells with extracted parasitics
-ECO_START := build/pimc
-PATCH_INPUTS := $(ECO_START)/9_final.odb $(ECO_START)/reports/scan_chains.tsv $(FLOW_DIR)/bypass_patch.tcl $(COMMON) \
-  $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(S)/eco.tcl \
-  $(S)/bypass.tcl $(SDC_INPUTS)
-BYPASS_ECO_INPUTS := $(B)/8_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/bypass_eco.tcl $(FLOW_DIR)/report_corners.tcl \
-  $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl \
-  $(S)/eco.tcl $(S)/bypass.tcl $(SDC_INPUTS)
-$(B)/8_route.inputs: $(PATCH_INPUTS)
-$(B)/8_eco.inputs: $(BYPASS_ECO_INPUTS)
-
-$(B)/8_route.odb: $(B)/8_route.inputs $(LIBS)
-	$(call run_stage,8_patch,$(OPENROAD) $(FLOW_DIR)/bypass_patch.tcl)
-
-$(B)/8_eco.odb: $(B)/8_eco.inputs
-	$(call run_stage,8_eco_extract,$(OPENROAD) $(FLOW_DIR)/eco_extract.tcl)
-	$(call run_stage,8_eco,$(OPENROAD) $(FLOW_DIR)/bypass_eco.tcl)
-	@cat $(B)/reports/8_eco.change.rpt
-endif
 
 $(B)/9_final.odb: $(B)/9_final.inputs
 	$(call run_stage,9_final,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
@@ -233,11 +203,6 @@ check-cases:
 	grep -q "^  die .* is not the frozen" /tmp/pimc_grown.$$$$ || { echo "check_floorplan did not name the outline"; tail -5 /tmp/pimc_grown.$$$$; exit 1; }; \
 	echo "check_floorplan on $(CASES)/floorplan_grown.def: $$(grep 'is not the frozen' /tmp/pimc_grown.$$$$ | head -1 | sed 's/^ *//')"; \
 	rm -f /tmp/pimc_grown.$$$$
-	@if python3 scripts/compare_eco_clock.py $(CASES)/eco_clock_before.tsv $(CASES)/eco_clock_gated.tsv SS /tmp/pimc_clock.$$$$ \
-	    > /tmp/pimc_clock.$$$$.txt 2>&1; then echo "compare_eco_clock passed on eco_clock_gated.tsv"; exit 1; fi; \
-	grep -q "^FAIL: .*clock gate" /tmp/pimc_clock.$$$$.txt || { echo "compare_eco_clock did not name the gate"; tail -3 /tmp/pimc_clock.$$$$.txt; exit 1; }; \
-	echo "compare_eco_clock on eco_clock_gated.tsv: $$(grep -m1 '^FAIL' /tmp/pimc_clock.$$$$.txt | cut -c1-90)"; \
-	rm -f /tmp/pimc_clock.$$$$*
 	@SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/scan_small.tsv | tail -1
 	@for chains in scan_small_length scan_small_order; do \
 	  if SCAN_BUILD=build/scan-shift/cases scripts/scan_shift.sh $(CASES)/scan_small.v $(CASES)/$$chains.tsv \
@@ -248,9 +213,9 @@ check-cases:
 # the test command: model, bench and mutants, coverage, flow and early sign-off, for pimc through
 # detailed placement and for pimc_t2 through global placement. .ci/run lays the same targets out
 # on the cores and fails on any that it leaves out.
-TEST_TARGETS := test-model test-model-t2 test-function test-coverage test-function-eco test-function-t2 \
+TEST_TARGETS := test-model test-model-t2 test-function test-coverage test-function-t2 \
   test-coverage-t2 test-place test-flow test-flow-t2 test-flow-t2-early
-.PHONY: test test-model test-model-t2 test-function test-coverage test-function-eco test-place test-flow
+.PHONY: test test-model test-model-t2 test-function test-coverage test-place test-flow
 test: $(TEST_TARGETS)
 
 test-model:
@@ -267,10 +232,6 @@ test-function:
 
 test-coverage:
 	COVERAGE_BUILD=build/coverage tb/coverage.sh
-
-# release 1.1's design and bench, from the patched copy
-test-function-eco: $(ECO_DESIGN)
-	signoff run signoff/pimc_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function_eco
 
 # the derivative's design and bench at two taps, with mutants and coverage drawn on its RTL
 .PHONY: test-function-t2 test-coverage-t2
@@ -416,51 +377,29 @@ clock-report:
 	  sed -n '/^clock tree at/,$$p' $(B)/reports/clock_tree_$$corner.log | tee $(B)/reports/clock_tree_$$corner.txt; \
 	done
 
-# insertion delay of every sink before and after the bypass patch, one corner a session
-ECO_CLOCK_START ?= build/pimc
-.PHONY: eco-clock-report
-eco-clock-report:
-	@for corner in SS FF; do \
-	  for side in before after; do \
-	    db=$$([ $$side = before ] && echo $(ECO_CLOCK_START) || echo $(B)); \
-	    CHECK_INPUT=$$db/9_final.odb CHECK_SPEF=$$db/9_final.spef CHECK_SDC=constraints/pimc_func.sdc CHECK_CORNER=$$corner \
-	      CLOCK_TSV=$(B)/reports/eco_clock_$${side}_$$corner.tsv $(OPENROAD) scripts/report_eco_clock.tcl \
-	      > $(B)/logs/eco_clock_$${side}_$$corner.log 2>&1 || { tail -5 $(B)/logs/eco_clock_$${side}_$$corner.log; exit 1; }; \
-	  done; \
-	  python3 scripts/compare_eco_clock.py $(B)/reports/eco_clock_before_$$corner.tsv $(B)/reports/eco_clock_after_$$corner.tsv \
-	    $$corner $(B)/reports/eco_clock_$$corner.tsv | tee $(B)/reports/eco_clock_$$corner.txt; \
-	done
-
 scan-shift: $(FINAL_NETLIST)
 	SCAN_BUILD=$(SCAN_BUILD_DIR) scripts/scan_shift.sh $(FINAL_NETLIST) $(B)/reports/scan_chains.tsv
 
 reset-x: $(FINAL_NETLIST)
 	RESET_BUILD=$(RESET_BUILD_DIR) scripts/reset_x.sh $(FINAL_NETLIST)
 
-# the whole sign-off: every stage of release 1.0 from a clean checkout to GDS, the bypass patch
-# that builds release 1.1 on 1.0's final database, and the derivative pimc_t2 from synthesis,
-# each with its sign-off, and the project's own scripts on the final databases of 1.1 and
-# pimc_t2. Each one's last lines go into the summary.
+# the whole sign-off: every stage of pimc and of the derivative pimc_t2 from a clean checkout to
+# GDS and views, each with its sign-off and the project's own scripts on its final database.
+# Each one's last lines go into the summary.
 SIGNOFF_OUT ?= build/signoff/pimc
-ECO_SIGNOFF_OUT ?= build/signoff/pimc_eco
 T2_SIGNOFF_OUT ?= build/signoff/pimc_t2
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-# Two lanes share the cores. Releases 1.0 and 1.1 run at THREADS and the derivative at
-# T2_THREADS, beside 1.0's build from the start. 1.0's sign-off needs the derivative's lane to
-# be done, so it runs there afterwards with one job less, beside whatever is left of 1.1's.
+# two lanes share the cores, pimc at THREADS and the derivative at T2_THREADS
 T2_THREADS := 7
-T2_SIGNOFF_JOBS := $(T2_THREADS)
-RELEASE_SIGNOFF_JOBS ?= 6
 SUMMARY := $(B)/reports/signoff_summary.txt
 # the inner makes are named plainly, since make -n would run a recipe line that names $(MAKE)
 RELEASE_MAKE := make --no-print-directory BUILD_DIR=$(B)
-ECO_MAKE := make --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR)
 T2_MAKE := make --no-print-directory BUILD_DIR=$(T2_BUILD_DIR) THREADS=$(T2_THREADS)
 .PHONY: signoff
 signoff:
-	@[ $$(( $(THREADS) + $(T2_THREADS) )) -le $$(nproc) ] && [ $(RELEASE_SIGNOFF_JOBS) -le $(T2_THREADS) ] || \
-	  { echo "THREADS $(THREADS), T2_THREADS $(T2_THREADS) and RELEASE_SIGNOFF_JOBS $(RELEASE_SIGNOFF_JOBS) do not fit in two lanes on $$(nproc) cores"; exit 1; }
+	@[ $$(( $(THREADS) + $(T2_THREADS) )) -le $$(nproc) ] || \
+	  { echo "THREADS $(THREADS) and T2_THREADS $(T2_THREADS) do not fit in two lanes on $$(nproc) cores"; exit 1; }
 	@mkdir -p $(B)/reports; rm -f $(B)/reports/signoff_*.status; : > $(SUMMARY); failed=0; blocked=; \
 	judge() { local name=$$1 report=$(B)/reports/signoff_$$1.txt status result; \
 	  status=$$(cat $(B)/reports/signoff_$$name.status 2> /dev/null || echo 1); \
@@ -474,38 +413,31 @@ signoff:
 	  if [ -n "$$blocked" ]; then echo "not run: $$blocked" > $(B)/reports/signoff_$$name.txt; last=1; \
 	  else "$$@" > $(B)/reports/signoff_$$name.txt 2>&1 || last=$$?; fi; \
 	  echo $$last > $(B)/reports/signoff_$$name.status; }; \
-	eco_build() { make --no-print-directory eco-src && $(ECO_MAKE) eco-build; }; \
 	t2_build() { make --no-print-directory t2-src && $(T2_MAKE) gds views $(T2_BUILD_DIR)/9_final.v; }; \
-	echo "== release 1.0 at $(THREADS) threads beside pimc_t2 at $(T2_THREADS)"; \
+	echo "== pimc at $(THREADS) threads beside pimc_t2 at $(T2_THREADS)"; \
 	( run build_t2 t2_build; \
 	  [ $$last -eq 0 ] || blocked="the build of pimc_t2 failed"; \
-	  run signoff_t2 signoff run signoff/pimc_t2.toml -j $(T2_SIGNOFF_JOBS) --out $(T2_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	  run signoff_t2 signoff run signoff/pimc_t2.toml -j $(T2_THREADS) --out $(T2_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  run final-checks_t2 $(T2_MAKE) final-checks; \
 	  run view-readback_t2 $(T2_MAKE) view-readback; \
 	  run clock-report_t2 $(T2_MAKE) clock-report; \
 	  run scan-shift_t2 $(T2_MAKE) scan-shift; \
 	  run reset-x_t2 $(T2_MAKE) reset-x ) & derivative=$$!; \
-	$(RELEASE_MAKE) $(B)/9_final.gds $(B)/9_final.v || blocked="the build of release 1.0 failed"; \
-	( run eco-build eco_build; \
-	  [ $$last -eq 0 ] || blocked=$${blocked:-"the build of release 1.1 failed"}; \
-	  run signoff_eco signoff run signoff/pimc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	  run final-checks $(ECO_MAKE) final-checks; \
-	  run view-readback $(ECO_MAKE) view-readback; \
-	  run clock-report $(ECO_MAKE) clock-report; \
-	  run eco-clock-report $(ECO_MAKE) eco-clock-report; \
-	  run scan-shift $(ECO_MAKE) scan-shift; \
-	  run reset-x $(ECO_MAKE) reset-x; \
-	  blocked=; run check-cases make --no-print-directory check-cases ) & patched=$$!; \
+	run build $(RELEASE_MAKE) gds views $(B)/9_final.v; \
+	[ $$last -eq 0 ] || blocked="the build of pimc failed"; \
+	run signoff signoff run signoff/pimc.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	run final-checks $(RELEASE_MAKE) final-checks; \
+	run view-readback $(RELEASE_MAKE) view-readback; \
+	run clock-report $(RELEASE_MAKE) clock-report; \
+	run scan-shift $(RELEASE_MAKE) scan-shift; \
+	run reset-x $(RELEASE_MAKE) reset-x; \
+	blocked=; run check-cases make --no-print-directory check-cases; \
 	wait $$derivative || :; \
-	run signoff signoff run signoff/pimc.toml -j $(RELEASE_SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
-	wait $$patched || :; \
+	pattern='^[0-9]+_[a-z_]+: [0-9]+ s$$|^make(\[[0-9]+\])?: \*\*\*' lines=24 judge build; \
 	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff; \
-	pattern='^(==|[0-9]_[a-z_]+: |[0-9]+ buffers|router|cells added|clock:|scan chains|decap removed)' lines=30 judge eco-build; \
-	pattern='^(PASS|FAIL|ERROR|SIGNOFF)' lines=60 judge signoff_eco; \
 	lines=30 judge final-checks; \
 	lines=20 judge view-readback; \
 	lines=14 judge clock-report; \
-	lines=16 judge eco-clock-report; \
 	judge scan-shift; \
 	judge reset-x; \
 	judge check-cases; \
@@ -519,33 +451,18 @@ signoff:
 	echo "$$failed failed" | tee -a $(SUMMARY); \
 	[ $$failed -eq 0 ]
 
-# release 1.1's database and views, made with BUILD_DIR=$(ECO_BUILD_DIR) once eco-src has run
-.PHONY: eco-build
-eco-build: $(B)/1_synth.v $(B)/9_final.gds $(B)/9_final.v views
+# the RTL, model, bench and cases copied for the derivative
+SOURCE_COPIED := design.json $(shell find rtl model tb tests/cases macros -type f -not -name '*.pyc')
 
-# release 1.1: the bypass patch applied to a copy of the RTL, model, bench and cases
-ECO_PATCH := eco/bypass.patch
-ECO_SRC := build/eco/src
-ECO_COPIED := design.json $(shell find rtl model tb tests/cases macros -type f -not -name '*.pyc')
-.PHONY: eco-src
-eco-src: $(ECO_DESIGN)
-$(ECO_DESIGN): $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r --parents design.json rtl model tb tests/cases macros $(ECO_SRC)/
-	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
-	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-# derivative pimc_t2: release 1.1's copy with the derivative patch on top, two memory taps per
-# term; its cases are generated by the patched model at two taps
+# derivative pimc_t2: a copy of pimc's source with the derivative patch on top, two memory taps
+# per term; its cases are generated by the patched model at two taps
 T2_PATCH := derivative/pimc_t2.patch
 .PHONY: t2-src t2-flow
 t2-src: $(T2_DESIGN)
-$(T2_DESIGN): $(ECO_PATCH) $(T2_PATCH) $(ECO_COPIED) scripts/eco_design.py
+$(T2_DESIGN): $(T2_PATCH) $(SOURCE_COPIED) scripts/eco_design.py
 	@rm -rf $(T2_SRC) && mkdir -p $(T2_SRC)
 	@cp -r --parents design.json rtl model tb tests/cases macros $(T2_SRC)/
 	@find $(T2_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	patch -s -d $(T2_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -s -d $(T2_SRC) -p1 --no-backup-if-mismatch < $(T2_PATCH)
 	python3 $(T2_SRC)/model/cases.py
 	@find $(T2_SRC) -name __pycache__ -prune -exec rm -rf {} +

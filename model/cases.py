@@ -312,6 +312,13 @@ def full_rate(case, sources, rng, length):
     traffic(case, sources, balanced(rng, length), balanced(rng, length))
 
 
+def full_rate_inputs(sources, rng, length):
+    inputs = []
+    for rx_branch, tx_branch in zip(balanced(rng, length), balanced(rng, length)):
+        inputs.append(((tx_branch, sources[tx_branch].next_tx()), (rx_branch, sources[rx_branch].next_rx())))
+    return inputs
+
+
 def workload():
     case = Vectors('workload', 'sustained full rate on both streams with adaptation and rate loop')
     rng = random.Random(101)
@@ -737,7 +744,55 @@ def reset_core():
     full_rate(case, branches, rng, 800)
     case.read(coef_address(0, 0, 0, 0))
     case.read(ADDR_STATUS)
-    return case, branches
+    return case, bypass_twice(case, rng)
+
+
+def bypass_twice(case, rng, length=1500):
+    # the same traffic from a core reset with BYPASS clear and then set must leave the same coefficients
+    # and loop, and with it set every beat is its receive sample
+    sources = [Branch(75, 48, ppm=30), Branch(76, 48, ppm=-30, offset=-0.5)]
+    inputs = full_rate_inputs(sources, rng, length)
+    beats = []
+    reads = []
+    for control in (0, 4):
+        case.comment('the same traffic from a core reset, CONTROL %d' % control)
+        case.reset()
+        for b in range(2):
+            case.write(ADDR_LEAD[b], 48)
+        case.write(ADDR_RATE_GAIN, gains(6, 12))
+        if control:
+            case.write(ADDR_CONTROL, control)
+        first = len(case.beats)
+        for tx, rx in inputs:
+            case.clock(tx=tx, rx=rx)
+        values = [case.read(address) for address in (ADDR_STATUS,) + ADDR_CORR + ADDR_INTEG]
+        for b in range(2):
+            for t in range(2):
+                for k in range(case.model.taps):
+                    for part in range(2):
+                        values.append(case.read(coef_address(b, t, k, part)))
+        reads.append(values)
+        beats.append([(branch, data) for branch, data, cycle in case.beats[first:]])
+    received = [rx for tx, rx in inputs]
+    assert reads[0] == reads[1], 'BYPASS changed the read-backs'
+    assert beats[1] == received, 'BYPASS beats are not the receive samples'
+    assert [b for b, data in beats[0]] == [b for b, data in received]
+    assert sum(a != b for a, b in zip(beats[0], beats[1])) > length * 3 // 4, 'too few cancelled beats'
+    assert all(value != 0 for value in reads[0][1:]), 'loop or coefficients still at their reset values'
+
+    case.comment('core reset in mid-traffic with BYPASS set, then cancelled beats')
+    reset_in_traffic(case, sources, rng, 300, 3, 200)
+    case.read(ADDR_CONTROL)
+    for b in range(2):
+        case.write(ADDR_LEAD[b], 48)
+    first = len(case.beats)
+    inputs = full_rate_inputs(sources, rng, 800)
+    for tx, rx in inputs:
+        case.clock(tx=tx, rx=rx)
+    case.read(ADDR_CONTROL)
+    after = [(branch, data) for branch, data, cycle in case.beats[first:]]
+    assert sum(beat != rx for beat, (tx, rx) in zip(after, inputs)) > 400, 'too few cancelled beats after the reset'
+    return sources
 
 
 def freeze():
@@ -821,7 +876,71 @@ def freeze():
                               lambda model, b=b: (model.integ[b], model.corr[b]))
         case.read(ADDR_CORR[b])
         case.read(ADDR_INTEG[b])
+
+    case.comment('BYPASS set and cleared in flight at R+19 of a sample of each branch in full-rate traffic')
+    for control, b in ((4, 0), (0, 1), (4, 1), (0, 0)):
+        control_in_traffic(case, branches, rng, control, b)
+        case.read(ADDR_CONTROL)
+    case.read_loop()
+    case.read_coefficients()
+    case.comment('COEF_FREEZE and RATE_FREEZE set and cleared in full-rate traffic, BYPASS set and cleared under each')
+    case.write(ADDR_CONTROL, 4)
+    for control, b in ((5, None), (1, 0), (5, 1), (4, None), (6, None), (2, 1), (6, 0), (4, None), (0, 1)):
+        control_in_traffic(case, branches, rng, control, b, length=200)
+        case.read(ADDR_CONTROL)
+        case.read_loop()
+        case.read_coefficients()
     return case, branches
+
+
+# edge R+19, the last edge whose write of BYPASS reaches the sample's output beat
+BYPASS_EDGE = 19
+
+
+def replay_beats(model, inputs, write, edge, cycles=30):
+    model = copy.deepcopy(model)
+    beats = []
+    for index in range(len(inputs) + cycles):
+        tx, rx = inputs[index] if index < len(inputs) else (None, None)
+        at = model.edge
+        beat = model.step(1, tx, rx, index)
+        if beat:
+            beats.append(beat)
+        if at == edge:
+            model.write_register(*write)
+    return beats
+
+
+def cancelled(sample):
+    return sample is not None and sample.residual is not None and pack(sample.residual) != pack(sample.rx)
+
+
+def control_in_traffic(case, sources, rng, control, branch, delay=40, length=100):
+    # A write that changes BYPASS lands at R+19 of a sample of the branch, with the samples on either
+    # side cancelled, so the same write one edge earlier or later must give other beats. Other writes
+    # land at the first edge after the delay.
+    case.align()
+    start = copy.deepcopy(case.model)
+    first = start.edge + delay
+    write = (ADDR_CONTROL, control)
+    toggles = (start.control ^ control) & 4
+    assert toggles == (branch is not None) * 4, 'CONTROL %d: BYPASS change and branch disagree' % control
+    inputs = full_rate_inputs(sources, rng, length)
+    edges = []
+    for tx, rx in inputs:
+        now = not edges and case.model.edge >= first
+        if now and toggles:
+            neighbours = [in_flight(case.model, BYPASS_EDGE + shift) for shift in (-1, 0, 1)]
+            now = all(cancelled(sample) for sample in neighbours) and neighbours[1].branch == branch
+        if now:
+            edges.append(case.model.edge)
+        case.clock(tx=tx, rx=rx, write=write if now else None)
+    assert edges, case.name + ': no edge found for an access in flight'
+    if toggles:
+        outcome = replay_beats(start, inputs, write, edges[0])
+        for edge in (edges[0] - 1, edges[0] + 1):
+            assert replay_beats(start, inputs, write, edge) != outcome, (
+                'CONTROL %d written in traffic: %+d edges looks alike' % (control, edge - edges[0]))
 
 
 def branch_coefficients(case, branch):

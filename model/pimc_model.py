@@ -108,7 +108,7 @@ class Pimc:
     AT_COMMIT = AT_OUTPUT + 5
 
     def __init__(self, taps=TAPS):
-        assert 1 <= taps <= 3
+        assert taps == 1, "pimc builds with TAPS 1 only"
         self.taps = taps
         self.edge = 0
         self.sync = [0, 0]
@@ -158,6 +158,10 @@ class Pimc:
     @property
     def rate_freeze(self):
         return (self.control >> 1) & 1
+
+    @property
+    def bypass(self):
+        return (self.control >> 2) & 1
 
     # one clk edge, with tx and rx given as (branch, tdata) and the beat returned as (branch, tdata, tag)
     def step(self, rst_n, tx=None, rx=None, tag=None):
@@ -229,10 +233,11 @@ class Pimc:
             sample.index = self.counter[sample.branch]
             self.counter[sample.branch] = (sample.index + 1) % (TERMS * self.taps)
 
+        # the output register takes BYPASS as it stands after edge R+19
         beat = None
         sample = self.flight.get(edge - self.AT_OUTPUT)
         if sample:
-            beat = (sample.branch, pack(sample.residual), sample.tag)
+            beat = (sample.branch, pack(sample.rx if self.bypass else sample.residual), sample.tag)
 
         if self.tx_pending:
             self.write_buffer(*self.tx_pending)
@@ -466,7 +471,7 @@ class Pimc:
 
     def write_register(self, addr, data):
         if addr == ADDR_CONTROL:
-            self.control = data & 3
+            self.control = data & 7
         elif addr == ADDR_STATUS:
             # a lead error at the edge of the write keeps its bit set
             for b in range(2):

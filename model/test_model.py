@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack,
                         coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_PFLOOR, ADDR_RATE_GAIN, ADDR_STATUS,
-                        ADDR_STEP, LATENCY)
+                        ADDR_STEP, LATENCY, TAPS)
 
 
 def test_rnd_half_up():
@@ -129,31 +129,31 @@ def test_loop_filter_limits():
 
 
 def test_latency_and_order():
-    for taps in (1, 2, 3):
-        rng = random.Random(5)
-        model = Pimc(taps)
-        for _ in range(4):
-            model.step(0)
-        model.write_register(ADDR_LEAD[0], 20)
-        model.write_register(ADDR_LEAD[1], 20)
-        accepted = []
-        beats = []
-        for cycle in range(4, 1500):
-            rx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
-            tx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
-            beat = model.step(1, tx, rx, cycle)
-            if rx and cycle >= 6:
-                accepted.append((cycle, rx[0]))
-            if beat:
-                beats.append((cycle, beat))
-        for cycle in range(1500, 1530):
-            beat = model.step(1)
-            if beat:
-                beats.append((cycle, beat))
-        assert len(beats) == len(accepted)
-        for (cycle, beat), (accept, branch) in zip(beats, accepted):
-            assert beat[2] == accept and beat[0] == branch
-            assert cycle - accept == LATENCY + 2
+    taps = TAPS
+    rng = random.Random(5)
+    model = Pimc(taps)
+    for _ in range(4):
+        model.step(0)
+    model.write_register(ADDR_LEAD[0], 20)
+    model.write_register(ADDR_LEAD[1], 20)
+    accepted = []
+    beats = []
+    for cycle in range(4, 1500):
+        rx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
+        tx = (rng.randint(0, 1), rng.getrandbits(32)) if rng.random() < 0.8 else None
+        beat = model.step(1, tx, rx, cycle)
+        if rx and cycle >= 6:
+            accepted.append((cycle, rx[0]))
+        if beat:
+            beats.append((cycle, beat))
+    for cycle in range(1500, 1530):
+        beat = model.step(1)
+        if beat:
+            beats.append((cycle, beat))
+    assert len(beats) == len(accepted)
+    for (cycle, beat), (accept, branch) in zip(beats, accepted):
+        assert beat[2] == accept and beat[0] == branch
+        assert cycle - accept == LATENCY + 2
 
 
 def test_reset_timing():
@@ -292,25 +292,97 @@ def test_settings_at_one_edge():
         assert loop(23, write) == free, hex(data)
 
 
+def bypass_run(control, write_at=None, count=600):
+    # sample j of branch j % 2 is accepted at edge 120 + j; write_at counts edges from the last one
+    rng = random.Random(8)
+    model = Pimc()
+    for _ in range(6):
+        model.step(0 if model.edge < 4 else 1)
+    for b in range(2):
+        model.write_register(ADDR_LEAD[b], 40)
+    model.write_register(ADDR_CONTROL, control)
+    for _ in range(120):
+        model.step(1, (rng.randint(0, 1), rng.getrandbits(32) & 0x3FFF3FFF))
+    words = []
+    beats = []
+    for j in range(count):
+        rx = (j % 2, rng.getrandbits(32) & 0x3FFF3FFF)
+        words.append(rx[1])
+        beat = model.step(1, (j % 2, rng.getrandbits(32) & 0x3FFF3FFF), rx, j)
+        if beat:
+            beats.append(beat)
+    last = model.edge - 1
+    while model.edge < last + 40:
+        beat = model.step(1)
+        if beat:
+            beats.append(beat)
+        if write_at is not None and model.edge - 1 == last + write_at:
+            model.write_register(ADDR_CONTROL, control ^ 4)
+    return model, words, beats
+
+
+def test_bypass_keeps_adaptation():
+    clear, words, cancelled = bypass_run(0)
+    bypassed, same_words, passed = bypass_run(4)
+    assert words == same_words
+    assert [beat[2] for beat in passed] == list(range(len(words)))
+    assert [beat[1] for beat in passed] == words
+    assert [beat[0] for beat in passed] == [beat[0] for beat in cancelled]
+    assert sum(a[1] != b[1] for a, b in zip(cancelled, passed)) > len(words) // 2
+    for name in ('coef', 'integ', 'corr', 'acc', 'pwr', 'counter', 'previous_estimate', 'lead_error', 'aligned'):
+        assert getattr(clear, name) == getattr(bypassed, name), name
+    assert clear.events['loop_update'] > 100 and clear.coef != Pimc().coef
+
+
+def test_bypass_at_one_edge():
+    # the last sample is accepted at edge E, and a write after edge E+21 is the last to reach its beat
+    _, words, cancelled = bypass_run(0)
+    sources = {0: [beat[1] for beat in cancelled], 4: words}
+    for control in (0, 4):
+        for offset in range(-3, 4):
+            _, _, beats = bypass_run(control, 21 + offset)
+            for back in (1, 2):
+                taken = offset + back - 1 <= 0
+                expected = sources[control ^ 4 if taken else control][-back]
+                assert expected != sources[control ^ 4 if not taken else control][-back]
+                assert beats[-back][1] == expected, (control, offset, back)
+
+
+def test_control_fields():
+    model = Pimc()
+    for _ in range(6):
+        model.step(0 if model.edge < 4 else 1)
+    assert model.read_register(ADDR_CONTROL) == 0
+    model.write_register(ADDR_CONTROL, 0xFFFFFFFF)
+    assert model.read_register(ADDR_CONTROL) == 7
+    assert (model.coef_freeze, model.rate_freeze, model.bypass) == (1, 1, 1)
+    model.write_register(ADDR_CONTROL, 0xFFFFFFFB)
+    assert model.read_register(ADDR_CONTROL) == 3
+    model.write_register(ADDR_CONTROL, 4)
+    for level in (0, 1, 1, 1):
+        model.step(level)
+    assert model.read_register(ADDR_CONTROL) == 0
+
+
 def test_coefficient_map():
-    for taps in (1, 2, 3):
-        model = Pimc(taps)
-        mapped = set()
-        for b in range(2):
-            for t in range(2):
-                for k in range(taps):
-                    for part in range(2):
-                        address = coef_address(b, t, k, part)
-                        value = (address * 0x9E3779) & 0xFFFFFF
-                        model.write_register(address, value | 0x5A000000)
-                        mapped.add(address)
-        for address in range(0x0F0, 0x150):
-            got = model.read_register(address)
-            if address in mapped:
-                value = (address * 0x9E3779) & 0xFFFFFF
-                assert got == (value | 0xFF000000 if value & 0x800000 else value), hex(address)
-            else:
-                assert got == 0, hex(address)
+    taps = TAPS
+    model = Pimc(taps)
+    mapped = set()
+    for b in range(2):
+        for t in range(2):
+            for k in range(taps):
+                for part in range(2):
+                    address = coef_address(b, t, k, part)
+                    value = (address * 0x9E3779) & 0xFFFFFF
+                    model.write_register(address, value | 0x5A000000)
+                    mapped.add(address)
+    for address in range(0x0F0, 0x150):
+        got = model.read_register(address)
+        if address in mapped:
+            value = (address * 0x9E3779) & 0xFFFFFF
+            assert got == (value | 0xFF000000 if value & 0x800000 else value), hex(address)
+        else:
+            assert got == 0, hex(address)
 
 
 if __name__ == '__main__':

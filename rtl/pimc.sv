@@ -28,6 +28,11 @@ module pimc #(
   localparam int LATENCY = 20;
   localparam int COEF_BITS = 2 * 2 * TAPS * 2 * 24;
 
+  // memory taps need the update and correlator rules of the derivative's source
+  if (TAPS != 1) begin : g_taps_check
+    $fatal(1, "pimc builds with TAPS 1 only");
+  end
+
   // reset synchronizers
   logic core_reset_n;
   logic core_reset;
@@ -89,6 +94,7 @@ module pimc #(
   // register fields
   logic                 coef_freeze;
   logic                 rate_freeze;
+  logic                 bypass;
   logic [3:0]           step;
   logic [4:0]           pfloor0;
   logic [4:0]           pfloor1;
@@ -146,8 +152,10 @@ module pimc #(
   logic [2*TAPS*24-1:0]   tap_basis;
   logic                   stage20_valid;
   logic                   stage20_branch;
+  logic [3:0]             stage20_branch_sel;
   logic                   stage20_window_valid;
   logic [31:0]            stage20_residual;
+  logic [31:0]            stage20_out;
   logic [31:0]            stage20_estimate;
 
   pimc_buffer u_buffer (
@@ -195,6 +203,7 @@ module pimc #(
     .rate_freeze(rate_freeze),
     .res_valid(stage20_valid),
     .res_branch(stage20_branch),
+    .res_branch_sel(stage20_branch_sel[1:0]),
     .res_window_valid(stage20_window_valid),
     .residual(stage20_residual),
     .estimate(stage20_estimate),
@@ -254,13 +263,16 @@ module pimc #(
     .stage14_b5(stage14_b5),
     .coef(coef),
     .rx_sample(rx_delay[LATENCY+1]),
+    .bypass(bypass),
     .tap_valid(tap_valid),
     .tap_branch(tap_branch),
     .tap_basis(tap_basis),
     .stage20_valid(stage20_valid),
     .stage20_branch(stage20_branch),
+    .stage20_branch_sel(stage20_branch_sel),
     .stage20_window_valid(stage20_window_valid),
     .stage20_residual(stage20_residual),
+    .stage20_out(stage20_out),
     .stage20_estimate(stage20_estimate)
   );
 
@@ -275,6 +287,7 @@ module pimc #(
     .tap_basis(tap_basis),
     .stage20_valid(stage20_valid),
     .stage20_branch(stage20_branch),
+    .stage20_branch_sel(stage20_branch_sel[3:2]),
     .stage20_window_valid(stage20_window_valid),
     .stage20_residual(stage20_residual),
     .coef_freeze(coef_freeze),
@@ -302,6 +315,7 @@ module pimc #(
     .rst(core_reset),
     .coef_freeze(coef_freeze),
     .rate_freeze(rate_freeze),
+    .bypass(bypass),
     .step(step),
     .pfloor0(pfloor0),
     .pfloor1(pfloor1),
@@ -324,7 +338,7 @@ module pimc #(
   );
 
   // cancelled stream
-  assign out_tdata = stage20_residual;
+  assign out_tdata = stage20_out;
   assign out_tvalid = stage20_valid;
   assign out_tuser = stage20_branch;
 

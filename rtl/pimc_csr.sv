@@ -13,6 +13,7 @@ module pimc_csr #(
   input  logic                     rst,
   output logic                     coef_freeze,
   output logic                     rate_freeze,
+  output logic                     bypass,
   output logic [3:0]               step,
   output logic [4:0]               pfloor0,
   output logic [4:0]               pfloor1,
@@ -147,6 +148,7 @@ module pimc_csr #(
     if (rst) begin
       coef_freeze <= 1'b0;
       rate_freeze <= 1'b0;
+      bypass <= 1'b0;
       step <= 4'd4;
       pfloor0 <= 5'd10;
       pfloor1 <= 5'd10;
@@ -160,6 +162,7 @@ module pimc_csr #(
         ADDRESS_CONTROL: begin
           coef_freeze <= write_data[0];
           rate_freeze <= write_data[1];
+          bypass <= write_data[2];
         end
         ADDRESS_STEP: begin
           step <= write_data[3:0];
@@ -218,7 +221,7 @@ module pimc_csr #(
     case (address)
       ADDRESS_ID: read_value = 32'h50494D43;
       ADDRESS_CONFIG: read_value = {16'd0, LATENCY, 8'(TAPS)};
-      ADDRESS_CONTROL: read_value = {30'd0, rate_freeze, coef_freeze};
+      ADDRESS_CONTROL: read_value = {29'd0, bypass, rate_freeze, coef_freeze};
       ADDRESS_STATUS: read_value = {26'd0, aligned, 2'd0, lead_error_sticky};
       ADDRESS_STEP: read_value = {28'd0, step};
       ADDRESS_PFLOOR: read_value = {19'd0, pfloor1, 3'd0, pfloor0};

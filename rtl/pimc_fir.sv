@@ -13,13 +13,16 @@ module pimc_fir
   input  logic [23:0]              stage14_b5,
   input  logic [2*2*TAPS*2*24-1:0] coef,
   input  logic [31:0]              rx_sample,
+  input  logic                     bypass,
   output logic                     tap_valid,
   output logic                     tap_branch,
   output logic [2*TAPS*24-1:0]     tap_basis,
   output logic                     stage20_valid,
   output logic                     stage20_branch,
+  output logic [3:0]               stage20_branch_sel,
   output logic                     stage20_window_valid,
   output logic [31:0]              stage20_residual,
+  output logic [31:0]              stage20_out,
   output logic [31:0]              stage20_estimate
 );
 
@@ -304,6 +307,27 @@ module pimc_fir
     end else if (stage19_valid) begin
       stage20_residual <= {sat16(64'(residual_im)), sat16(64'(residual_re))};
       stage20_branch <= stage19_branch;
+    end
+  end
+
+  // branch tag copies for the rate loop's copies and the update's power select
+  for (genvar c = 0; c < 4; c++) begin : g_stage20_branch_sel
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage20_branch_sel[c] <= 1'b0;
+      end else if (stage19_valid) begin
+        stage20_branch_sel[c] <= stage19_branch;
+      end
+    end
+  end
+
+  // output beat, the receive sample itself while bypassed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage20_out <= '0;
+    end else if (stage19_valid) begin
+      stage20_out <= bypass ? rx_sample : {sat16(64'(residual_im)), sat16(64'(residual_re))};
     end
   end
 

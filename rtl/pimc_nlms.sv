@@ -11,6 +11,7 @@ module pimc_nlms
   input  logic [2*TAPS*24-1:0]     tap_basis,
   input  logic                     stage20_valid,
   input  logic                     stage20_branch,
+  input  logic [1:0]               stage20_branch_sel,
   input  logic                     stage20_window_valid,
   input  logic [31:0]              stage20_residual,
   input  logic                     coef_freeze,
@@ -99,6 +100,23 @@ module pimc_nlms
     stage15_own_power <= own_power;
   end
 
+  // branch tag copies for the running-power select, one per half of each term's power
+  // keep on each process stops synthesis from merging the copies
+  logic stage15_branch_sel [2][2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_stage15_branch_sel
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic stage15_branch_sel_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        stage15_branch_sel_copy <= tap_branch;
+      end
+
+      assign stage15_branch_sel[t][half] = stage15_branch_sel_copy;
+    end
+  end
+
   // selected update carried from R+15 to R+20 on the free clock, taken means freeze was clear at R+15
   logic        stage15_update_taken;
   logic        stage15_update_term;
@@ -154,11 +172,13 @@ module pimc_nlms
 
   // stage 16: running power p = p + rnd(q0 - p, 4), never gated
   logic [23:0]        running_power [2][2];
+  logic [23:0]        power_selected [2];
   logic signed [24:0] power_step [2];
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      power_step[t] = ($signed({1'b0, stage15_own_power[t]}) - $signed({1'b0, running_power[stage15_branch][t]}) + 25'sd8) >>> 4;
+      power_selected[t] = {running_power[stage15_branch_sel[t][1]][t][23:12], running_power[stage15_branch_sel[t][0]][t][11:0]};
+      power_step[t] = ($signed({1'b0, stage15_own_power[t]}) - $signed({1'b0, power_selected[t]}) + 25'sd8) >>> 4;
     end
   end
 
@@ -208,7 +228,9 @@ module pimc_nlms
     stage21_residual[1] <= stage20_residual[31:16];
     stage21_basis[0] <= stage20_update_basis[11:0];
     stage21_basis[1] <= stage20_update_basis[23:12];
-    stage21_power <= running_power[stage20_branch][stage20_update_term];
+    for (int half = 0; half < 2; half++) begin
+      stage21_power[12 * half +: 12] <= running_power[stage20_branch_sel[half]][stage20_update_term][12 * half +: 12];
+    end
     stage21_branch <= stage20_branch;
     stage21_term <= stage20_update_term;
     stage21_tap <= stage20_update_tap;

@@ -13,6 +13,7 @@ module pimc_rate (
   input  logic        rate_freeze,
   input  logic        res_valid,
   input  logic        res_branch,
+  input  logic [1:0]  res_branch_sel,
   input  logic        res_window_valid,
   input  logic [31:0] residual,
   input  logic [31:0] estimate,
@@ -152,7 +153,7 @@ module pimc_rate (
   for (genvar c = 0; c < DIFFERENCE_COPIES; c++) begin : g_stage21_branch_sel
     (* keep *)
     always_ff @(posedge rate_clk) begin
-      stage21_branch_sel[c] <= res_branch;
+      stage21_branch_sel[c] <= res_branch_sel[c / ((DIFFERENCE_COPIES + 1) / 2)];
     end
   end
 

@@ -10,6 +10,13 @@ module pimc_tb;
   localparam int QUIET_CYCLES = 64;
   localparam real CFG_OFFSET = 3.3;
 
+  // the case folder as the bench finds it from where it runs
+`ifdef CASES
+  localparam string CASE_FOLDER = `CASES;
+`else
+  localparam string CASE_FOLDER = "tests/cases/";
+`endif
+
   localparam logic [15:0] ID_ADDR = 16'h0000;
   localparam logic [15:0] CONFIG_ADDR = 16'h0001;
   localparam logic [15:0] CONTROL_ADDR = 16'h0004;
@@ -157,6 +164,7 @@ module pimc_tb;
     logic [31:0] tdata;
     bit     check_data;
     longint stim_index;
+    logic [31:0] rx;
   } beat_t;
 
   beat_t  pending[$];
@@ -179,15 +187,17 @@ module pimc_tb;
   longint best_start = 0;
   longint best_length = 0;
 
-  // COEF_FREEZE at the core after each edge, from the landing edges of the bench's CONTROL writes
+  // COEF_FREEZE and BYPASS at the core after each edge, from the landing edges of the bench's CONTROL writes
   typedef struct {
-    longint landing;
-    logic   value;
+    longint     landing;
+    logic [2:0] value;
   } control_write_t;
 
   control_write_t control_writes[$];
   logic   freeze_level = 1'b0;
   logic   freeze_after [64] = '{default: 1'b0};
+  logic   bypass_level = 1'b0;
+  logic   bypass_after [64] = '{default: 1'b0};
   bit     reset_at [64] = '{default: 1'b0};
   bit     sample_at [64] = '{default: 1'b0};
   longint freeze_windows = 0;
@@ -223,11 +233,14 @@ module pimc_tb;
 
     if (core_reset_edge) begin
       freeze_level = 1'b0;
+      bypass_level = 1'b0;
     end else if (control_writes.size() != 0 && control_writes[0].landing <= cycle) begin
-      freeze_level = control_writes[0].value;
+      freeze_level = control_writes[0].value[0];
+      bypass_level = control_writes[0].value[2];
       void'(control_writes.pop_front());
     end
     freeze_after[cycle % 64] = freeze_level;
+    bypass_after[cycle % 64] = bypass_level;
     reset_at[cycle % 64] = core_reset_edge;
     sample_at[cycle % 64] = rx_tvalid === 1'b1 && !core_reset_edge;
     check_freeze_window();
@@ -242,7 +255,7 @@ module pimc_tb;
         tx_since_reset = 1;
       if (rx_tvalid && !vector_mode)
         pending.push_back('{due: cycle + LATENCY, tuser: rx_tuser, tdata: rx_tdata,
-                            check_data: !tx_since_reset, stim_index: -1});
+                            check_data: !tx_since_reset, stim_index: -1, rx: rx_tdata});
     end
 
     if (vector_mode && stim_counted) begin
@@ -250,6 +263,7 @@ module pimc_tb;
         beat_t line;
         line = expect_lines.pop_front();
         line.due = cycle + LATENCY;
+        line.rx = rx_tdata;
         pending.push_back(line);
       end
       if (expect_lines.size() != 0 && expect_lines[0].stim_index < stim_index)
@@ -272,6 +286,8 @@ module pimc_tb;
   // output stream check
   logic [31:0] last_tdata = '0;
   logic        last_tuser = 1'b0;
+  longint      bypassed_beats = 0;
+  longint      other_beats = 0;
 
   function automatic string beat_text(input beat_t b);
     if (b.stim_index >= 0)
@@ -294,6 +310,18 @@ module pimc_tb;
           fail($sformatf("extra beat %0d at edge %0d: out_tuser=%b out_tdata=%h",
                          beats_seen, cycle, out_tuser, out_tdata));
         b = pending.pop_front();
+
+        // the output register takes BYPASS as it stands after edge R+19, one edge before the beat
+        if (bypass_after[(b.due - 1) % 64]) begin
+          bypassed_beats = bypassed_beats + 1;
+          if (vector_mode && b.tdata !== b.rx)
+            fail($sformatf("expect line for %s is %h, not the receive sample %h, with BYPASS set",
+                           beat_text(b), b.tdata, b.rx));
+          b.tdata = b.rx;
+          b.check_data = 1;
+        end else if (out_tdata !== b.rx) begin
+          other_beats = other_beats + 1;
+        end
         if (out_tuser !== b.tuser || (b.check_data && out_tdata !== b.tdata))
           fail($sformatf("beat %0d mismatch for %s: expected tuser=%b tdata=%h, got tuser=%b tdata=%h at edge %0d",
                          beats_seen, beat_text(b), b.tuser, b.check_data ? b.tdata : 32'hx,
@@ -376,7 +404,7 @@ module pimc_tb;
       request_held = 1'b0;
     end else begin
       if (csr_req === 1'b1 && !request_held && csr_we === 1'b1 && csr_addr === CONTROL_ADDR)
-        control_writes.push_back('{landing: cycle + 3, value: csr_wdata[0]});
+        control_writes.push_back('{landing: cycle + 3, value: csr_wdata[2:0]});
       request_held = csr_req;
     end
     if (cfg_reset_edge) begin
@@ -512,6 +540,7 @@ module pimc_tb;
     $display("%s: %0d beats checked, %0d register accesses (csr_ack after %0d to %0d cfg_clk cycles), %0d clk cycles",
              test_name, beats_seen, accesses, ack_latency_min, ack_latency_max, cycle);
     $display("freeze window checked at %0d receive samples", freeze_windows);
+    $display("%0d beats with BYPASS set, %0d others differ from their receive sample", bypassed_beats, other_beats);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
@@ -735,8 +764,8 @@ module pimc_tb;
     longint window_last;
 
     vector_mode = 1;
-    read_stim({"tests/cases/", test_name, ".stim"});
-    read_expect({"tests/cases/", test_name, ".expect"});
+    read_stim({CASE_FOLDER, test_name, ".stim"});
+    read_expect({CASE_FOLDER, test_name, ".expect"});
 
     budget = 0;
     foreach (stim[i]) begin
@@ -962,6 +991,8 @@ module pimc_tb;
   task automatic run_csr_reset();
     logic [31:0] data;
     logic [31:0] status;
+    longint      bypassed;
+    longint      others;
     logic [31:0] coef_values[];
     logic [15:0] unmapped[$];
 
@@ -987,7 +1018,7 @@ module pimc_tb;
     csr_write(LEAD1_ADDR, 32'h0000_01C0);
     csr_check(LEAD1_ADDR, 32'h0000_01C0, "LEAD1");
     csr_write(CONTROL_ADDR, 32'hFFFF_FFFD);
-    csr_check(CONTROL_ADDR, 32'h0000_0001, "CONTROL fields");
+    csr_check(CONTROL_ADDR, 32'h0000_0005, "CONTROL fields");
     csr_write(CONTROL_ADDR, 32'h0000_0000);
     coef_values = new[coef_count()];
     for (int i = 0; i < coef_count(); i++) begin
@@ -1132,7 +1163,34 @@ module pimc_tb;
     csr_read(STATUS_ADDR, data);
     if (data[4] !== 1'b1 || data[0] !== 1'b0)
       fail($sformatf("STATUS reads %h, expected ALIGNED0 set and no LEAD_ERR0 after one sample", data));
+    wait_clk(40);
 
+    // reset alone in full traffic with BYPASS set; both freeze bits hold the written coefficients, so the
+    // beats are cancelled once BYPASS is cleared
+    csr_write(LEAD0_ADDR, 32'h0000_0040);
+    csr_write(LEAD1_ADDR, 32'h0000_0040);
+    csr_write(CONTROL_ADDR, 32'h0000_0007);
+    shared_branch = 1;
+    set_traffic(1, 1);
+    wait_clk(300);
+    bypassed = bypassed_beats;
+    cfg_reset_pulse(3);
+    wait_clk(40);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    @(negedge cfg_clk);
+    csr_check(CONTROL_ADDR, 32'h0000_0007, "CONTROL read in the first cycle after a register port reset");
+    wait_clk(100);
+    if (bypassed_beats - bypassed < 200)
+      fail($sformatf("only %0d beats with BYPASS set across the register port resets", bypassed_beats - bypassed));
+    csr_write(CONTROL_ADDR, 32'h0000_0003);
+    others = other_beats;
+    wait_clk(300);
+    if (other_beats - others < 200)
+      fail($sformatf("only %0d beats differ from their receive sample after BYPASS was cleared", other_beats - others));
+    set_traffic(0, 0);
     wait_clk(40);
   endtask
 
@@ -1143,6 +1201,8 @@ module pimc_tb;
     logic [15:0] address;
     int          outcome_written;
     int          outcome_reset;
+    longint      bypassed;
+    longint      others;
 
     start_up(1'b1);
     read_config();
@@ -1325,6 +1385,43 @@ module pimc_tb;
 
     check_reset_values_after_step();
     csr_check(ID_ADDR, ID_VALUE, "ID");
+
+    // core reset alone in full traffic with BYPASS set, and a CONTROL read as the reset ends
+    shared_branch = 1;
+    set_traffic(1, 1);
+    for (int offset = 0; offset < 14; offset += 3) begin
+      csr_write(LEAD0_ADDR, 32'h0000_0040);
+      csr_write(LEAD1_ADDR, 32'h0000_0040);
+      csr_write(CONTROL_ADDR, 32'h0000_0004);
+      bypassed = bypassed_beats;
+      wait_clk(100);
+      if (bypassed_beats - bypassed < 90)
+        fail($sformatf("only %0d beats with BYPASS set before core reset %0d", bypassed_beats - bypassed, offset));
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_clk(4);
+      fork
+        begin
+          csr_access(1'b0, CONTROL_ADDR, '0, data, 1'b0);
+        end
+        begin
+          @(posedge csr_req);
+          wait_clk(offset);
+          rst_n = 1'b1;
+        end
+      join
+      if (data !== '0)
+        fail($sformatf("CONTROL read as the core reset ends (%0d) returned %h, expected 0", offset, data));
+    end
+
+    // the same traffic gives cancelled beats once the core has adapted
+    csr_write(LEAD0_ADDR, 32'h0000_0040);
+    csr_write(LEAD1_ADDR, 32'h0000_0040);
+    wait_clk(1500);
+    others = other_beats;
+    wait_clk(300);
+    if (other_beats - others < 200)
+      fail($sformatf("only %0d beats differ from their receive sample after the core reset", other_beats - others));
     set_traffic(0, 0);
     wait_clk(40);
   endtask

@@ -6,3 +6,8 @@ set design pimc_t2
 # placement (72,000 cells), and frozen with it
 set frozen_die {187.056 116.910}
 set frozen_core {184.356 114.210}
+
+# hold repair at clock tree and global route aims 25 ps above the hold target in place of 10.
+# Extracted hold at FF came out about 15 ps below the global-route estimate on the receive delay
+# line, and the hold buffers the routed ECO added there left a pin without access.
+set hold_margin_ps 25
