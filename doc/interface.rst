@@ -277,11 +277,12 @@ Derivative pimc_t2
 ==================
 
 The derivative ``pimc_t2`` has the ports, streams, register port, resets and register map of
-release 1.1, with ``TAPS`` at 2 (specification, section Derivative pimc_t2). Its top module is
+``pimc``, with ``TAPS`` at 2 (specification, section Derivative pimc_t2). Its top module is
 ``pimc_t2``. The differences seen at the ports and registers are given below.
 
-``CONFIG`` reads 0x00001402, ``TAPS`` 2 in bits 7:0 and N 20 in bits 15:8. Each accepted receive
-sample still leaves 22 cycles after the edge that accepted it.
+``CONFIG`` reads 0x00001402, ``TAPS`` 2 in bits 7:0 and N 20 in bits 15:8, and 0x00001403 when the
+source is built with ``TAPS`` at 3. Each accepted receive sample still leaves 22 cycles after the
+edge that accepted it.
 
 Tap 1 of every term and branch is mapped, so the block has 16 coefficient words. The addresses
 follow the formula of section Register map.
@@ -297,7 +298,9 @@ branch  term  tap 0 real      tap 0 imag      tap 1 real      tap 1 imag
 
 Addresses with tap 2 or 3, such as 0x0104 to 0x0107, stay unmapped. Each coefficient of a branch is
 updated on every fourth receive sample of the branch while ``COEF_FREEZE`` is clear, in the order
-tap 0 and tap 1 of term 0, then tap 0 and tap 1 of term 1.
+tap 0 and tap 1 of term 0, then tap 0 and tap 1 of term 1. Built with ``TAPS`` at 3, tap 2 is mapped
+as well (0x0104 and 0x0105 for branch 0 term 0), and each coefficient is updated on every sixth
+receive sample of the branch.
 
 ``CORR`` and ``INTEG`` of a branch keep their values for a sample with an invalid window and for
 the branch's next two samples, so after a lead write or a lead range error the third sample after

@@ -242,8 +242,12 @@ saturate at 2047/2048, just below full scale.
 Adaptive filter
 ---------------
 
-Each branch has ``TAPS`` complex coefficients per term. ``TAPS`` can be 1 to 3 and is set to 1,
-the value that brings the first synthesis nearest 50,000 cells.
+Each branch has ``TAPS`` complex coefficients per term. ``pimc`` builds with ``TAPS`` at 1, the
+value that brings the first synthesis nearest 50,000 cells, and its source stops elaboration at
+any other value. Two and three taps need the update and correlator rules of section Derivative
+pimc_t2, and only the derivative's source holds them. It builds with ``TAPS`` at 2 by default or
+at 3, and stops elaboration at 1. The rules of sections Coefficient update and Rate estimator are
+those of ``TAPS`` 1.
 Tap ``k`` of term ``t`` multiplies ``b_t[n-k]``, the basis value of the branch's k-th previous
 receive sample, so each branch keeps a tap delay line of ``TAPS - 1`` entries per term. The line
 shifts on every receive sample of its branch, and an invalid window shifts in zero.
@@ -614,9 +618,10 @@ throughput                             1.0 sample per cycle
 Derivative pimc_t2
 ==================
 
-``pimc_t2`` is release 1.1's design, ``BYPASS`` included, with ``TAPS`` at 2. It is a hard macro of
-its own, whose ports, registers, clocks, modes and instance names are those of ``pimc``. Only what
-differs from the sections above is given here. Its registers are in the interface document, section
+``pimc_t2`` is ``pimc``'s design with memory taps, ``TAPS`` at 2, built from a source of its own
+that also accepts ``TAPS`` at 3. It is a hard macro of its own, whose ports, registers, clocks,
+modes and instance names are those of ``pimc``. Only what differs from the sections above is given
+here, for ``TAPS`` 2 unless a rule names 3. Its registers are in the interface document, section
 Derivative pimc_t2.
 
 Filter and pipeline
@@ -651,8 +656,9 @@ Round-robin order
 
 The counter ``j`` of section Coefficient update runs from 0 to 3. In that order it selects term 0
 tap 0, term 0 tap 1, term 1 tap 0 and term 1 tap 1, so each coefficient of a branch is updated on
-every fourth receive sample of the branch while the coefficient freeze bit is clear. A sample with
-an invalid window takes its turn like any other and changes nothing.
+every fourth receive sample of the branch while the coefficient freeze bit is clear. With ``TAPS``
+at 3 it runs from 0 to 5 over taps 0 to 2 of term 0 and then of term 1. A sample with an invalid
+window takes its turn like any other and changes nothing.
 
 The first valid sample after an invalid window issues its update as usual. When the counter
 selects a tap-1 coefficient, ``bs`` is the zero that the invalid window left in the tap delay line,
@@ -663,6 +669,36 @@ residual, which was formed without a tap-1 term. Neither update is held back, be
 A tap that held zero takes no step, and the tap-0 step follows the error of the estimate as it was
 formed. The rate correlator differs, because it compares two estimates of which only the second
 holds the tap-1 term.
+
+Update with memory taps
+-----------------------
+
+Two rules of section Coefficient update differ. The power that normalizes an update is taken over
+every value that the filter multiplies, and a memory tap leaks towards zero at each of its
+commits::
+
+    P   = max(TAPS * (p[0] + p[1]), q, 2^PFLOORt)
+    L   = 0 for tap 0, (rnd(c24re, 11), rnd(c24im, 11)) for taps 1 and 2
+    c24 = sat24(c24 + D - L)
+
+``p[0]`` and ``p[1]`` are the branch's running powers of both terms, taken at the issue edge as
+``p[t]`` is. The taps of a term share its running power, because the tap delay line holds the same
+term one and two samples back. ``L`` is formed from the coefficient as it stands at the commit
+edge, and a register write to the coefficient at that edge still wins. Stage 21 takes both running
+powers and stage 22 forms ``TAPS * (p[0] + p[1])`` beside ``q``, so N stays 20.
+
+The round robin changes one coefficient per sample. Normalized by the power of its own term alone,
+each tap of a term takes a full step although the taps multiply nearly the same value one sample
+apart, and with three taps the update diverges even without the pipeline's delay. Normalized by
+the power of every value, one round of updates moves the estimate by about the programmed step.
+
+The leak settles a freedom that the taps share with the rate loop. A tap-0 and tap-1 pair forms a
+fractional delay, so with the loop running the coefficients can take up an offset of the read
+position, and on a memoryless channel they walked to the rail while ``INTEG`` held the right rate.
+The leak holds the memory taps that the channel leaves free near zero and leaves the offset to the
+rate loop. Its time constant is 2^11 updates of the coefficient, 8,192 receive samples of the branch
+with ``TAPS`` at 2. It also pulls a tap that the channel needs towards zero, which limits the
+cancellation of a channel with true memory (verification document, section Convergence).
 
 Correlator skip
 ---------------
@@ -679,5 +715,6 @@ bit is cleared (section Rate estimator), and ``w`` equals ``TAPS`` before the sa
 With ``TAPS`` at 2 the correlator thus skips an invalid sample and the branch's next two samples,
 the first two samples of a branch after a core reset, and the first sample of a branch after the
 rate freeze bit is cleared. A re-centring made while the rate loop is frozen is counted too, so
-the samples after the freeze are skipped until ``w`` has reached 2. With ``TAPS`` at 1 the count
-adds nothing to the rules of section Rate estimator, so ``pimc`` keeps its behaviour.
+the samples after the freeze are skipped until ``w`` has reached 2. With ``TAPS`` at 3 the count
+runs to 3, so an invalid sample and the branch's next three samples are skipped, and the first
+three samples of a branch after a core reset.
