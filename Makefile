@@ -190,10 +190,23 @@ PLACED ?= $(B)/4_gpl.odb
 
 checks: check-utilization check-vt check-floorplan check-fanout stage-balance
 
-check-utilization check-vt check-floorplan check-fanout: check-%:
+check-utilization check-vt check-floorplan: check-%:
 	@CHECK_INPUT=$(PLACED) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_$(subst vt,vt_mix,$*).tcl \
 	  > $(B)/reports/check_$*.txt 2>&1 || { grep -E "^(FAIL|  )" $(B)/reports/check_$*.txt || tail -5 $(B)/reports/check_$*.txt; exit 1; }
 	@grep -E "^PASS" $(B)/reports/check_$*.txt
+
+# the registers that reach a select or a multiplier operand, found in the level's own RTL and
+# looked up in its synthesized netlist, then counted on the database
+SELECT_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+check-fanout:
+	@mkdir -p $(B)/reports $(B)/logs
+	@SELECT_TOP=$(SELECT_TOP) SELECT_NETLIST=$(B)/reports/select_netlist.json yosys -c scripts/select_registers.tcl \
+	  > $(B)/logs/select_registers.log 2>&1 || { echo "FAIL: select registers: yosys failed"; tail -5 $(B)/logs/select_registers.log; exit 1; }
+	@python3 scripts/select_registers.py $(B)/reports/select_netlist.json $(B)/1_synth.v $(B)/reports/select_registers.tsv
+	@CHECK_INPUT=$(PLACED) CHECK_SELECT=$(B)/reports/select_registers.tsv openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/check_fanout.tcl > $(B)/reports/check_fanout.txt 2>&1 || \
+	  { grep -E "^(FAIL|  )" $(B)/reports/check_fanout.txt | grep -v "removed in synthesis" || tail -5 $(B)/reports/check_fanout.txt; exit 1; }
+	@grep -E "^PASS" $(B)/reports/check_fanout.txt
 
 stage-balance:
 	@CHECK_INPUT=$(PLACED) CHECK_SDC=constraints/pimc_func.sdc CHECK_PLACED=1 openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -217,16 +230,20 @@ stage-balance-final:
 
 # each check must fail on its bad case
 CASES := tests/cases/checks
-check-cases:
+CASES_BUILD := build/check-cases
+LIB_CASE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check-cases: $(CASES_BUILD)/fanout_branch.tsv
 	@for run in "check_utilization $(CASES)/floorplan_square.def" "check_floorplan $(CASES)/floorplan_square.def" \
-	    "check_vt_mix $(CASES)/vt_slvt.v" "check_fanout $(CASES)/fanout_wide.v" \
+	    "check_vt_mix $(CASES)/vt_slvt.v" "check_fanout $(CASES)/fanout_wide.v $(CASES)/fanout_wide.tsv" \
+	    "check_fanout $(CASES_BUILD)/fanout_branch.v $(CASES_BUILD)/fanout_branch.tsv" \
+	    "check_fanout $(CASES)/fanout_wide.v $(CASES_BUILD)/fanout_branch.tsv" \
 	    "report_stage_balance $(CASES)/stage_short.v"; do \
 	  set -- $$run; \
-	  if CHECK_INPUT=$$2 CHECK_SDC=$(CASES)/stage_short.sdc CHECK_STAGES=2 openroad -no_init -no_splash -exit scripts/$$1.tcl > /tmp/pimc_case.$$$$ 2>&1; then \
-	    echo "$$1 passed on $$2"; exit 1; \
+	  if CHECK_INPUT=$$2 CHECK_SELECT=$${3:-} CHECK_SDC=$(CASES)/stage_short.sdc CHECK_STAGES=2 openroad -no_init -no_splash -exit scripts/$$1.tcl > /tmp/pimc_case.$$$$ 2>&1; then \
+	    echo "$$1 passed on $$2 $${3:-}"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL" /tmp/pimc_case.$$$$ || { echo "$$1 crashed on $$2"; tail -5 /tmp/pimc_case.$$$$; exit 1; }; \
-	  echo "$$1 on $$2: $$(grep '^FAIL' /tmp/pimc_case.$$$$)"; \
+	  echo "$$1 on $$2$${3:+ with $$(basename $$3)}: $$(grep '^FAIL' /tmp/pimc_case.$$$$)"; \
 	done; rm -f /tmp/pimc_case.*
 	@if CHECK_INPUT=$(CASES)/floorplan_grown.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > /tmp/pimc_grown.$$$$ 2>&1; then \
 	  echo "check_floorplan passed on floorplan_grown.def"; exit 1; fi; \
@@ -244,6 +261,21 @@ check-cases:
 	      > build/scan-shift/cases.log 2>&1; then echo "scan_shift passed on $$chains.tsv"; exit 1; fi; \
 	  echo "scan_shift on $$chains.tsv: $$(tail -1 build/scan-shift/cases.log)"; \
 	done
+
+# the fanout check's bad case, synthesized from its RTL, and its register list
+$(CASES_BUILD)/fanout_branch.v: $(CASES)/fanout_branch.sv flow/abc_speed.script
+	@mkdir -p $(@D)
+	@for lib in $(foreach group,INVBUF SIMPLE AO OA,$(foreach flavour,L R SL,$(group)_$(flavour)VT)); do \
+	  gunzip -c $(LIB_CASE)/asap7sc7p5t_$${lib}_SS_nldm_2*.lib.gz > $(@D)/$$lib.lib; done
+	@TMPDIR=/tmp yosys -q -p "read_slang $<; synth -top fanout_branch -flatten; splitnets; rename -wire -suffix _reg t:\$$_*DFF*; \
+	  dfflibmap -liberty $(LIB_CASE)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -dont_use *DFFL* -dont_use *ASRHQN* -dont_use DFFHQx4* -dont_use SDF*; \
+	  abc -script flow/abc_speed.script -D 1000 $(foreach flavour,L R SL,$(foreach group,INVBUF SIMPLE AO OA,-liberty $(@D)/$(group)_$(flavour)VT.lib)); \
+	  opt_clean -purge; write_verilog -noattr -noexpr -nohex -nodec $@" > $(@D)/fanout_branch.log 2>&1 || { tail -5 $(@D)/fanout_branch.log; exit 1; }
+
+$(CASES_BUILD)/fanout_branch.tsv: $(CASES_BUILD)/fanout_branch.v scripts/select_registers.tcl scripts/select_registers.py
+	@RTL_FILES=$(CASES)/fanout_branch.sv SELECT_TOP=fanout_branch SELECT_NETLIST=$(CASES_BUILD)/fanout_branch.json \
+	  yosys -c scripts/select_registers.tcl > $(CASES_BUILD)/select_registers.log 2>&1 || { tail -5 $(CASES_BUILD)/select_registers.log; exit 1; }
+	@python3 scripts/select_registers.py $(CASES_BUILD)/fanout_branch.json $< $@
 
 # the test command: model, bench and mutants, coverage, flow and early sign-off, for pimc through
 # detailed placement and for pimc_t2 through global placement. .ci/run lays the same targets out

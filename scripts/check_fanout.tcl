@@ -30,26 +30,69 @@ proc count_sinks {net} {
   return $sinks
 }
 
-set registers 0
+# registers that the RTL shows reaching a select or a multiplier operand
+set list_path $::env(CHECK_SELECT)
+if {![file exists $list_path]} {
+  puts "FAIL: fanout: register list $list_path does not exist"
+  exit 1
+}
+set block [ord::get_db_block]
+set checked {}
+set missing 0
+set removed 0
+set file [open $list_path]
+foreach line [split [string trimright [read $file] "\n"] "\n"] {
+  if {![regexp {^(\S+)\t([^\t]+)\t(synthesized|removed in synthesis)$} $line -> rtl_name reached status]} {
+    puts "FAIL: fanout: unparsed line in $list_path: $line"
+    exit 1
+  }
+  # the netlist reader escapes the brackets of generate and bit indices
+  set inst [$block findInst $rtl_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $rtl_name]]
+  }
+  if {$inst eq "NULL" && $status eq "removed in synthesis"} {
+    puts "  $rtl_name removed in synthesis ($reached)"
+    incr removed
+    continue
+  }
+  if {$inst eq "NULL"} {
+    puts "  $rtl_name is not in the design"
+    incr missing
+    continue
+  }
+  dict set checked [$inst getName] $reached
+}
+close $file
+if {$missing} {
+  puts "FAIL: fanout: $missing registers of $list_path are not in the design"
+  exit 1
+}
+if {[dict size $checked] == 0} {
+  puts "FAIL: fanout: $list_path lists no register"
+  exit 1
+}
+set listed [dict size $checked]
+
+# copies named for their nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isSequential] || [dict exists $checked $name]} {
+    continue
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      dict set checked $name "named $pattern"
+      break
+    }
+  }
+}
+
 set failures 0
 set worst 0
 set worst_name ""
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential]} {
-    continue
-  }
-  set name [$inst getName]
-  set matched 0
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      set matched 1
-    }
-  }
-  if {!$matched} {
-    continue
-  }
-  incr registers
+dict for {name reached} $checked {
+  set inst [$block findInst $name]
   set sinks 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -61,15 +104,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     set worst_name $name
   }
   if {$sinks > $limit} {
-    puts "  $name drives $sinks sinks"
+    puts "  $name drives $sinks sinks ($reached)"
     incr failures
   }
 }
 
-if {$registers == 0} {
-  puts "FAIL: fanout: no register matches $patterns"
-  exit 1
-}
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-puts "$verdict: fanout of $registers registers on the named nets: worst $worst sinks ($worst_name), $failures over $limit"
+puts "$verdict: fanout of [dict size $checked] registers ($listed found from $list_path, $removed removed in synthesis, the rest named): worst $worst sinks ($worst_name), $failures over $limit"
 exit [expr {$failures ? 1 : 0}]
