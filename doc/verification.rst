@@ -777,6 +777,47 @@ Known gaps
   edge earlier, a ``STATUS`` clear at a lead error and one edge later, and writes of ``STEP``,
   ``PFLOOR`` and ``RATE_GAIN`` at R+21, R+22 and R+23 of one update or correlated sample.
 
+Fanout check
+============
+
+The fanout check counts the sinks of every register on the branch-select, fractional-phase and
+coefficient nets in a placed database, a final database or a netlist. A sink is a cell input
+reached through buffers and inverters only, and a scan input is not counted. The limit of 24
+sinks is the specification's.
+
+The registers are found by their loads. ``scripts/select_registers.tcl`` reads the level's RTL
+with the files and top of its design file, as synthesis does, and stops before technology
+mapping with the multipliers kept whole. Flip-flops are renamed as synthesis names them, the
+design is flattened, and ``scripts/select_registers.py`` lists every flip-flop bit whose output
+reaches one of the loads below directly or through buffers, inverters and wiring.
+
+==================================  ===========================================================
+load                                counted input
+==================================  ===========================================================
+multiplexer (``$mux``, ``$pmux``,   select
+``$bmux``, ``$demux``)
+variable part select (``$shiftx``)  index
+multiplier (``$mul``)               either operand
+==================================  ===========================================================
+
+Shift amounts, comparisons, adder inputs and flip-flop enables are not counted. The rule is
+wider than the three nets, so the list also holds control registers that steer multiplexers
+(reset, freeze, bank and pointer selects) and data registers that feed multipliers (basis,
+residual and Farrow differences), and the limit is applied to them as well.
+
+Each listed bit is looked up in the level's synthesized netlist and written with the loads that
+it reaches. A bit that synthesis removed is marked so, and the check prints it by name. The check
+adds the registers named for the copies (``*frac_phase*``, ``*branch_sel*``, ``*coef_round*``),
+reports every register over the limit with its loads, and fails if a listed register that
+synthesis kept is not in the database, or if the list is missing or holds an unparsed line.
+``make check-fanout`` writes the list to ``reports/select_registers.tsv`` of the level's build
+folder and fails when Yosys fails or the list is empty.
+
+``make check-cases`` synthesizes ``tests/cases/checks/fanout_branch.sv``, a branch tag without a
+copy that selects 32 bits of per-branch state, and requires the check to fail on it. It also
+requires a failure on ``fanout_wide.v``, a named copy behind a buffer, and on ``fanout_wide.v``
+checked against the list of ``fanout_branch``, whose register it does not contain.
+
 Gate-level scan shift and reset
 ===============================
 
