@@ -195,8 +195,8 @@ check-utilization check-vt check-floorplan: check-%:
 	  > $(B)/reports/check_$*.txt 2>&1 || { grep -E "^(FAIL|  )" $(B)/reports/check_$*.txt || tail -5 $(B)/reports/check_$*.txt; exit 1; }
 	@grep -E "^PASS" $(B)/reports/check_$*.txt
 
-# the registers that reach a select or a multiplier operand, found in the level's own RTL and
-# looked up in its synthesized netlist, then counted on the database
+# the branch-tag, phase and coefficient registers and the other select and operand registers,
+# found in the level's own RTL and looked up in its synthesized netlist, then counted on the database
 SELECT_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 check-fanout:
 	@mkdir -p $(B)/reports $(B)/logs
@@ -205,8 +205,8 @@ check-fanout:
 	@python3 scripts/select_registers.py $(B)/reports/select_netlist.json $(B)/1_synth.v $(B)/reports/select_registers.tsv
 	@CHECK_INPUT=$(PLACED) CHECK_SELECT=$(B)/reports/select_registers.tsv openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  scripts/check_fanout.tcl > $(B)/reports/check_fanout.txt 2>&1 || \
-	  { grep -E "^(FAIL|  )" $(B)/reports/check_fanout.txt | grep -v "removed in synthesis" || tail -5 $(B)/reports/check_fanout.txt; exit 1; }
-	@grep -E "^PASS" $(B)/reports/check_fanout.txt
+	  { grep -E "^(FAIL|INFO|  )" $(B)/reports/check_fanout.txt | grep -v "removed in synthesis" || tail -5 $(B)/reports/check_fanout.txt; exit 1; }
+	@grep -E "^(INFO|PASS)" $(B)/reports/check_fanout.txt
 
 stage-balance:
 	@CHECK_INPUT=$(PLACED) CHECK_SDC=constraints/pimc_func.sdc CHECK_PLACED=1 openroad -no_init -no_splash -exit -threads $(THREADS) \
@@ -232,10 +232,11 @@ stage-balance-final:
 CASES := tests/cases/checks
 CASES_BUILD := build/check-cases
 LIB_CASE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-check-cases: $(CASES_BUILD)/fanout_branch.tsv
+check-cases: $(foreach case,branch coefficient,$(CASES_BUILD)/fanout_$(case).v $(CASES_BUILD)/fanout_$(case).tsv)
 	@for run in "check_utilization $(CASES)/floorplan_square.def" "check_floorplan $(CASES)/floorplan_square.def" \
 	    "check_vt_mix $(CASES)/vt_slvt.v" "check_fanout $(CASES)/fanout_wide.v $(CASES)/fanout_wide.tsv" \
 	    "check_fanout $(CASES_BUILD)/fanout_branch.v $(CASES_BUILD)/fanout_branch.tsv" \
+	    "check_fanout $(CASES_BUILD)/fanout_coefficient.v $(CASES_BUILD)/fanout_coefficient.tsv" \
 	    "check_fanout $(CASES)/fanout_wide.v $(CASES_BUILD)/fanout_branch.tsv" \
 	    "report_stage_balance $(CASES)/stage_short.v"; do \
 	  set -- $$run; \
@@ -262,20 +263,20 @@ check-cases: $(CASES_BUILD)/fanout_branch.tsv
 	  echo "scan_shift on $$chains.tsv: $$(tail -1 build/scan-shift/cases.log)"; \
 	done
 
-# the fanout check's bad case, synthesized from its RTL, and its register list
-$(CASES_BUILD)/fanout_branch.v: $(CASES)/fanout_branch.sv flow/abc_speed.script
+# the fanout check's bad cases, synthesized from their RTL, and their register lists
+$(CASES_BUILD)/fanout_%.v: $(CASES)/fanout_%.sv flow/abc_speed.script
 	@mkdir -p $(@D)
 	@for lib in $(foreach group,INVBUF SIMPLE AO OA,$(foreach flavour,L R SL,$(group)_$(flavour)VT)); do \
 	  gunzip -c $(LIB_CASE)/asap7sc7p5t_$${lib}_SS_nldm_2*.lib.gz > $(@D)/$$lib.lib; done
-	@TMPDIR=/tmp yosys -q -p "read_slang $<; synth -top fanout_branch -flatten; splitnets; rename -wire -suffix _reg t:\$$_*DFF*; \
+	@TMPDIR=/tmp yosys -q -p "read_slang $<; synth -top fanout_$* -flatten; splitnets; rename -wire -suffix _reg t:\$$_*DFF*; \
 	  dfflibmap -liberty $(LIB_CASE)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib -dont_use *DFFL* -dont_use *ASRHQN* -dont_use DFFHQx4* -dont_use SDF*; \
 	  abc -script flow/abc_speed.script -D 1000 $(foreach flavour,L R SL,$(foreach group,INVBUF SIMPLE AO OA,-liberty $(@D)/$(group)_$(flavour)VT.lib)); \
-	  opt_clean -purge; write_verilog -noattr -noexpr -nohex -nodec $@" > $(@D)/fanout_branch.log 2>&1 || { tail -5 $(@D)/fanout_branch.log; exit 1; }
+	  opt_clean -purge; write_verilog -noattr -noexpr -nohex -nodec $@" > $(@D)/fanout_$*.log 2>&1 || { tail -5 $(@D)/fanout_$*.log; exit 1; }
 
-$(CASES_BUILD)/fanout_branch.tsv: $(CASES_BUILD)/fanout_branch.v scripts/select_registers.tcl scripts/select_registers.py
-	@RTL_FILES=$(CASES)/fanout_branch.sv SELECT_TOP=fanout_branch SELECT_NETLIST=$(CASES_BUILD)/fanout_branch.json \
-	  yosys -c scripts/select_registers.tcl > $(CASES_BUILD)/select_registers.log 2>&1 || { tail -5 $(CASES_BUILD)/select_registers.log; exit 1; }
-	@python3 scripts/select_registers.py $(CASES_BUILD)/fanout_branch.json $< $@
+$(CASES_BUILD)/fanout_%.tsv: $(CASES_BUILD)/fanout_%.v scripts/select_registers.tcl scripts/select_registers.py
+	@RTL_FILES=$(CASES)/fanout_$*.sv SELECT_TOP=fanout_$* SELECT_NETLIST=$(CASES_BUILD)/fanout_$*.json \
+	  yosys -c scripts/select_registers.tcl > $(CASES_BUILD)/select_registers_$*.log 2>&1 || { tail -5 $(CASES_BUILD)/select_registers_$*.log; exit 1; }
+	@python3 scripts/select_registers.py $(CASES_BUILD)/fanout_$*.json $< $@
 
 # the test command: model, bench and mutants, coverage, flow and early sign-off, for pimc through
 # detailed placement and for pimc_t2 through global placement. .ci/run lays the same targets out

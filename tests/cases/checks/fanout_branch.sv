@@ -1,9 +1,10 @@
 // make check-cases synthesizes this module to build/check-cases/fanout_branch.v. Its branch tag
-// has no copy and selects 32 bits of per-branch state, so the fanout check must fail on it.
+// comes from a tuser input, has no copy and selects 32 bits of per-branch state, so the fanout
+// check must fail on it.
 module fanout_branch (
   input  logic        clk,
   input  logic        in_valid,
-  input  logic        in_branch,
+  input  logic        in_tuser,
   input  logic [31:0] in_data,
   output logic [31:0] out_data
 );
@@ -12,12 +13,12 @@ module fanout_branch (
   logic [31:0] state [2];
 
   always_ff @(posedge clk) begin
-    stage01_branch <= in_branch;
+    stage01_branch <= in_tuser;
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      state[in_branch] <= in_data;
+      state[in_tuser] <= in_data;
     end
   end
 
