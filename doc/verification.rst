@@ -781,42 +781,54 @@ Fanout check
 ============
 
 The fanout check counts the sinks of every register on the branch-select, fractional-phase and
-coefficient nets in a placed database, a final database or a netlist. A sink is a cell input
-reached through buffers and inverters only, and a scan input is not counted. The limit of 24
-sinks is the specification's.
+coefficient nets in a placed database, a final database or a netlist. A sink is a cell input or
+an output port reached through buffers and inverters only, and a scan input is not counted. The
+limit of 24 sinks is the specification's.
 
-The registers are found by their loads. ``scripts/select_registers.tcl`` reads the level's RTL
-with the files and top of its design file, as synthesis does, and stops before technology
-mapping with the multipliers kept whole. Flip-flops are renamed as synthesis names them, the
-design is flattened, and ``scripts/select_registers.py`` lists every flip-flop bit whose output
-reaches one of the loads below directly or through buffers, inverters and wiring.
+The registers are found by connectivity in the level's RTL. ``scripts/select_registers.tcl``
+reads the RTL with the files and top of its design file, as synthesis does, and stops before
+technology mapping with the multipliers kept whole. Flip-flops are renamed as synthesis names
+them and the design is flattened. ``scripts/select_registers.py`` then sorts the flip-flop bits
+into three kinds.
 
-==================================  ===========================================================
-load                                counted input
-==================================  ===========================================================
-multiplexer (``$mux``, ``$pmux``,   select
-``$bmux``, ``$demux``)
-variable part select (``$shiftx``)  index
-multiplier (``$mul``)               either operand
-==================================  ===========================================================
+=====================  ========================================================================
+kind                   found by
+=====================  ========================================================================
+branch tag             D driven through wiring and buffers only by a ``*tuser`` input of the
+                       top or by the output of another branch-tag register, with any enable or
+                       synchronous reset on the flip-flop itself
+phase or coefficient   output reaching an operand of a multiplier whose other operand is not
+                       constant, and a value that comes from loop state (below)
+select or operand      any other output reaching a multiplexer select, a variable part-select
+                       index or a multiplier operand through wiring, buffers and inverters
+=====================  ========================================================================
 
-Shift amounts, comparisons, adder inputs and flip-flop enables are not counted. The rule is
-wider than the three nets, so the list also holds control registers that steer multiplexers
-(reset, freeze, bank and pointer selects) and data registers that feed multipliers (basis,
-residual and Farrow differences), and the limit is applied to them as well.
+A register holds loop state when its own output returns to its D within one cycle through at
+least one cell that computes, as in the phase accumulators and the coefficient store. A mux or
+buffer alone only holds or shifts a value and does not count. Walking back from a multiplier
+operand register, the walk passes through registers whose D is a copy of another register, and
+crosses at most one stage of combinational logic, which must reach a loop-state register. The
+bound of one stage keeps data operands out, because the basis values, residuals and Farrow
+differences are computed from registers that are neither copies nor loop state. Selects,
+part-select indices and shift amounts are not followed on the way back.
 
-Each listed bit is looked up in the level's synthesized netlist and written with the loads that
-it reaches. A bit that synthesis removed is marked so, and the check prints it by name. The check
-adds the registers named for the copies (``*frac_phase*``, ``*branch_sel*``, ``*coef_round*``),
-reports every register over the limit with its loads, and fails if a listed register that
-synthesis kept is not in the database, or if the list is missing or holds an unparsed line.
-``make check-fanout`` writes the list to ``reports/select_registers.tsv`` of the level's build
-folder and fails when Yosys fails or the list is empty.
+The check applies the limit to the branch-tag and the phase or coefficient registers and to the
+registers named for the copies (``*frac_phase*``, ``*branch_sel*``, ``*coef_round*``), and
+prints every failure with its kind and the worst register. The select or operand registers are
+outside the specification's limit. Their count over 24 sinks and their worst register are
+printed on a line marked ``INFO``, and they never decide the result. Each listed bit is looked
+up in the level's synthesized netlist, and a bit that synthesis removed is marked so. The check
+fails if a listed register that synthesis kept is not in the database, or if the list is
+missing, empty or holds an unparsed line. ``make check-fanout`` writes the list to
+``reports/select_registers.tsv`` of the level's build folder and fails when Yosys fails or no
+branch-tag or phase register is found.
 
-``make check-cases`` synthesizes ``tests/cases/checks/fanout_branch.sv``, a branch tag without a
-copy that selects 32 bits of per-branch state, and requires the check to fail on it. It also
-requires a failure on ``fanout_wide.v``, a named copy behind a buffer, and on ``fanout_wide.v``
-checked against the list of ``fanout_branch``, whose register it does not contain.
+``make check-cases`` synthesizes two bad inputs and requires the check to fail on each of them.
+``fanout_branch.sv`` holds a branch tag from a ``tuser`` input without a copy, which selects 32
+bits of per-branch state. ``fanout_coefficient.sv`` holds an accumulating 8-bit coefficient
+without a copy on one operand of a 32-bit product. The check must also fail on ``fanout_wide.v``,
+a named copy behind a buffer, and on ``fanout_wide.v`` checked against the list of
+``fanout_branch``, whose register it does not contain.
 
 Gate-level scan shift and reset
 ===============================
