@@ -8,6 +8,8 @@
     "rtl/pimc_buffer.sv",
     "rtl/pimc_farrow.sv",
     "rtl/pimc_basis.sv",
+    "rtl/pimc_branch_copy.sv",
+    "rtl/pimc_branch_select.sv",
     "rtl/pimc_fir.sv",
     "rtl/pimc_nlms.sv",
     "rtl/pimc_rate.sv",

@@ -118,6 +118,7 @@ module pimc #(
   logic [31:0] acc1;
   logic        acc_valid;
   logic        acc_branch;
+  logic        acc_branch_sel;
   logic        acc_recentre;
   logic [31:0] corr0;
   logic [31:0] corr1;
@@ -152,7 +153,7 @@ module pimc #(
   logic [2*TAPS*24-1:0]   tap_basis;
   logic                   stage20_valid;
   logic                   stage20_branch;
-  logic [3:0]             stage20_branch_sel;
+  logic [7:0]             stage20_branch_sel;
   logic                   stage20_window_valid;
   logic [31:0]            stage20_residual;
   logic [31:0]            stage20_out;
@@ -173,6 +174,7 @@ module pimc #(
     .acc1(acc1),
     .acc_valid(acc_valid),
     .acc_branch(acc_branch),
+    .acc_branch_sel(acc_branch_sel),
     .acc_recentre(acc_recentre),
     .aligned(aligned),
     .recentre_pos0(recentre_pos0),
@@ -211,6 +213,7 @@ module pimc #(
     .acc1(acc1),
     .acc_valid(acc_valid),
     .acc_branch(acc_branch),
+    .acc_branch_sel(acc_branch_sel),
     .acc_recentre(acc_recentre),
     .corr0(corr0),
     .corr1(corr1),
@@ -287,7 +290,7 @@ module pimc #(
     .tap_basis(tap_basis),
     .stage20_valid(stage20_valid),
     .stage20_branch(stage20_branch),
-    .stage20_branch_sel(stage20_branch_sel[3:2]),
+    .stage20_branch_sel(stage20_branch_sel[7:2]),
     .stage20_window_valid(stage20_window_valid),
     .stage20_residual(stage20_residual),
     .coef_freeze(coef_freeze),

@@ -13,6 +13,7 @@ module pimc_buffer (
   input  logic [31:0] acc1,
   input  logic        acc_valid,
   input  logic        acc_branch,
+  input  logic        acc_branch_sel,
   input  logic        acc_recentre,
   output logic [1:0]  aligned,
   output logic [8:0]  recentre_pos0,
@@ -230,7 +231,7 @@ module pimc_buffer (
   for (genvar c = 0; c < BRANCH_COPIES; c++) begin : g_stage00_branch_sel
     (* keep *)
     always_ff @(posedge clk) begin
-      stage00_branch_sel[c] <= acc_branch;
+      stage00_branch_sel[c] <= acc_branch_sel;
     end
   end
 

@@ -19,7 +19,7 @@ module pimc_fir
   output logic [2*TAPS*24-1:0]     tap_basis,
   output logic                     stage20_valid,
   output logic                     stage20_branch,
-  output logic [3:0]               stage20_branch_sel,
+  output logic [7:0]               stage20_branch_sel,
   output logic                     stage20_window_valid,
   output logic [31:0]              stage20_residual,
   output logic [31:0]              stage20_out,
@@ -311,16 +311,22 @@ module pimc_fir
   end
 
   // branch tag copies for the rate loop's copies and the update's power select
-  for (genvar c = 0; c < 4; c++) begin : g_stage20_branch_sel
+  // keep on the signal and on each process stops synthesis from merging the copies
+  (* keep *)
+  logic [7:0] stage20_branch_copy;
+
+  for (genvar c = 0; c < 8; c++) begin : g_stage20_branch_sel
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        stage20_branch_sel[c] <= 1'b0;
+        stage20_branch_copy[c] <= 1'b0;
       end else if (stage19_valid) begin
-        stage20_branch_sel[c] <= stage19_branch;
+        stage20_branch_copy[c] <= stage19_branch;
       end
     end
   end
+
+  assign stage20_branch_sel = stage20_branch_copy;
 
   // output beat, the receive sample itself while bypassed
   always_ff @(posedge clk) begin

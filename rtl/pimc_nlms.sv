@@ -11,7 +11,7 @@ module pimc_nlms
   input  logic [2*TAPS*24-1:0]     tap_basis,
   input  logic                     stage20_valid,
   input  logic                     stage20_branch,
-  input  logic [1:0]               stage20_branch_sel,
+  input  logic [5:0]               stage20_branch_sel,
   input  logic                     stage20_window_valid,
   input  logic [31:0]              stage20_residual,
   input  logic                     coef_freeze,
@@ -74,7 +74,6 @@ module pimc_nlms
   logic [23:0]        select_basis;
   logic [23:0]        own_power [2];
   logic               stage15_valid;
-  logic               stage15_branch;
   logic [23:0]        stage15_own_power [2];
 
   assign select_term = counter_term[tap_branch];
@@ -96,24 +95,34 @@ module pimc_nlms
   end
 
   always_ff @(posedge clk) begin
-    stage15_branch <= tap_branch;
     stage15_own_power <= own_power;
   end
 
-  // branch tag copies for the running-power select, one per half of each term's power
-  // keep on each process stops synthesis from merging the copies
-  logic stage15_branch_sel [2][2];
+  // branch tag copies for the running-power select, one per byte of each term's power, and for
+  // its enables, one per half of each branch's and term's power. Each copy is a module of its
+  // own, since synthesis merges flip-flops of equal inputs within a module.
+  logic stage15_branch_sel [2][3];
+  logic stage15_enable_sel [2][2][2];
 
   for (genvar t = 0; t < 2; t++) begin : g_stage15_branch_sel
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      logic stage15_branch_sel_copy;
+    for (genvar group = 0; group < 3; group++) begin : g_byte
+      pimc_branch_copy u_copy (
+        .clk(clk),
+        .branch(tap_branch),
+        .copy(stage15_branch_sel[t][group])
+      );
+    end
+  end
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        stage15_branch_sel_copy <= tap_branch;
+  for (genvar b = 0; b < 2; b++) begin : g_stage15_enable_sel
+    for (genvar t = 0; t < 2; t++) begin : g_term
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        pimc_branch_copy u_copy (
+          .clk(clk),
+          .branch(tap_branch),
+          .copy(stage15_enable_sel[b][t][half])
+        );
       end
-
-      assign stage15_branch_sel[t][half] = stage15_branch_sel_copy;
     end
   end
 
@@ -174,11 +183,47 @@ module pimc_nlms
   logic [23:0]        running_power [2][2];
   logic [23:0]        power_selected [2];
   logic signed [24:0] power_step [2];
+  logic [23:0]        power_next [2][2];
+
+  // each byte's select sits in a module of its own, so that synthesis does not fold it into the
+  // subtraction, where one copy would drive every bit's carry logic
+  for (genvar t = 0; t < 2; t++) begin : g_power_select
+    for (genvar group = 0; group < 3; group++) begin : g_byte
+      pimc_branch_select #(
+        .WIDTH(8)
+      ) u_select (
+        .branch(stage15_branch_sel[t][group]),
+        .value0(running_power[0][t][8 * group +: 8]),
+        .value1(running_power[1][t][8 * group +: 8]),
+        .selected(power_selected[t][8 * group +: 8])
+      );
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      power_selected[t] = {running_power[stage15_branch_sel[t][1]][t][23:12], running_power[stage15_branch_sel[t][0]][t][11:0]};
       power_step[t] = ($signed({1'b0, stage15_own_power[t]}) - $signed({1'b0, power_selected[t]}) + 25'sd8) >>> 4;
+      for (int b = 0; b < 2; b++) begin
+        power_next[b][t] = 24'($signed({1'b0, running_power[b][t]}) + power_step[t]);
+      end
+    end
+  end
+
+  // the enable of each half sits in a select of its own, which keeps its copy's loads apart
+  logic [23:0] power_written [2][2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_power_enable
+    for (genvar t = 0; t < 2; t++) begin : g_term
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        pimc_branch_select #(
+          .WIDTH(12)
+        ) u_enable (
+          .branch(stage15_valid && stage15_enable_sel[b][t][half] == 1'(b)),
+          .value0(running_power[b][t][12 * half +: 12]),
+          .value1(power_next[b][t][12 * half +: 12]),
+          .selected(power_written[b][t][12 * half +: 12])
+        );
+      end
     end
   end
 
@@ -187,8 +232,8 @@ module pimc_nlms
       for (int t = 0; t < 2; t++) begin
         if (rst) begin
           running_power[b][t] <= '0;
-        end else if (stage15_valid && stage15_branch == 1'(b)) begin
-          running_power[b][t] <= 24'($signed({1'b0, running_power[b][t]}) + power_step[t]);
+        end else begin
+          running_power[b][t] <= power_written[b][t];
         end
       end
     end
@@ -228,8 +273,8 @@ module pimc_nlms
     stage21_residual[1] <= stage20_residual[31:16];
     stage21_basis[0] <= stage20_update_basis[11:0];
     stage21_basis[1] <= stage20_update_basis[23:12];
-    for (int half = 0; half < 2; half++) begin
-      stage21_power[12 * half +: 12] <= running_power[stage20_branch_sel[half]][stage20_update_term][12 * half +: 12];
+    for (int group = 0; group < 6; group++) begin
+      stage21_power[4 * group +: 4] <= running_power[stage20_branch_sel[group]][stage20_update_term][4 * group +: 4];
     end
     stage21_branch <= stage20_branch;
     stage21_term <= stage20_update_term;

@@ -21,6 +21,7 @@ module pimc_rate (
   output logic [31:0] acc1,
   output logic        acc_valid,
   output logic        acc_branch,
+  output logic        acc_branch_sel,
   output logic        acc_recentre,
   output logic [31:0] corr0,
   output logic [31:0] corr1,
@@ -80,6 +81,14 @@ module pimc_rate (
     acc_branch <= rx_branch;
     acc_recentre <= !aligned[rx_branch];
   end
+
+  // branch tag copy that loads the buffer's select copies, a module of its own so that
+  // synthesis keeps it apart from acc_branch
+  pimc_branch_copy u_acc_branch_copy (
+    .clk(clk),
+    .branch(rx_branch),
+    .copy(acc_branch_sel)
+  );
 
   // rate gate
   logic rate_enable;
