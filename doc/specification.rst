@@ -19,7 +19,9 @@ document. This document fixes the arithmetic, the pipeline timing that the refer
 follows, the clocks, the floorplan and the sign-off targets.
 
 Release 1.1 adds the output bypass of section Output bypass and is otherwise the same as release
-1.0. It is made as a functional ECO on the final database of release 1.0.
+1.0. It is made as a functional ECO on the final database of release 1.0. Release 1.2 holds the
+bypass in its source, with the branch-tag copies of section Pipeline timing, and is laid out from
+synthesis.
 
 Notation
 ========
@@ -330,7 +332,7 @@ proportional term of the last residual. The nominal step is 2^23 for equal rates
 Output bypass
 -------------
 
-In release 1.1, bit 2 of ``CONTROL`` is ``BYPASS``, read-write with a reset value of 0. A core
+From release 1.1, bit 2 of ``CONTROL`` is ``BYPASS``, read-write with a reset value of 0. A core
 reset clears it like the other ``CONTROL`` bits, and a register port reset leaves it unchanged. In
 release 1.0 the bit is reserved, reads 0 and ignores writes.
 
@@ -456,7 +458,13 @@ stage     work                                                                  
 The branch tag, the fractional phase and the 12-bit coefficients reach hundreds of multiplexer
 and partial-product inputs. Their registers are copied in the RTL, one copy per group of loads,
 so that no register on these nets drives more than 24 sinks after placement. A sink is a cell
-input reached through buffers and inverters only.
+input reached through buffers and inverters only. A register is on a branch-tag net when its
+value is the stream tag carried through registers alone, whatever it drives, and on a phase or
+coefficient net when it feeds a multiplier from the phase accumulator or the coefficient store.
+Synthesis merges flip-flops of equal inputs within a module and folds a select into the
+arithmetic behind it, so the branch-tag copies of stage 15 and the copy that loads the buffer's
+select copies are each a module of their own (``pimc_branch_copy``), and the running-power
+selects and enables of stage 15 sit in select modules (``pimc_branch_select``).
 
 Adaptation clock gates
 ======================
@@ -636,9 +644,10 @@ holds only its tap-1 term, and that of the next sample only its tap-0 term.
 Two taps double the coefficient parts that the branch select of stage 14 feeds, and the tap
 delay line adds a select of its own in front of the multipliers. Each coefficient part takes two
 copies of the branch select over bits 23:11, the only bits that the rounding to 12 bits reads,
-and each term's delay line takes one copy per 8 bits in a select module of its own
-(``pimc_branch_select``). Synthesis otherwise folds the selects into the rounding and into the
-multipliers, where single copies drove up to 77 sinks against the limit of 24 (run 15).
+and each term's delay line takes one copy per 8 bits for its select and one per half of each
+branch's line for its shift enable. The commit of stage 25 takes a copy for the read of each half
+of each part and one for the write, and the update's enables of stage 15 load from a copy of the
+tap branch of their own. Every copy and select is a module of its own, as in ``pimc``.
 
 The filter sums four complex products, two terms by two taps. N stays 20, so the port-to-port
 latency is N + 2 = 22 cycles, and ``CONFIG`` reads ``TAPS`` 2 and N 20. The stage cut is that of

@@ -830,6 +830,14 @@ without a copy on one operand of a 32-bit product. The check must also fail on `
 a named copy behind a buffer, and on ``fanout_wide.v`` checked against the list of
 ``fanout_branch``, whose register it does not contain.
 
+The rules miss some registers. A branch tag that passes through an inverter or any logic, or is
+held by a multiplexer that synthesis does not turn into an enable, is not a branch tag to the
+check. A phase or coefficient value more than one stage of logic from its loop-state register,
+or one that reaches its multiplier only through a select or a shift amount, is not found. A
+register that synthesis merges into another is reported as removed, and the survivor is checked
+only if it is listed or named. Every output bit of a word-level cell is taken to depend on every
+input bit, which can class a register too widely but never too narrowly.
+
 Gate-level scan shift and reset
 ===============================
 
@@ -1029,9 +1037,9 @@ Gaps of the gate-level runs
 Derivative pimc_t2
 ==================
 
-The derivative ``pimc_t2`` is verified with release 1.1's model, bench and cases at ``TAPS`` 2.
-Their changes, with those of the RTL, are the patch ``derivative/pimc_t2.patch``, which ``make
-t2-src`` applies after ``eco/bypass.patch`` to a copy in ``build/t2/src``. Make then runs the copy's
+The derivative ``pimc_t2`` is verified with ``pimc``'s model, bench and cases at ``TAPS`` 2, and
+with a convergence bench of its own at ``TAPS`` 2 and 3. Their changes, with those of the RTL, are
+the patch ``derivative/pimc_t2.patch``, which ``make t2-src`` applies to a copy in ``build/t2/src``. Make then runs the copy's
 ``model/cases.py``, so the derivative's cases and expected beats are generated in
 ``build/t2/src/tests/cases`` and never committed. ``build/t2/design.json`` is the copy's design file
 with paths from the project root, and its bench define ``CASES`` names that folder. The copy holds
@@ -1040,8 +1048,8 @@ with paths from the project root, and its bench define ``CASES`` names that fold
 ===================================================  ==============================================
 command                                              what it does
 ===================================================  ==============================================
-``make t2-src``                                      applies both patches to the copy, generates
-                                                     its cases and writes its design file
+``make t2-src``                                      applies the patch to the copy, generates its
+                                                     cases and writes its design file
 ``make test-model-t2``                               the copy's model self-checks and
                                                      ``cases.py --check``
 ``cd build/t2/src && tb/run.sh``                     the twelve runs on the derivative's RTL
@@ -1050,6 +1058,8 @@ command                                              what it does
 ``make test-coverage-t2``                            ``tb/coverage.sh`` with ``COVERAGE_DESIGN``
                                                      set to ``build/t2/design.json``, into
                                                      ``build/coverage_t2``
+``make test-converge-t2``                            the convergence bench at ``TAPS`` 2 and 3,
+                                                     into ``build/converge``
 ===================================================  ==============================================
 
 ``tb/coverage.sh`` reads the design file named by ``COVERAGE_DESIGN``, ``design.json`` by default,
@@ -1058,12 +1068,13 @@ and builds the bench with that file's bench defines.
 Model
 -----
 
-The model's default ``TAPS`` is 2, and its correlator counts each branch's run of valid windows as
-the specification gives in section Derivative pimc_t2. Set to ``TAPS`` 1 and run with release 1.1's
-generator, the changed model gave cases byte-identical to those of release 1.1. The self-checks run at ``TAPS`` 2. Those of a lone update
-feed ``TAPS`` + 1 samples, because the updates of the samples after the re-centring one go to the
-zeros in the tap delay line, and those of a correlated sample feed ``TAPS`` + 2. Two self-checks are
-new, and both run at ``TAPS`` 1, 2 and 3.
+The model's default ``TAPS`` is 2, it accepts 3 and refuses 1, and it holds the rules of section
+Derivative pimc_t2 of the specification: the correlator's count of each branch's run of valid
+windows, the update normalized over every term and tap, and the leak of the memory taps. The
+self-checks run at ``TAPS`` 2. Those of a lone update feed ``TAPS`` + 1 samples, because the
+updates of the samples after the re-centring one go to the zeros in the tap delay line, and those
+of a correlated sample feed ``TAPS`` + 2. ``test_update_against_float`` takes the power over both
+terms. Three self-checks are new, and they run at ``TAPS`` 2 and 3.
 
 ===========================  ====================================================================
 self-check                   what it checks
@@ -1074,12 +1085,17 @@ self-check                   what it checks
 ``test_correlator_skips``    which samples are correlated after reset, after a lead write, and
                              after a re-centring made while ``RATE_FREEZE`` is set with 0 to
                              ``TAPS`` + 1 valid samples before it is cleared
+``test_memory_tap_leak``     the commit of random increments to random coefficients of every
+                             tap, against ``sat24(c + D - L)`` formed in floating point, with
+                             ``L`` zero for tap 0
 ===========================  ====================================================================
 
 A copy of the model that skips only one sample after an invalid window failed
 ``test_correlator_skips`` with ``(2, [False, False, True, True, True])``, one whose run stands still
 while the rate loop is frozen failed it with ``(2, 0, [False, True, True, True])``, and one that
-steps the term before the tap failed ``test_round_robin_order``.
+steps the term before the tap failed ``test_round_robin_order``. A copy without the leak failed
+``test_memory_tap_leak`` with ``(2, 1, [8014183, -1741243], [2687, -2553])``, and one that
+normalizes by its own term's power failed ``test_update_against_float``.
 
 Runs
 ----
@@ -1145,6 +1161,60 @@ run             wrong copy                      difference from the model
                 while frozen
 ``freeze``      run cleared while frozen        4 read-backs with three frozen samples
 ==============  ==============================  =============================================
+
+Convergence
+-----------
+
+``tb/pimc_converge_tb.sv`` in the copy runs the derivative's top on two stimuli built from the
+specification, and ``tb/converge.sh`` builds it at ``TAPS`` 2 and at 3 (``-GTAPS``) and runs each
+case on a core of its own. Both cases start from both resets with ``RATE_GAIN`` 0x00000C03 (``KP``
+3, ``KI`` 12) and ``STEP`` 4, and every other register at its reset value. In every cycle ``c`` the
+bench sends a transmit sample of branch ``c mod 2``, the sum of three tones of amplitudes 0.35,
+0.25 and 0.20 with phases of their own per branch. From cycle 701 on it sends receive samples in
+the same branch order, one whenever the branch's pacing accumulator, which adds ``1 / (1 + e)``
+in each of its cycles, reaches 1. The receive sample is ``h3 v|v|^2 + h5 v|v|^4`` of the transmit
+signal ``v`` at the receive time, with ``h3 = 0.12 + 0.09j`` and ``h5 = -0.05 + 0.04j``, rounded to
+Q1.15.
+
+======================  =============================================================================
+case                    stimulus
+======================  =============================================================================
+``case_a_plus``,        tones at 0.011, -0.023 and 0.037 cycles per sample of the branch, receive
+``case_a_minus``        clock off by ``e`` = +100 or -100 ppm, a fractional offset of 0.37 samples,
+                        rate loop running
+``case_b``              tones at 0.05, -0.09 and 0.12, ``e`` = +100 ppm without offset,
+                        ``NOMINAL_STEP`` 0x00800347 and ``RATE_FREEZE`` set before the streams
+======================  =============================================================================
+
+After 600,000 cycles a run passes when, on each branch, the receive power over the output power
+across the last 100,000 cycles is at least 45 dB, every coefficient word of taps 1 and 2 lies
+within 100,000 of zero, and in case A ``INTEG`` lies within 10% of ``e * 2^23`` (839). In case B
+``INTEG`` must stay 0. The bench also checks every beat's branch and latency and the ``CONFIG``
+read-back. The threshold of 45 dB lies 3 dB below the least that ``TAPS`` 1 reaches on these cases
+(48 dB in case B). A run takes about 2 s.
+
+The figures below are from ``make test-converge-t2`` at commit 2563b64. The same bench on the
+derivative's source of commit b411967, before the update with memory taps, failed every run.
+
+========  =================  ==================  =====================  ===================
+``TAPS``  case               before, dB          after, dB              after, ``INTEG``
+========  =================  ==================  =====================  ===================
+2         ``case_a_plus``    11.96 / 11.97       54.93 / 54.98          831 / 833
+2         ``case_a_minus``   12.07 / 12.12       55.16 / 55.17          -846 / -845
+2         ``case_b``         4.85 / 48.78        52.41 / 51.58          0 / 0
+3         ``case_a_plus``    4.37 / 4.59         54.60 / 54.92          837 / 841
+3         ``case_a_minus``   4.44 / 4.66         54.43 / 54.20          -843 / -841
+3         ``case_b``         -1.84 / -1.25       52.78 / 51.49          0 / 0
+========  =================  ==================  =====================  ===================
+
+Before, the memory-tap words reached the rail of 8,388,607 in every case A run, and after they
+stay below 27,000. The reference model gives the same figures to 0.1 dB on the same stimuli, and with
+``TAPS`` 1 it gives 55.0 / 55.1 dB in case A and 48.2 / 47.8 dB in case B.
+
+The leak costs depth on a channel with true memory. In case C of the reference model, case B with
+a tap-1 weight of ``0.3 h3`` on ``x|x|^2``, ``TAPS`` 2 cancels 41.2 / 42.8 dB with the leak, 54.1 /
+53.3 dB without it, and ``TAPS`` 1 16.6 / 16.1 dB. With ``TAPS`` 3 the leak gives 37.1 / 39.2 dB.
+Case C is not a bench run.
 
 Planted faults
 --------------

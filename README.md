@@ -88,9 +88,14 @@ stage balance and fanout reported from the final database, the lockup latch's fl
 check, decap before detailed routing, the register port at a walking `cfg_clk` phase, accesses
 in flight that clear `COEF_FREEZE`, set and clear `RATE_FREEZE` and write `NOMINAL_STEP`, the
 removal of the freeze checks that could not decide, and one invocation of `make signoff` with
-the timing ECO in the chain. Later commits change only the records, the documents and the CI
-targets of the Makefile, none of which a stage of the flow reads. What stays open is listed
-below.
+the timing ECO in the chain.
+
+The fanout report of releases 1.0 and 1.1 gave a worst of 24 sinks, but its check picked the
+registers by name. The check that finds them by connectivity (verification document, section
+Fanout check) fails release 1.0's detailed placement, rebuilt at commit b411967 whose `rtl/` and flow
+are release 1.0's: `u_nlms.stage15_branch` drives 137 sinks and `u_fir.stage20_branch` 133, against
+the limit of 24. Release 1.1's ECO left both registers as they were, so both releases miss the
+fanout target. Release 1.2 copies them.
 
 ## Release 1.1
 
@@ -100,17 +105,23 @@ coefficient update and rate loop run exactly as with the bit clear. A core reset
 A write at edge R+19 of a sample changes that sample's beat (specification, sections Output bypass
 and Pipeline timing). In release 1.0 the bit reads 0.
 
-The change to the RTL, the model, the bench and the cases is `eco/bypass.patch`, which `make
-eco-src` applies to a copy in `build/eco/src`; `rtl/` and release 1.0's flow, settings and
-constraints are unchanged, so `make` still rebuilds release 1.0's database. With
-`BUILD_DIR=build/pimc_eco`, make synthesizes the patched RTL and runs `flow/bypass_patch.tcl` on
-release 1.0's final database: it adds the 33 flip-flops and their gates by query on the netlist,
-places them in free row runs with every release 1.0 cell locked (taking out decap only where a
-scan flip-flop needs the sites), hangs far new loads of release 1.0 nets behind new buffers,
-stitches the flip-flops into three chains as strings of 11 with one buffer at each string's head,
-clocks them from one new buffer beside an ungated leaf,
-and routes incrementally. `flow/bypass_eco.tcl` then repairs only the patch's cells with
-extracted parasitics, and release 1.0's finish stage writes the final database and GDS.
+Release 1.1 was built as an ECO. Its change to the RTL, the model, the bench and the cases is
+`eco/bypass.patch`, which `make eco-src` applied to a copy in `build/eco/src`. With
+`BUILD_DIR=build/pimc_eco`, make synthesized the patched RTL and ran `flow/bypass_patch.tcl` on
+release 1.0's final database: it added the 33 flip-flops and their gates by query on the netlist,
+placed them in free row runs with every release 1.0 cell locked (taking out decap only where a
+scan flip-flop needed the sites), hung far new loads of release 1.0 nets behind new buffers,
+stitched the flip-flops into three chains as strings of 11 with one buffer at each string's head,
+clocked them from one new buffer beside an ungated leaf, and routed incrementally.
+`flow/bypass_eco.tcl` then repaired only the patch's cells with extracted parasitics, and release
+1.0's finish stage wrote the final database and GDS.
+
+Release 1.2 holds the bypass in `rtl/` and is laid out from synthesis, so its layout needs none of
+this. The ECO's scripts stay in the tree, outside the build and CI: `eco/bypass.patch`,
+`flow/bypass_patch.tcl`, `flow/bypass_eco.tcl`, `flow/bypass_place.tcl`, `flow/settings/bypass.tcl`,
+`flow/eco_image.py`, `scripts/report_eco_clock.tcl`, `scripts/compare_eco_clock.py` with its cases
+`tests/cases/checks/eco_clock_*.tsv`, and `signoff/pimc_eco.toml`. They run at commit 8035236, whose
+`make signoff` rebuilds releases 1.0 and 1.1; at later commits `rtl/` holds release 1.2's source.
 
 Figures are from run 14 (`runs/14_release.rst`), `signoff run signoff/pimc_eco.toml` in `make
 signoff` at commit 8035236 on release 1.1's final database, unless the row says otherwise:
@@ -178,7 +189,8 @@ GDS, views or sign-off run yet, and `make signoff` has not been run with it.
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macro and the clock-gate cell |
-| `eco/` | release 1.1's patch of the RTL, model, bench and cases |
+| `eco/` | release 1.1's patch of the RTL, model, bench and cases, kept out of the build (section Release 1.1) |
+| `derivative/` | the derivative's patch of the RTL, model, bench and cases |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking top-level testbench, coverage script, gate-level scan shift and reset benches |
 | `tests/cases/` | generated stimulus and expected output, and bad inputs for the project's checks |
@@ -201,15 +213,15 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, `signoff run signoff/pimc_eco.toml --only lock,design,bench` on the
-patched copy, the line and branch coverage of the RTL (at least 90% each), and the
+lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), and the
 flow through detailed placement. On the placed database seven jobs of two threads then run side
 by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
 its bad input. For the derivative it runs the model's self-checks and the case check of the copy
-that `make t2-src` writes, `signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants`
-and the coverage of that copy's RTL, and the flow through global placement, on which
+that `make t2-src` writes, `signoff run signoff/pimc_t2.toml --only lock,design,bench,mutants`,
+the coverage of that copy's RTL, the convergence bench at `TAPS` 2 and 3, and the flow through
+global placement, on which
 `signoff run signoff/pimc_t2.toml --early` follows. The floorplan check is not run there: it
 wants a legal placement, and on the global placement it fails on repair buffers that stand inside
 the macros' keep-out (CI at 6c9a3a9).
@@ -226,7 +238,7 @@ A check on a placement that failed is not run and counts as failed.
 | 8 | `test-place` (8), `pimc` through detailed placement |
 | 7 | `test-flow-t2` (7), `pimc_t2` through global placement, then the two lanes below |
 | 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3) |
-| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-function-eco` (2), `test-model-t2`, `test-model` |
+| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-converge-t2`, `test-model-t2`, `test-model` |
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
@@ -246,13 +258,10 @@ an idle machine.
 | `make eco` | the timing ECO on the routed database: hold and setup repair with extracted parasitics, where either misses its floor, then incremental routing |
 | `make views` | hand-off views in `$(BUILD_DIR)/views/`, each named after the design (`pimc` or `pimc_t2`): timing and LVS netlists, LEF, SPEF, SDC per mode, a late and an early Liberty model of each mode at SS and FF, GDS |
 | `make view-readback` | a top of four instances linked against the LEF and each model pair, its port timing (output hold and resets included) compared with the block's own within 6 ps, and three broken models that must fail |
-| `make signoff` | two lanes within the 15 cores. The first builds every stage of release 1.0 to GDS at `THREADS` (8), then release 1.1, and runs `signoff run signoff/pimc_eco.toml` and the own scripts on 1.1's database (final-database checks, view read-back, clock report, ECO clock report, scan shift, reset run, bad-input cases). The second runs `make t2-src`, builds `pimc_t2` from synthesis to GDS and views at `T2_THREADS` (7), runs `signoff run signoff/pimc_t2.toml -j 7` and the same own scripts on its database except the ECO clock report and the cases, and then `signoff run signoff/pimc.toml -j 6`. Every result goes into `build/pimc/reports/signoff_summary.txt`, those of `pimc_t2` under names ending in `_t2`. `SIGNOFF_ARGS=--record` records the three runs' figures in `runs/signoff.csv` |
-| `make eco-src` | applies `eco/bypass.patch` to a copy in `build/eco/src` and writes its design file |
-| `make eco-build BUILD_DIR=build/pimc_eco` | release 1.1: synthesis of the patched RTL, the bypass patch on release 1.0's final database, its timing repair, fill, GDS and views |
-| `make t2-src` | applies `eco/bypass.patch` and then `derivative/pimc_t2.patch` to a copy in `build/t2/src`, regenerates its cases at two taps and writes its design file |
+| `make signoff` | two lanes within the 15 cores. The first builds every stage of `pimc` to GDS and views at `THREADS` (8), and runs `signoff run signoff/pimc.toml` and the own scripts on its database (final-database checks, view read-back, clock report, scan shift, reset run, bad-input cases). The second runs `make t2-src`, builds `pimc_t2` from synthesis to GDS and views at `T2_THREADS` (7), and runs `signoff run signoff/pimc_t2.toml -j 7` and the same own scripts on its database except the cases. Every result goes into `build/pimc/reports/signoff_summary.txt`, those of `pimc_t2` under names ending in `_t2`. `SIGNOFF_ARGS=--record` records both runs' figures in `runs/signoff.csv` |
+| `make t2-src` | applies `derivative/pimc_t2.patch` to a copy in `build/t2/src`, regenerates its cases at two taps and writes its design file |
 | `make BUILD_DIR=build/pimc_t2 THREADS=7 gds views` | the derivative `pimc_t2` from synthesis to GDS and views, once `make t2-src` has run. The stage targets, `checks`, `final-checks`, `view-readback`, `clock-report`, `scan-shift`, `reset-x` and `image` take the same `BUILD_DIR` and use the flow folder `build/t2/flow`, in which each settings file is followed by `flow/settings/pimc_t2.tcl` |
-| `make eco-clock-report BUILD_DIR=build/pimc_eco` | insertion delay of every clock sink before and after the patch at SS and FF, and each new flip-flop's clock path |
-| `make test-function-eco` | `signoff run signoff/pimc_eco.toml --only lock,design,bench` on the patched copy |
+| `make test-converge-t2` | the derivative's convergence bench, three cases each at `TAPS` 2 and 3 |
 | `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
