@@ -8,7 +8,9 @@ to C9 come from the known gaps of the verification document, after RTL freeze, a
 from a reading of the flow, its constraints and its checks after run 09. The cases E1 to E4 come
 from a reading of the plan for release 1.1, the output bypass made as a functional ECO, and F1 to
 F4 from a review of release 1.0's hand-off views and integration notes, and D1 to D5 from a
-reading of the plan for the derivative ``pimc_t2`` with two memory taps per term. Each row
+reading of the plan for the derivative ``pimc_t2`` with two memory taps per term. D6 and D7 come
+from a model run of the update at two and three taps and from a reading of the fanout check
+against release 1.0's netlist. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -158,4 +160,14 @@ D5      medium    The derivative's CI jobs cost as much as          The jobs of 
                   ``pimc``'s, so in series CI takes about twice as  cores with pinned thread counts, the longest     the README, section Commands
                   long, and two 8-thread flows need 16 of the 15    first, and the measured time is recorded.
                   cores.
+D6      high      With two or three taps the specified update lost  Updates with memory taps are normalized by the   convergence bench at ``TAPS`` 2 and 3,
+                  the coefficients: each tap took a full step from  running power over every term and tap, and the   cases A and B, which fails on the source
+                  its own term's power, and the rate loop and the   memory taps leak by 2^-11 at each commit.        before the change; model self-checks
+                  taps shared one timing direction. ``pimc``'s      ``pimc``'s source builds ``TAPS`` 1 only, and    ``test_memory_tap_leak`` and
+                  source accepted ``TAPS`` 3 without the rules of   the derivative's 2 and 3.                        ``test_update_against_float``
+                  the derivative.
+D7      high      The fanout check picked registers by name, so     The check finds its registers by connectivity,   ``make check-cases`` with
+                  two branch-tag registers of 137 and 133 sinks     and every branch-tag copy that synthesis could   ``fanout_branch.sv`` and
+                  went unseen in releases 1.0 and 1.1.              merge is a module of its own.                    ``fanout_coefficient.sv``, fanout
+                                                                                                                     check of both levels
 ======  ========  ================================================  ===============================================  ==========================================
