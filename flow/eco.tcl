@@ -76,7 +76,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# only the new and resized cells move
+# only the new and resized cells move, with a gap of eco_padding_sites to either side so that a
+# new buffer never closes the pin access of the cell beside it
+if {$eco_padding_sites > 0 && [llength $changed]} {
+  set_placement_padding -instances [lmap inst $changed {$inst getName}] \
+    -left $eco_padding_sites -right $eco_padding_sites
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {

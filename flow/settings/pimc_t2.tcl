@@ -7,7 +7,7 @@ set design pimc_t2
 set frozen_die {187.056 116.910}
 set frozen_core {184.356 114.210}
 
-# hold repair at clock tree and global route aims 25 ps above the hold target in place of 10.
-# Extracted hold at FF came out about 15 ps below the global-route estimate on the receive delay
-# line, and the hold buffers the routed ECO added there left a pin without access.
-set hold_margin_ps 25
+# the timing ECO places its buffers with one free site to either side. In the first pass the 93
+# hold buffers it put among the receive delay line's flip-flops left a scan enable pin without
+# access, and the incremental route ended with 252 violations.
+set eco_padding_sites 1
