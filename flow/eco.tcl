@@ -121,6 +121,19 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
+# with eco_full_route every signal net loses its wires and is routed again from a new global route
+if {$eco_full_route} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict for {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -congestion_report_file $build/reports/8_eco.congestion.rpt
+}
+
 # the router can lose access to a pin on a net it was not asked to route (DRT-1231): that net
 # loses its wire too, and the route is tried again
 set attempt 0
@@ -150,7 +163,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 
 set report [open $build/reports/8_eco.change.rpt a]
-puts $report "$added buffers added, $resized cells resized, [dict size $touched] nets routed again, $attempt retries"
+puts $report "$added buffers added, $resized cells resized, [expr {$eco_full_route ? "all" : [dict size $touched]}] nets routed again, $attempt retries"
 puts $report "router violations $markers"
 close $report
 puts [exec cat $build/reports/8_eco.change.rpt]

@@ -6,29 +6,33 @@ forms the `x|x|^2` and `x|x|^4` basis terms, filters each with an adaptive NLMS 
 subtracts the estimate from the received samples, while a rate loop tracks up to 100 ppm of drift
 between the converters. Two interleaved receive branches share every unit at one complex sample
 per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard macro at 1.0 GHz with
-the project's own Yosys and OpenROAD scripts. It holds about 61,000 cells after synthesis and
+the project's own Yosys and OpenROAD scripts. It holds 61,093 cells after synthesis (run 17) and
 four `fakeregfile_128x64` SRAMs.
 
-![routed pimc, wires coloured by metal](runs/10_routed.png)
+![routed pimc, release 1.2, wires coloured by metal](runs/17_routed.png)
 
-The block is released as 1.0 from run 10 at commit 6ddaec9: one `make signoff` from an empty
-build folder rebuilt every stage, the timing ECO included, and ended in **SIGNOFF PASS** with 28
-checks passed, the locked limits and the frozen outline's area goal compared, and every own
-script passed. The release bars, `signoff run signoff/pimc.toml --release` on the same build, gave **SIGNOFF
-PASS** with 29 checks passed, the recorded figures of run 09 compared, and nothing open.
+The current source is release 1.2, laid out from synthesis in run 17 (`runs/17_release_1_2.rst`):
+`rtl/` holds release 1.1's `BYPASS` and copies of two branch-tag registers that the fanout check,
+which picked its registers by name, had not seen (137 and 133 sinks in releases 1.0 and 1.1). On
+run 17's final database `signoff run signoff/pimc.toml --record` ended in **SIGNOFF PASS** with 28
+checks passed, and every own script passed except the utilization check and the floorplan check's
+utilization rule, at 57.10% against 56% within 1 point, which stand in `signoff/pending`. Release
+1.2 is therefore not signed off. It was built by stage targets and the sign-off run, not by one
+`make signoff` from an empty build folder.
 
-Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final database.
-It is released from run 14 (`runs/14_release.rst`): `make signoff` at commit 8035236 ended with
-**SIGNOFF PASS** for `pimc` (29 passed) and `pimc_eco` (30 passed) and every own script passed,
-and the release bars, `signoff run signoff/pimc_eco.toml --release`, gave **SIGNOFF PASS** with 30
-passed and nothing open. Run 14's build folder started empty, but no single invocation built it
-all: release 1.0's stages were built first, and release 1.1's synthesis ran again after a
-Makefile fault (section Release 1.1).
+Release 1.0 is commit 6ddaec9, signed off by run 10 with **SIGNOFF PASS** (28 passed, `--release`
+29 passed). Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final
+database and is released from run 14 at commit 8035236 (`pimc_eco` **SIGNOFF PASS**, 30 passed,
+`--release` 30 passed). Both releases miss the fanout target that the check by connectivity
+measures (section Release 1.0).
 
 ## RTL freeze
 
-The RTL is frozen for closure as of run 06. Since then it has changed once: the freeze checks at
-stages 22 to 24 of the update pipeline were removed before run 10, because they can change an
+The RTL is frozen for closure as of run 06. Since then it has changed twice. Release 1.2 takes
+release 1.1's bypass into `rtl/`, adds branch-tag copies as modules of their own for the fanout
+target (specification, section Pipeline timing), and stops elaboration at any `TAPS` but 1,
+since two and three taps need the derivative's rules. Before run 10 the freeze checks at
+stages 22 to 24 of the update pipeline were removed, because they can change an
 outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two register
 accesses are at least 80 cycles apart, and at least 20 with a register port reset between them
 (specification, section Pipeline timing). A bench check in
@@ -45,31 +49,31 @@ run 10), and the floorplan check fails on any other die or core.
 
 ## Targets and results
 
-Figures are from run 10 (commit 6ddaec9, `runs/10_release.rst`): the whole `signoff run
-signoff/pimc.toml` in `make signoff` on the final database, with extracted parasitics and 5%
-OCV, unless the row says otherwise. TAPS is 1, the value that brings synthesis nearest 50,000
+Figures are from run 17 (`runs/17_release_1_2.rst`), release 1.2: `signoff run signoff/pimc.toml
+--record` on the final database, with extracted parasitics and 5% OCV, and the own scripts on that
+database, unless the row says otherwise. TAPS is 1, the value that brings synthesis nearest 50,000
 cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3, run 03).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +15.1 ps worst slack, func mode | met |
-| hold at SS, TT and FF, func | 8 ps uncertainty | +18.1 ps SS, +13.6 ps TT, +10.1 ps FF | met |
-| hold in shift | 8 ps uncertainty | +18.1 ps SS, +13.6 ps TT, +5.7 ps FF | met |
-| port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass; port skew 16.2 ps | met |
-| clock tree | built, slew and skew within limits | clock slew 38.8 ps; clk 232.7 to 268.9 ps at SS, 36.2 ps across its flip-flops (`make clock-report`) | met |
-| SLVT share | at most 32% of cells | 4.3% of 71,041 cells on the final database, taps, decap and fill aside | met |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +14.2 ps worst slack, func mode | met |
+| hold at SS, TT and FF, func and shift | 8 ps uncertainty | +17.4 ps SS, +12.7 ps TT, +5.8 ps FF | met |
+| port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass | met |
+| clock tree | built, slew and skew within limits | clk 236.1 to 274.3 ps at SS, 36.3 ps across its flip-flops (`make clock-report`) | met |
+| SLVT share | at most 32% of cells | 4.3% of 71,599 cells on the final database | met |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
-| stage balance | 55% to 100% of the period at SS | 66.4% to 98.5% on the final database, extracted, propagated clocks | met |
-| utilization | 56% | 56.85% of cells, taps and macros on the final database; decap 18.55% apart | met |
-| decap | placed | 19,908 cells, 3,356.3 um2, before detailed routing | met |
-| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.5 mV) at 59.64 mW, each SRAM drawn at 7.52 mW (Liberty's 5.52 mW on the workload and 2 mW added), above the 2 mW required | met |
-| DRC and LVS | no marker beyond a stock block's | 0 violations; LVS traced clean | met |
+| stage balance | 55% to 100% of the period at SS | 65.9% to 98.5% on the final database, extracted, propagated clocks | met |
+| fanout | at most 24 sinks on the branch-tag, phase and coefficient nets | worst 24 (`u_basis.stage14_branch`), registers found by connectivity | met |
+| utilization | 56% | 57.10% of cells, taps and macros on the final database; decap 18.44% apart | missed, in `signoff/pending` |
+| static IR drop | 3% per rail, each SRAM at 2 mW | 1.77% (12.4 mV) at 59.85 mW | met |
+| DRC and LVS | no marker beyond a stock block's | pass; LVS traced | met |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
-| scan | 16 chains within 5% | 16 chains of 330 flip-flops; `make scan-shift` passes on the final netlist | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.7% of branches (sign-off's `coverage`); 98.3% and 96.0% by `tb/coverage.sh` at the same RTL | met |
+| scan | 16 chains within 5% | 16 chains of 333 or 334 flip-flops; `make scan-shift` passes on the final netlist | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches (sign-off's `coverage`); 98.4% and 96.2% by `tb/coverage.sh` | met |
 | mutants | as the sign-off command sets | 30 of 30 caught, 20 of 20 in control logic | met |
 | outline | 18,850 um2 at most, frozen | 18,849.5 um2, frozen die and core | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, `lock` and `goals` included; `--release`: SIGNOFF PASS, 29 passed, `record` compared | met |
+| views | read back within 6 ps | every mode and corner within 4.76 ps, three broken models fail | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, after `--record` renewed release 1.1's figures; not one `make signoff` | met, with the pending rows above |
 
 ## Release 1.0
 
