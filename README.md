@@ -166,24 +166,28 @@ GDS, views or sign-off run yet, and `make signoff` has not been run with it.
 
 ## Open points
 
-- Release 1.1's worst hold at FF is +2.4 ps, on release 1.0's own path from
-  `u_fir.stage20_residual[2]_reg` to `u_rate.stage21_residual[2]_reg` (+10.1 ps in release 1.0):
-  taking the output port's buffer off the residual register's net shortened it. The ECO buffers
-  only pins that a patch cell has or drives, so it leaves this path.
-- Run 14, release 1.1's release run, was made of three invocations on one build folder that
-  started empty (release 1.0's stages, then two `make signoff`); no single `make signoff` from an
-  empty folder has run since the Makefile fix of commit 8035236.
-- The ECO's retry after DRT-1231, which strips the wire of the pin's net and routes again, was
-  not needed in runs 09 and 10 (0 retries). In a trial on run 06's routed database the retry
-  passed the point where the first route had stopped, but it has not been seen to finish clean.
+- Release 1.2 misses the utilization target by 0.10 points (57.10% against 56% within 1 point),
+  and the floorplan check fails on the same figure. Both rows stand in `signoff/pending`.
+- Release 1.2 was built by stage targets and one sign-off run with `--record`; `make signoff` from
+  an empty build folder has not run at this commit. Run 17's timing ECO ran twice, because its
+  script was edited while the first run read it (run record).
+- The fanout check by connectivity misses branch tags that pass through logic and phase or
+  coefficient values more than one stage of logic from their loop state (verification document,
+  section Fanout check). Outside its three kinds of net, 165 select and operand registers drive
+  more than 24 sinks (worst `u_buffer.stage00_bank_swap_reg`, 321), which the specification does
+  not limit.
+- The leak that lets two and three taps converge with the rate loop running costs depth on a
+  channel with true memory: 41 to 43 dB against 53 to 54 dB without it in the model's case C
+  (verification document, section Convergence).
 - The ECO extracts with the via resistances of the technology LEF, while the sign-off command
-  sets its own. In run 10 the ECO's routed figures (setup +15.1 ps at SS) and the sign-off's
-  (+15.1 ps) agree.
+  sets its own. In run 17 the ECO's routed setup (+14.2 ps at SS) and the sign-off's (+14.2 ps)
+  agree.
 - The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
   a few cells.
 - DRC runs on 40 of the die's 198 windows, as the sign-off command draws them.
 - The early timing models keep the late tables' slope against load and the late output slews,
   so they are exact only at the 10 fF load (integration notes, section Read-back of the views).
+- The integration notes give release 1.0's figures (run 10); release 1.2's are in run 17's record.
 - The bench's open points are listed in the verification document, section Known gaps.
 
 ## Layout of the repository
@@ -246,13 +250,12 @@ A check on a placement that failed is not run and counts as failed.
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
-`.ci/run` in a fresh clone at 6c9a3a9, with an empty HOME, took 1950 s (33 minutes) against the
-aim of 20, while the derivative's place and route ran beside it with 7 threads (CI at nice 10).
-`pimc`'s placement took 1693 s of it and its placed checks 257 s, so `pimc`'s own chain sets the
-time; the derivative's flow through global placement took 862 s and its function job 395 s. That
-run ended with 12 passed and 1 failed: the derivative's floorplan check on its global placement,
-which CI no longer runs, for the reason given above. The layout has not been timed on
-an idle machine.
+`.ci/run` in a fresh clone at d846001, with an empty HOME, took 964 s (16 minutes) against the
+aim of 20 and ended with 12 passed and 0 failed, while the derivative's timing ECO ran beside it
+with 7 threads (CI at nice 10). `pimc`'s placement took 830 s of it and its placed checks 134 s,
+so `pimc`'s own chain sets the time; the derivative's flow through global placement took 434 s.
+`signoff run` found no `../shared` beside that clone, so its `lock` check was not applicable
+there. The layout has not been timed on an idle machine.
 
 | command | does |
 |---|---|
