@@ -154,15 +154,27 @@ Makefile and guards the synthesis against it.
 
 ## Derivative pimc_t2
 
-`pimc_t2` is release 1.1's design with two memory taps per term, a macro of its own for radio
-units that need them. Its source is `rtl/` with `eco/bypass.patch` and `derivative/pimc_t2.patch`,
-applied by `make t2-src`; it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. Closed: its RTL
-and outline are frozen after the trial placement of run 15 (72,000 cells, die 187.056 x 116.910 um,
-21,868.7 um2, core 184.356 x 114.210 um), with every placed check passing; its bench, mutants and
-coverage (98.4% of lines, 96.3% of branches) pass at commit 6c9a3a9. Open: run 16 routed it with
-0 overflow and 0 router violations, but the timing ECO stopped with 252 router violations after
-adding 93 hold buffers (hold -6.6 ps at FF before it), so the derivative has no final database,
-GDS, views or sign-off run yet, and `make signoff` has not been run with it.
+`pimc_t2` is `pimc`'s design with memory taps, two per term by default and three accepted, a macro
+of its own for radio units that need them. Its source is `rtl/` with `derivative/pimc_t2.patch`,
+applied by `make t2-src`, and it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. The patch
+holds the rules that memory taps need: the correlator skip, updates normalized by the running
+power over every term and tap, and a leak of the memory taps (specification, section Derivative
+pimc_t2). Without the last two the coefficients walked to the rail at two and three taps, with 4.9
+to 12 dB of cancellation. With them the convergence bench, in CI, gives 51.5 to 55.2 dB at `TAPS`
+2 and 3 in both of its cases (verification document, section Convergence).
+
+Run 18 (`runs/18_t2_second_pass.rst`) laid the changed source out in the outline frozen at run 15
+(die 187.056 x 116.910 um, 21,868.7 um2, core 184.356 x 114.210 um). Its final database has setup
++1.3 ps at SS and hold +5.0 ps at FF, 0 router violations, fanout worst 24 sinks and stage balance
+from 66.7% to 99.9%, and the view read-back, clock report, scan shift and reset run pass.
+`signoff run signoff/pimc_t2.toml --record` passed 27 checks and failed `rtl`, with IR drop at
+2.05% and the derivative's first figures written to `runs/signoff.csv`. Three misses stand in
+`signoff/pending`: utilization at 57.51%, because the changed source has 73,913 cells against the
+72,000 from which the outline was derived, the floorplan check's utilization rule, and the `rtl`
+check, which finds 230 registers of the product of term 0 and tap 1 differing from the RTL while
+`equiv`, `gatesim` and the bench pass. Its cause is not found, and the derivative is not signed off.
+
+![routed pimc_t2, wires coloured by metal](runs/18_t2_routed.png)
 
 ## Open points
 
