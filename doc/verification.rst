@@ -524,7 +524,10 @@ unparsed line.
 Release 1.1
 ===========
 
-Release 1.1 adds ``BYPASS`` (specification, section Output bypass). Its changes to the RTL, the
+Release 1.1 adds ``BYPASS`` (specification, section Output bypass). From release 1.2 its changes
+are part of ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``, and the bench runs below are among
+``pimc``'s own runs. The commands of this section are those of commit 8035236, at which release
+1.1 was built. There its changes to the RTL, the
 model, the bench and the cases are the patch ``eco/bypass.patch``, which ``make eco-src`` applies to
 a copy of ``design.json``, ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` in ``build/eco/src``.
 It also writes ``build/eco/design.json``, the copy's design file with paths from the project root,
