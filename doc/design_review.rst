@@ -11,7 +11,7 @@ F4 from a review of release 1.0's hand-off views and integration notes, and D1 t
 reading of the plan for the derivative ``pimc_t2`` with two memory taps per term. D6 and D7 come
 from a model run of the update at two and three taps and from a reading of the fanout check
 against release 1.0's netlist, D8 from bench runs of the derivative on further tone sets, and D9
-from the ``rtl`` check of ``pimc_t2``'s run 18. Each row
+from the ``rtl`` check of ``pimc_t2``. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -176,8 +176,10 @@ D8      high      On tones other than those of cases A and B the    The correlat
                   sample of the read position, which the residual   scaled to the coefficients' magnitude, so that   before the change; model self-check
                   correlation cannot see once the taps absorb it,   the loop moves the read position until the       ``test_filter_centre``; planted faults
                   and cancelled 27 to 29 dB.                        filter's centre is tap 0.
-D9      medium    Synthesis named the derivative's two-             The registers of each product stand in a block   ``rtl`` check of ``pimc_t2``, not yet
-                  dimensional register arrays of four products by   of their own. The ``rtl`` check no longer fails  passing (``signoff/pending``)
-                  pairs of products, and the ``rtl`` check failed   on product 1 but on other registers, so the
-                  on product 1's registers.                         cause is open.
+D9      medium    Synthesis names the bits of an unpacked register  Each product's registers are packed vectors      ``rtl`` check of ``pimc_t2`` on the
+                  array of two words as one vector under the first  with a stage prefix (``stage15_high``,           synthesized netlists of both sources:
+                  word's name, unlike the RTL reader, and the       ``stage15_low``, ``stage16_part``) in a block    271 registers differ before, none after;
+                  ``rtl`` check of ``pimc_t2`` failed on the        of their own, so that the netlist names every    ``rtl`` and stage balance in ``make
+                  filter's product registers and the resampler's    bit as the RTL does.                             signoff``
+                  phase copies.
 ======  ========  ================================================  ===============================================  ==========================================

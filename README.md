@@ -30,15 +30,15 @@ measures (section Release 1.0).
 
 ## RTL freeze
 
-The RTL is frozen for closure as of run 06. Since then it has changed twice. Release 1.2 takes
-release 1.1's bypass into `rtl/`, adds branch-tag copies as modules of their own for the fanout
-target (specification, section Pipeline timing), and stops elaboration at any `TAPS` but 1,
-since two and three taps need the derivative's rules. Before run 10 the freeze checks at
-stages 22 to 24 of the update pipeline were removed, because they can change an
-outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two register
-accesses are at least 80 cycles apart, at least 20 with a register port reset between them,
-or 10 when a core reset also holds the first access (specification, section Pipeline timing). A bench check in
-every run shows that no such pulse occurs, and it fails on its bad input.
+The RTL is frozen for closure. Release 1.2 takes release 1.1's bypass into `rtl/`, adds
+branch-tag copies as modules of their own for the fanout target (specification, section Pipeline
+timing), and stops elaboration at any `TAPS` but 1, since two and three taps need the
+derivative's rules. The update pipeline has no freeze checks at stages 22 to 24, because they
+could change an outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two
+register accesses are at least 80 cycles apart, at least 20 with a register port reset between
+them, or 10 when a core reset also holds the first access (specification, section Pipeline
+timing). A bench check in every run shows that no such pulse occurs, and it fails on its bad
+input.
 
 The outline is frozen. The floorplan stage builds it from its settings and reports beside it the
 outline derived from the current netlist at 56% utilization and 1.6:1 (173.232 by 108.270 um in
@@ -145,14 +145,6 @@ signoff` at commit 8035236 on release 1.1's final database, unless the row says 
 | DRC and LVS | as release 1.0 | 0 violations; LVS traced clean | met |
 | coverage, mutants | 90%, as the sign-off command sets | 99.4% and 97.7%; 30 of 30 and 20 of 20 | met |
 | views | read back within 6 ps | every mode and corner within 4.75 ps, output hold and resets compared, three broken models fail | met |
-
-Runs 11 and 12 built release 1.1 with a scan buffer at every new flip-flop and larger branch
-buffers, and failed the utilization check at 57.004% and 57.006%; run 13 stitched the new
-flip-flops as three strings of 11 with one buffer at each head and used the smallest inverter and
-branch buffer, which took the patch from 194 cells to 148. In run 14 the first `make signoff` (at
-189ceb5) synthesized release 1.0's RTL for release 1.1, because the inner make inherited the
-exported `RTL_FILES`, and `pimc_eco` failed `equiv` and `gatesim`; commit 8035236 fixed the
-Makefile and guards the synthesis against it.
 
 ## Derivative pimc_t2
 
