@@ -176,9 +176,13 @@ derivative is not signed off.
   and the floorplan check fails on the same figure. Both rows stand in `signoff/pending`. The
   timing-driven placer's buffers (3.4 points), the clock tree and hold repair come on top of the
   synthesized area from which the outline was derived; run 19's five trials did not lower it.
-- `pimc_t2` misses utilization (57.70%), its `rtl` check, fanout and stage balance (section
-  Derivative pimc_t2). The fanout and stage-balance misses have known mends (a second copy of the
-  centre's select, stage prefixes in the product blocks) that need a new layout of the derivative.
+  Run 21 removed 2,524 of the placer's buffers on the routed database and reached 55.99%, but
+  its estimate had no wire resistance and setup ended at -11.6 ps, so its step stays outside the
+  flow as `eco/area_recover.patch` (`runs/21_area_recovery.rst`).
+- `pimc_t2` as laid out in run 20 misses utilization (57.70%), its `rtl` check, fanout and stage
+  balance (section Derivative pimc_t2). The source at 0624677 holds the mends of the last three
+  (three copies of the centre's select, packed product registers with stage prefixes), and the
+  `rtl` check passes on its synthesized netlist, but no layout of it is signed off.
 - Run 20's `make final-checks` stopped at the utilization failure; the other checks ran by name
   afterwards. The Makefile now runs all of them when one fails, which no run has used yet.
 - The fanout check by connectivity misses branch tags that pass through logic and phase or
@@ -206,7 +210,7 @@ derivative is not signed off.
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macro and the clock-gate cell |
-| `eco/` | release 1.1's patch of the RTL, model, bench and cases, kept out of the build (section Release 1.1) |
+| `eco/` | release 1.1's patch of the RTL, model, bench and cases (section Release 1.1) and run 21's area recovery, kept out of the build |
 | `derivative/` | the derivative's patch of the RTL, model, bench and cases |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking top-level testbench, coverage script, gate-level scan shift and reset benches |
