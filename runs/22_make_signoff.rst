@@ -61,3 +61,7 @@ route (run 20: 56.03%, 56.18% and 57.68%), with setup -9.9 ps at global route.
 Not done in this run: a routed and signed-off ``pimc_t2`` from this source, so its ``rtl``,
 fanout and stage-balance mends have not been judged on a layout. The two lanes together need
 about 45 GB in their detailed routes, which leaves no room for a third job on this machine.
+
+``pimc``'s layout is that of run 17.
+
+.. image:: 17_routed.png
