@@ -58,9 +58,25 @@ Its source synthesizes to 71,790 cells. A stage run of the same source at 7 thre
 record reached 55.71% at global placement, 55.81% at detailed placement and 57.17% at global
 route (run 20: 56.03%, 56.18% and 57.68%), with setup -9.9 ps at global route.
 
-Not done in this run: a routed and signed-off ``pimc_t2`` from this source, so its ``rtl``,
-fanout and stage-balance mends have not been judged on a layout. The two lanes together need
-about 45 GB in their detailed routes, which leaves no room for a third job on this machine.
+The derivative's lane was then resumed by hand in the same clone at 14 threads, from the ECO on
+(``make BUILD_DIR=build/pimc_t2 THREADS=14 gds views``, then ``signoff run signoff/pimc_t2.toml
+-j 14 --record`` and ``make final-checks``), with nothing else on the machine::
+
+    191 buffers added, 0 cells resized, all nets routed again, 0 retries
+    router violations 0
+    slow: setup wns 10.1 ps, tns 0.0 ps; hold wns 10.2 ps, tns 0.0 ps
+    fast: setup wns 229.3 ps, tns 0.0 ps; hold wns 6.2 ps, tns 0.0 ps
+    FAIL: utilization 57.24% (target 56.0% within 1.0 points; cells, taps and macros 12051.3 um2 over core 21055.3 um2; decap 3899.0 um2 apart)
+    PASS: Vt mix of 84298 cells: LVT 78256, RVT 1782, SLVT 4260 (5.1%, at most 32%)
+    FAIL: floorplan 187.056 x 116.910 um, utilization 57.24%, 1 failures
+    PASS: fanout of 875 branch-tag, phase and coefficient registers ...: worst 24 sinks (u_buffer.stage00_branch_sel[0]_reg)
+    PASS: stage balance of 20 stages, each between 55% and 100% of 1000 ps: 0 out of range
+
+The three copies of the centre's select and the stage prefixes of the product registers mend the
+fanout and stage-balance misses of run 20, and utilization fell from 57.70% to 57.24%, still
+outside the target. The ECO ran at 14 threads where ``make signoff`` runs it at 7. The two lanes
+together need about 45 GB in their detailed routes, which leaves no room for a third job on this
+machine.
 
 ``pimc``'s layout is that of run 17.
 

@@ -37,6 +37,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 20t2   e394c57  make signoff  12.9       0.0         7.5   0         0    85,246      57.70%        ``20_make_signoff.rst``
 21     d4abcd4  ECO, routed   -11.6      -29.4       5.5   --        0    68,837      55.99%        ``21_area_recovery.rst``
 22     d4abcd4  make signoff  14.2       0.0         5.8   0         0    71,599      57.10%        ``22_make_signoff.rst``
+22t2   d4abcd4  make signoff  10.1       0.0         6.2   0         0    84,298      57.24%        ``22_make_signoff.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.

@@ -179,10 +179,11 @@ derivative is not signed off.
   Run 21 removed 2,524 of the placer's buffers on the routed database and reached 55.99%, but
   its estimate had no wire resistance and setup ended at -11.6 ps, so its step stays outside the
   flow as `eco/area_recover.patch` (`runs/21_area_recovery.rst`).
-- `pimc_t2` as laid out in run 20 misses utilization (57.70%), its `rtl` check, fanout and stage
-  balance (section Derivative pimc_t2). The source at 0624677 holds the mends of the last three
-  (three copies of the centre's select, packed product registers with stage prefixes), and the
-  `rtl` check passes on its synthesized netlist, but no layout of it is signed off.
+- `pimc_t2` from the source at 0624677 was laid out in run 22, whose `make signoff` failed on two
+  out-of-memory kills and was resumed by hand (`runs/22_make_signoff.rst`). On that layout setup
+  is +10.1 ps at SS, hold +6.2 ps at FF, fanout (worst 24) and stage balance pass, and utilization
+  misses at 57.24%. The `rtl` check passes on the synthesized netlist of this source. No single
+  `make signoff` has built the derivative from this source.
 - Run 20's `make final-checks` stopped at the utilization failure; the other checks ran by name
   afterwards. The Makefile now runs all of them when one fails, which no run has used yet.
 - The fanout check by connectivity misses branch tags that pass through logic and phase or
