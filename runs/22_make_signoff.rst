@@ -81,3 +81,18 @@ machine.
 ``pimc``'s layout is that of run 17.
 
 .. image:: 17_routed.png
+
+The resumed sign-off of ``pimc_t2`` (``--record``, so ``record`` is not applicable)::
+
+    PASS  equiv, gatesim, lvs, drc, slack, corners, clocks, power, ir, mutants, coverage and 16 more
+    FAIL  rtl          7 of 8 items passed, 741 s
+          fail pending/registers: nothing fails under the pending row pimc_t2:rtl:registers: remove the row
+          note: not a full proof: 698 of 20509 compare points rest on 20000 random cycles
+    SIGNOFF FAIL pimc_t2 (not signed off): 27 passed; failed: rtl
+    figures: synth_cells=71786 cell_area_um2=10848 power_mw=61.419 setup_slack_ns=0.010134 hold_slack_ns=0.000314
+
+The ``rtl`` check's registers now match the RTL on the layout. The check fails only because the
+clone's ``signoff/pending`` still held the row for run 20's failure, which has since been removed.
+No sign-off has been run with the row removed, so the derivative is not signed off. The
+sign-off's worst hold is +0.3 ps, against the flow's +6.2 ps at FF. That gap was not examined.
+``runs/signoff.csv`` holds this run's figures for ``pimc_t2``.

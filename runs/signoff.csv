@@ -31,16 +31,16 @@ pimc_eco,timed_endpoints,22062
 pimc_eco,wire_length_um,243712
 pimc_t2,bench_cycles,9337
 pimc_t2,bench_samples_per_cycle,1
-pimc_t2,cell_area_um2,10946.1
+pimc_t2,cell_area_um2,10848.2
 pimc_t2,core_area_um2,21055.3
 pimc_t2,die_area_um2,21868.7
 pimc_t2,excepted_endpoints,1080
 pimc_t2,exceptions,10
-pimc_t2,hold_slack_ns,0.007474
+pimc_t2,hold_slack_ns,0.000314
 pimc_t2,max_delays_ns,1
 pimc_t2,period_ns,1
-pimc_t2,power_mw,61.9888
-pimc_t2,setup_slack_ns,0.012914
-pimc_t2,synth_cells,71922
-pimc_t2,timed_endpoints,26458
-pimc_t2,wire_length_um,295326
+pimc_t2,power_mw,61.4193
+pimc_t2,setup_slack_ns,0.010134
+pimc_t2,synth_cells,71786
+pimc_t2,timed_endpoints,26466
+pimc_t2,wire_length_um,279490

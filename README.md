@@ -182,8 +182,9 @@ derivative is not signed off.
 - `pimc_t2` from the source at 0624677 was laid out in run 22, whose `make signoff` failed on two
   out-of-memory kills and was resumed by hand (`runs/22_make_signoff.rst`). On that layout setup
   is +10.1 ps at SS, hold +6.2 ps at FF, fanout (worst 24) and stage balance pass, and utilization
-  misses at 57.24%. The `rtl` check passes on the synthesized netlist of this source. No single
-  `make signoff` has built the derivative from this source.
+  misses at 57.24%. Its sign-off gave 27 passed and failed only on the stale pending row of the
+  `rtl` check, whose registers now match, and that row is removed. No sign-off has run since, and
+  no single `make signoff` has built the derivative from this source.
 - Run 20's `make final-checks` stopped at the utilization failure; the other checks ran by name
   afterwards. The Makefile now runs all of them when one fails, which no run has used yet.
 - The fanout check by connectivity misses branch tags that pass through logic and phase or
