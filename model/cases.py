@@ -222,8 +222,10 @@ class FullScale:
 RAILS = {1: pack((32767, 32767)), -1: pack((-32768, -32768))}
 
 
-# receive sample j of a branch reads transmit sample base + j at zero phase, and on a change of
-# sign it sits on the rail that drives the correlation in the direction of push
+# receive sample j of a branch reads transmit sample base + j at zero phase, and where the signs
+# of the transmit samples on either side of it differ it sits on the rail that drives the
+# correlation in the direction of push. The sign changes only between pairs of samples, so that
+# with change at 1 the samples on either side of each one differ.
 class Rails:
     def __init__(self, seed, lead, push):
         self.rng = random.Random(seed)
@@ -237,7 +239,7 @@ class Rails:
 
     def sign(self, index):
         while len(self.signs) <= index:
-            flip = self.rng.random() < self.change
+            flip = len(self.signs) % 2 == 0 and self.rng.random() < self.change
             self.signs.append(-self.signs[-1] if flip else self.signs[-1])
         return self.signs[index]
 
@@ -255,8 +257,8 @@ class Rails:
             self.base = self.tx_count - self.lead
         n = self.base + self.rx_count
         self.rx_count += 1
-        if self.sign(n) != self.sign(n - 1):
-            return RAILS[self.sign(n) * self.push]
+        if self.sign(n + 1) != self.sign(n - 1):
+            return RAILS[self.sign(n + 1) * self.push]
         return pack((self.rng.randint(-32768, 32767), self.rng.randint(-32768, 32767)))
 
 
@@ -846,11 +848,13 @@ def freeze():
     for shift in (0, -1):
         coefficient_read_at_commit(case, branches, rng, shift)
 
-    case.comment('COEF_FREEZE cleared in flight at R+14 and R+15 of a lone sample')
+    case.comment('COEF_FREEZE cleared in flight at R+14 and R+15 of a lone sample, STEP 0')
+    case.write(ADDR_STEP, 0)
     for stage in (14, 15):
-        # the lone update must go to term 0, because that of term 1 rounds to zero at this level
+        # the lone update must go to term 0, because that of term 1 rounds to zero at this level,
+        # and its transmit sample must be large enough for a basis value that is not zero
         b = stage % 2
-        while case.model.counter[b] // case.model.taps != 0:
+        while case.model.counter[b] // case.model.taps != 0 or not lone_basis(case, branches, b):
             tx, rx = pair(branches, b)
             case.clock(tx=tx, rx=rx)
             case.quiet(30)
@@ -858,6 +862,7 @@ def freeze():
         access_at_lone_sample(case, [pair(branches, b)], (ADDR_CONTROL, 0), stage, 14,
                               lambda model, b=b: model.coef[b])
         branch_coefficients(case, b)
+    case.write(ADDR_STEP, 4)
     case.comment('RATE_FREEZE set in flight at R+23 and R+24 of a lone correlated sample')
     for stage in (23, 24):
         b = stage % 2
@@ -867,11 +872,14 @@ def freeze():
         case.read(ADDR_INTEG[b])
         case.write(ADDR_CONTROL, 0)
         full_rate(case, branches, rng, 40)
-    case.comment('RATE_FREEZE cleared in flight at R+20 and R+21 of the first of two samples of a branch')
+    case.comment('RATE_FREEZE cleared in flight at R+20 and R+21 of the first of three samples of a branch')
     for stage in (20, 21):
         b = stage % 2
         case.write(ADDR_CONTROL, 2)
-        inputs = [pair(branches, b)] + [(None, None)] * 29 + [pair(branches, b)]
+        inputs = []
+        for _ in range(3):
+            inputs += [pair(branches, b)] + [(None, None)] * 29
+        inputs = inputs[:-29]
         access_at_lone_sample(case, inputs, (ADDR_CONTROL, 0), stage, 20,
                               lambda model, b=b: (model.integ[b], model.corr[b]))
         case.read(ADDR_CORR[b])
@@ -1086,6 +1094,22 @@ def setting_at_lone_sample(case, branches, b, stage, write, observe):
     assert taken != missed, '%04x written at R+%d: taken and missed look alike' % (write[0], stage)
     assert observe(settled(case.model)) == (taken if stage <= SETTING_EDGE else missed), (
         '%04x written at R+%d: outcome of neither edge' % (write[0], stage))
+
+
+# whether the next sample of branch b, sent alone, has a basis value other than zero
+def lone_basis(case, branches, b):
+    model = copy.deepcopy(case.model)
+    sources = copy.deepcopy(branches)
+    tx, rx = pair(sources, b)
+    model.step(1, tx, rx, 0)
+    sample = model.flight[model.edge - 1]
+    while model.edge - 1 < sample_edge(sample, model) + Pimc.AT_READ:
+        model.step(1)
+    return any(value != (0, 0) for value in sample.basis)
+
+
+def sample_edge(sample, model):
+    return next(edge for edge, held in model.flight.items() if held is sample)
 
 
 def access_at_lone_sample(case, inputs, write, stage, last, observe):

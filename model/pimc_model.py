@@ -144,7 +144,10 @@ class Pimc:
         self.pwr = [[0] * TERMS for _ in range(2)]
 
         self.previous_estimate = [(0, 0), (0, 0)]
+        self.earlier_estimate = [(0, 0), (0, 0)]
+        self.previous_residual = [(0, 0), (0, 0)]
         self.previous_valid = [False, False]
+        self.previous_taken = [False, False]
         self.restart = [True, True]
         self.integ = [0, 0]
         self.corr = [0, 0]
@@ -207,6 +210,7 @@ class Pimc:
                 if sample:
                     sample.correlation = None
             self.restart = [True, True]
+            self.previous_taken = [False, False]
 
         # STEP, PFLOOR, KP and KI are taken as they stand after edge R+22
         sample = self.flight.get(edge - self.AT_SHIFT)
@@ -370,7 +374,9 @@ class Pimc:
         e = sample.residual
         eb_re = e[0] * bs[0] + e[1] * bs[1]
         eb_im = e[1] * bs[0] - e[0] * bs[1]
-        sample.product = (t, k, eb_re, eb_im, max(self.pwr[b][t], power(bs)))
+        # normalized by the running power of every value that the filter multiplies, since the
+        # two terms of a narrow-band signal are nearly proportional
+        sample.product = (t, k, eb_re, eb_im, max(self.taps * sum(self.pwr[b]), power(bs)))
 
     def scale(self, sample):
         if sample.product is None:
@@ -398,16 +404,22 @@ class Pimc:
             return
         b = sample.branch
         y = sample.estimate
-        previous = self.previous_estimate[b]
-        skip = not sample.window_valid or not self.previous_valid[b] or self.restart[b]
+        earlier = self.earlier_estimate[b]
+        e = self.previous_residual[b]
+        taken = sample.window_valid and self.previous_valid[b] and not self.restart[b]
+        correlated = taken and self.previous_taken[b]
+        self.earlier_estimate[b] = self.previous_estimate[b]
         self.previous_estimate[b] = y
+        self.previous_residual[b] = sample.residual
         self.previous_valid[b] = sample.window_valid
+        self.previous_taken[b] = taken
         self.restart[b] = False
-        if skip:
+        if not correlated:
             self.events['correlator_skip'] += 1
             return
-        e = sample.residual
-        sample.correlation = e[0] * (y[0] - previous[0]) + e[1] * (y[1] - previous[1])
+        # the residual of the branch's previous sample against the difference of the estimates
+        # on either side of it
+        sample.correlation = e[0] * (y[0] - earlier[0]) + e[1] * (y[1] - earlier[1])
 
     def loop(self, sample):
         if sample.correlation is None:

@@ -277,9 +277,10 @@ def test_settings_at_one_edge():
             assert one_update(stage, write).coef[0] == taken, (address, data, stage)
         assert one_update(23, write).coef[0] == free, (address, data)
 
-    # the first sample re-centres, so the third is the first that the correlator takes
+    # the first sample re-centres and the second and third fill the correlator, so the fourth is
+    # the first that it takes
     def loop(stage=None, access=None):
-        model = one_update(stage, access, samples=3, coefficient=0x200000)
+        model = one_update(stage, access, samples=4, coefficient=0x200000)
         return model.integ[0], model.corr[0]
 
     free = loop()

@@ -239,7 +239,7 @@ module pimc_nlms
     end
   end
 
-  // stage 21: issue with the residual and p[t] after edge R+20
+  // stage 21: issue with the residual and both terms' p after edge R+20
   logic               stage21_valid;
   logic               stage22_valid;
   logic               stage23_valid;
@@ -263,7 +263,22 @@ module pimc_nlms
 
   logic signed [15:0] stage21_residual [2];
   logic signed [11:0] stage21_basis [2];
-  logic [23:0]        stage21_power;
+  logic [23:0]        stage21_power [2];
+  logic [23:0]        power_issued [2];
+
+  // both terms' running powers of the branch, each byte's select in a module of its own
+  for (genvar t = 0; t < 2; t++) begin : g_power_issue
+    for (genvar group = 0; group < 3; group++) begin : g_byte
+      pimc_branch_select #(
+        .WIDTH(8)
+      ) u_select (
+        .branch(stage20_branch_sel[3 * t + group]),
+        .value0(running_power[0][t][8 * group +: 8]),
+        .value1(running_power[1][t][8 * group +: 8]),
+        .selected(power_issued[t][8 * group +: 8])
+      );
+    end
+  end
   logic               stage21_branch;
   logic               stage21_term;
   logic [1:0]         stage21_tap;
@@ -273,18 +288,16 @@ module pimc_nlms
     stage21_residual[1] <= stage20_residual[31:16];
     stage21_basis[0] <= stage20_update_basis[11:0];
     stage21_basis[1] <= stage20_update_basis[23:12];
-    for (int group = 0; group < 6; group++) begin
-      stage21_power[4 * group +: 4] <= running_power[stage20_branch_sel[group]][stage20_update_term][4 * group +: 4];
-    end
+    stage21_power <= power_issued;
     stage21_branch <= stage20_branch;
     stage21_term <= stage20_update_term;
     stage21_tap <= stage20_update_tap;
   end
 
-  // stage 22: e * conj(bs) products and q = |bs|^2
+  // stage 22: e * conj(bs) products, q = |bs|^2 and the power over terms and taps
   logic signed [27:0] stage22_product [4];
   logic [23:0]        stage22_inst_power;
-  logic [23:0]        stage22_power;
+  logic [26:0]        stage22_power;
   logic               stage22_branch;
   logic               stage22_term;
   logic [1:0]         stage22_tap;
@@ -295,17 +308,17 @@ module pimc_nlms
     stage22_product[2] <= 28'(stage21_residual[1]) * 28'(stage21_basis[0]);
     stage22_product[3] <= 28'(stage21_residual[0]) * 28'(stage21_basis[1]);
     stage22_inst_power <= 24'(stage21_basis[0] * stage21_basis[0]) + 24'(stage21_basis[1] * stage21_basis[1]);
-    stage22_power <= stage21_power;
+    stage22_power <= 27'(TAPS) * (27'(stage21_power[0]) + 27'(stage21_power[1]));
     stage22_branch <= stage21_branch;
     stage22_term <= stage21_term;
     stage22_tap <= stage21_tap;
   end
 
-  // stage 23: EB and the step shift, lead1(max(p, q, 2^PFLOOR)) = max(lead1(p), lead1(q), PFLOOR)
-  function automatic logic [4:0] leading_one(input logic [23:0] value);
+  // stage 23: EB and the step shift, lead1(max(P, q, 2^PFLOOR)) = max(lead1(P), lead1(q), PFLOOR)
+  function automatic logic [4:0] leading_one(input logic [26:0] value);
     logic [4:0] position;
     position = 5'd0;
-    for (int i = 1; i < 24; i++) begin
+    for (int i = 1; i < 27; i++) begin
       if (value[i]) begin
         position = 5'(i);
       end
@@ -325,7 +338,7 @@ module pimc_nlms
 
   assign power_floor = stage22_term ? pfloor1 : pfloor0;
   assign power_lead = leading_one(stage22_power);
-  assign inst_power_lead = leading_one(stage22_inst_power);
+  assign inst_power_lead = leading_one(27'(stage22_inst_power));
 
   always_comb begin
     largest_lead = power_floor;

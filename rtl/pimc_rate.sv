@@ -104,18 +104,28 @@ module pimc_rate (
   );
 
   // stage 21, correlator sample
-  // the difference is formed against both branches' previous estimates, so that the branch
-  // select falls on copied registers in stage 23 rather than on the filter's output register
+  // the sample's estimate less that of two samples back is correlated with the residual of the
+  // sample between them. The difference is formed against both branches' earlier estimates, so
+  // that the branch select falls on copied registers in stage 22 rather than on the filter's
+  // output register.
   logic               stage21_valid;
   logic               stage22_valid;
   logic               stage23_valid;
+  logic               stage21_sample;
   logic               previous_valid [2];
+  logic               previous_taken [2];
+  logic               sample_taken;
+  logic               stage21_residual_branch;
   logic [31:0]        previous_estimate [2];
+  logic [31:0]        earlier_estimate [2];
+  logic [31:0]        previous_residual [2];
   logic [31:0]        stage21_residual;
   logic signed [16:0] stage21_difference_i [2];
   logic signed [16:0] stage21_difference_q [2];
   (* keep *)
   logic [DIFFERENCE_COPIES-1:0] stage21_branch_sel;
+
+  assign sample_taken = res_window_valid && previous_valid[res_branch];
 
   // valid bits run on the free clock and are cleared while frozen
   always_ff @(posedge clk) begin
@@ -124,9 +134,17 @@ module pimc_rate (
       stage22_valid <= 1'b0;
       stage23_valid <= 1'b0;
     end else begin
-      stage21_valid <= res_valid && res_window_valid && previous_valid[res_branch];
+      stage21_valid <= res_valid && sample_taken && previous_taken[res_branch];
       stage22_valid <= stage21_valid;
       stage23_valid <= stage22_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage21_sample <= 1'b0;
+    end else begin
+      stage21_sample <= res_valid;
     end
   end
 
@@ -138,26 +156,42 @@ module pimc_rate (
     always_ff @(posedge clk) begin
       if (rst || rate_freeze) begin
         previous_valid[b] <= 1'b0;
+        previous_taken[b] <= 1'b0;
       end else if (sample_here) begin
         previous_valid[b] <= res_window_valid;
+        previous_taken[b] <= sample_taken;
       end
     end
 
     always_ff @(posedge rate_clk) begin
       if (sample_here) begin
         previous_estimate[b] <= estimate;
+        earlier_estimate[b] <= previous_estimate[b];
       end
     end
 
     always_ff @(posedge rate_clk) begin
-      stage21_difference_i[b] <= 17'($signed(estimate[15:0])) - 17'($signed(previous_estimate[b][15:0]));
-      stage21_difference_q[b] <= 17'($signed(estimate[31:16])) - 17'($signed(previous_estimate[b][31:16]));
+      stage21_difference_i[b] <= 17'($signed(estimate[15:0])) - 17'($signed(earlier_estimate[b][15:0]));
+      stage21_difference_q[b] <= 17'($signed(estimate[31:16])) - 17'($signed(earlier_estimate[b][31:16]));
+    end
+
+    // written one edge after the sample, so that stage 22 still reads the residual before it
+    always_ff @(posedge rate_clk) begin
+      if (stage21_sample && stage21_residual_branch == 1'(b)) begin
+        previous_residual[b] <= stage21_residual;
+      end
     end
   end
 
   always_ff @(posedge rate_clk) begin
     stage21_residual <= residual;
   end
+
+  pimc_branch_copy u_residual_branch (
+    .clk(rate_clk),
+    .branch(res_branch_sel[1]),
+    .copy(stage21_residual_branch)
+  );
 
   for (genvar c = 0; c < DIFFERENCE_COPIES; c++) begin : g_stage21_branch_sel
     (* keep *)
@@ -177,6 +211,7 @@ module pimc_rate (
 
   logic [33:0] difference_pair [2];
   logic [33:0] difference_selected;
+  logic [31:0] residual_selected;
 
   assign difference_pair[0] = {stage21_difference_q[0], stage21_difference_i[0]};
   assign difference_pair[1] = {stage21_difference_q[1], stage21_difference_i[1]};
@@ -185,13 +220,17 @@ module pimc_rate (
     assign difference_selected[i] = stage21_branch_sel[i / DIFFERENCE_GROUP] ? difference_pair[1][i] : difference_pair[0][i];
   end
 
+  for (genvar i = 0; i < 32; i++) begin : g_residual_select
+    assign residual_selected[i] = stage21_branch_sel[(i + 1) / DIFFERENCE_GROUP] ? previous_residual[1][i] : previous_residual[0][i];
+  end
+
   assign {difference_q, difference_i} = difference_selected;
 
   always_ff @(posedge rate_clk) begin
-    stage22_low_i <= difference_i * $signed({1'b0, stage21_residual[7:0]});
-    stage22_high_i <= difference_i * $signed(stage21_residual[15:8]);
-    stage22_low_q <= difference_q * $signed({1'b0, stage21_residual[23:16]});
-    stage22_high_q <= difference_q * $signed(stage21_residual[31:24]);
+    stage22_low_i <= difference_i * $signed({1'b0, residual_selected[7:0]});
+    stage22_high_i <= difference_i * $signed(residual_selected[15:8]);
+    stage22_low_q <= difference_q * $signed({1'b0, residual_selected[23:16]});
+    stage22_high_q <= difference_q * $signed(residual_selected[31:24]);
     stage22_branch <= stage21_branch_sel[DIFFERENCE_COPIES-1];
   end
 
