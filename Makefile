@@ -250,7 +250,7 @@ $(CASES_BUILD)/fanout_%.tsv: $(CASES_BUILD)/fanout_%.v scripts/select_registers.
 # detailed placement and for pimc_t2 through global placement. .ci/run lays the same targets out
 # on the cores and fails on any that it leaves out.
 TEST_TARGETS := test-model test-model-t2 test-function test-coverage test-function-t2 \
-  test-coverage-t2 test-converge-t2 test-place test-flow test-flow-t2 test-flow-t2-early
+  test-coverage-t2 test-converge test-converge-t2 test-place test-flow test-flow-t2 test-flow-t2-early
 .PHONY: test test-model test-model-t2 test-function test-coverage test-place test-flow
 test: $(TEST_TARGETS)
 
@@ -277,10 +277,15 @@ test-function-t2: $(T2_DESIGN)
 test-coverage-t2: $(T2_DESIGN)
 	COVERAGE_DESIGN=$(T2_DESIGN) COVERAGE_BUILD=build/coverage_t2 tb/coverage.sh
 
-# convergence of the derivative's source at two and three taps, with the rate loop running and frozen
-.PHONY: test-converge-t2
+# convergence of pimc at one tap and of the derivative's source at two and three taps, on the
+# cases of tests/cases/converge.cases and the generated held-out table
+.PHONY: test-converge test-converge-t2
+test-converge:
+	python3 -B tb/converge_cases.py --check
+	CONVERGE_BUILD=build/converge bash tb/converge.sh . 1
+
 test-converge-t2: $(T2_DESIGN)
-	CONVERGE_BUILD=build/converge bash $(T2_SRC)/tb/converge.sh $(T2_SRC)
+	CONVERGE_BUILD=build/converge bash $(T2_SRC)/tb/converge.sh $(T2_SRC) 2 3
 
 # the flow through detailed placement, as CI runs it; the checks on that
 # database run side by side, two threads each

@@ -236,8 +236,8 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), and the
-flow through detailed placement. On the placed database seven jobs of two threads then run side
+lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), the
+convergence bench at `TAPS` 1, and the flow through detailed placement. On the placed database seven jobs of two threads then run side
 by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
@@ -261,7 +261,7 @@ A check on a placement that failed is not run and counts as failed.
 | 8 | `test-place` (8), `pimc` through detailed placement |
 | 7 | `test-flow-t2` (7), `pimc_t2` through global placement, then the two lanes below |
 | 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3) |
-| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-converge-t2`, `test-model-t2`, `test-model` |
+| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-converge`, `test-converge-t2`, `test-model-t2`, `test-model` |
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
@@ -283,7 +283,8 @@ there. The layout has not been timed on an idle machine.
 | `make signoff` | two lanes within the 15 cores. The first builds every stage of `pimc` to GDS and views at `THREADS` (8), and runs `signoff run signoff/pimc.toml` and the own scripts on its database (final-database checks, view read-back, clock report, scan shift, reset run, bad-input cases). The second runs `make t2-src`, builds `pimc_t2` from synthesis to GDS and views at `T2_THREADS` (7), and runs `signoff run signoff/pimc_t2.toml -j 7` and the same own scripts on its database except the cases. Every result goes into `build/pimc/reports/signoff_summary.txt`, those of `pimc_t2` under names ending in `_t2`. `SIGNOFF_ARGS=--record` records both runs' figures in `runs/signoff.csv` |
 | `make t2-src` | applies `derivative/pimc_t2.patch` to a copy in `build/t2/src`, regenerates its cases at two taps and writes its design file |
 | `make BUILD_DIR=build/pimc_t2 THREADS=7 gds views` | the derivative `pimc_t2` from synthesis to GDS and views, once `make t2-src` has run. The stage targets, `checks`, `final-checks`, `view-readback`, `clock-report`, `scan-shift`, `reset-x` and `image` take the same `BUILD_DIR` and use the flow folder `build/t2/flow`, in which each settings file is followed by `flow/settings/pimc_t2.tcl` |
-| `make test-converge-t2` | the derivative's convergence bench, three cases each at `TAPS` 2 and 3 |
+| `make test-converge` | the convergence bench on `pimc` at `TAPS` 1, every case of `tests/cases/converge.cases` and the generated `tests/cases/converge_held_out.cases`, at most six runs at a time |
+| `make test-converge-t2` | the same bench and cases on the derivative's copy at `TAPS` 2 and 3 |
 | `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
