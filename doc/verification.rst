@@ -1174,26 +1174,75 @@ run             wrong copy                      difference from the model
 Convergence
 -----------
 
-``tb/pimc_converge_tb.sv`` in the copy runs the derivative's top on stimuli built from the
-specification, and ``tb/converge.sh`` builds it at ``TAPS`` 2 and at 3 (``-GTAPS``) and runs every
-case of both builds side by side. Every case starts from both resets with ``RATE_GAIN`` 0x00000C03
-(``KP`` 3, ``KI`` 12) and ``STEP`` 4, and every other register at its reset value. In every cycle
-``c`` the bench sends a transmit sample of branch ``c mod 2``, the sum of three tones of amplitudes
-0.35, 0.25 and 0.20 with phases of their own per branch. From cycle 701 on it sends receive samples
-in the same branch order, one whenever the branch's pacing accumulator, which adds ``1 / (1 + e)``
-in each of its cycles, reaches 1. The receive sample is ``h3 v|v|^2 + h5 v|v|^4`` of the transmit
-signal ``v`` at the receive time, with ``h3 = 0.12 + 0.09j`` and ``h5 = -0.05 + 0.04j``, rounded to
-Q1.15. Every case but ``case_b`` has a fractional offset of 0.37 samples and the rate loop running.
+``tb/pimc_converge_tb.sv`` runs the top module of a source tree on stimuli built from the
+specification. ``tb/converge.sh SOURCE_TREE TAPS...`` reads the top and its RTL files from the
+tree's design file, builds the bench once for each ``TAPS`` given (``-GTAPS``, with the top passed
+in the define ``TOP_MODULE``) and runs every case of the tree's two case tables on each build, at
+most six runs at a time (``CONVERGE_JOBS``). It prints one line per run with its figures and exits
+nonzero when any run fails. A run that ends without ``BENCH PASS``, exits nonzero or passes the
+300 s time-out fails. A last run of the first case with ``+depth_db=90``, a threshold that no run
+reaches, must fail on its depth.
+
+===================================  ======================================================
+command                              runs
+===================================  ======================================================
+``make test-converge``               ``tb/converge_cases.py --check``, then ``pimc`` at
+                                     ``TAPS`` 1, into ``build/converge/pimc``
+``make test-converge-t2``            the derivative's copy at ``TAPS`` 2 and 3, into
+                                     ``build/converge/pimc_t2``
+===================================  ======================================================
+
+Each case is one line of ``tests/cases/converge.cases`` or of
+``tests/cases/converge_held_out.cases``. A line gives the criteria (tight or broad), whether the
+rate loop runs, the tones ``f`` in cycles per sample of the branch, ``h3``, ``h5``, the channel
+memory ``m``, the rate error ``e`` in ppm, the offset ``o`` and ``STEP``.
+
+Every case starts from both resets with ``RATE_GAIN`` 0x00000C03 (``KP`` 3, ``KI`` 12) and the
+case's ``STEP``, and every other register at its reset value. With the rate loop frozen the bench
+also writes ``NOMINAL_STEP`` as ``2^23 (1 + e)`` rounded and sets ``RATE_FREEZE``. In every cycle
+``c`` from 1 it sends a transmit sample of branch ``b = c mod 2``. Sample ``n`` of the branch is
+``x_b(n)`` rounded to Q1.15, where::
+
+    x_b(t) = sum over i of A_i exp(j (2 pi f_i t + phi_b,i))
+    A = (0.35, 0.25, 0.20), phi_0 = (0.1, 1.2, 2.3), phi_1 = (0.7, 2.9, 4.1)
+
+From cycle 701 on it sends receive samples in the same branch order, one whenever the branch's
+pacing accumulator, which adds ``1 / (1 + e)`` in each cycle of the branch, reaches 1. Receive
+sample ``k`` of the branch, counted from 0, is ``P(u) + m P(u - (1 + e))`` rounded to Q1.15, where
+``P(t) = h3 v|v|^2 + h5 v|v|^4`` for ``v = x_b(t)`` and ``u = k (1 + e) + t_b``. ``t_b`` is the
+index of the branch's transmit sample in the cycle of its first receive sample, less 256, plus
+``o``. At cycle 300,000 a write of 0x3 to ``STATUS``, on the register port beside the streams,
+clears both ``LEAD_ERR`` bits. After 600,000 cycles the bench reads ``INTEG0``, ``INTEG1``,
+``STATUS`` and every coefficient. The cancellation of a branch is its receive power over its
+output power in the last 100,000 cycles.
+
+=====================================  =====================  =================================
+criterion                              tight                  broad
+=====================================  =====================  =================================
+cancellation of each branch            at least 45 dB         at least 30 dB
+``INTEG`` with the rate loop running   within 10% of          within ``60 + |e 2^23| / 4`` of
+                                       ``e 2^23``             ``e 2^23``
+``INTEG`` with the rate loop frozen    0                      0
+every memory-tap word                  within 100,000 of 0    below 2^18 in magnitude, only
+                                                              where ``m`` is 0
+both ``LEAD_ERR`` bits at the end      printed                both clear
+=====================================  =====================  =================================
+
+``TAPS`` 1 has no memory taps, so no tap word is checked there. The bench also checks every
+beat's branch and latency and the ``CONFIG`` read-back. Each run prints the cancellation,
+``INTEG``, lead error and, at ``TAPS`` 2 and 3, the largest memory-tap word of each branch as
+``FIGURE`` lines. ``+depth_db`` and ``+tap_bound`` replace the case's cancellation threshold and
+tap bound.
+
+The ten tight cases have ``h3 = 0.12 + 0.09j``, ``h5 = -0.05 + 0.04j``, no channel memory and
+``STEP`` 4, and every case but ``case_b`` has an offset of 0.37 samples and the rate loop running.
 
 =================================  ==================================  ======================
-case                               tones, cycles per sample of the     ``e``
-                                   branch
+case                               tones                               ``e``
 =================================  ==================================  ======================
 ``case_a_plus``, ``case_a_minus``  0.011, -0.023, 0.037                +100 ppm, -100 ppm
 ``case_b``                         0.05, -0.09, 0.12                   +100 ppm, no offset,
-                                                                       ``NOMINAL_STEP``
-                                                                       0x00800347 and
-                                                                       ``RATE_FREEZE`` set
+                                                                       rate loop frozen
 ``tones_b_plus``,                  0.05, -0.09, 0.12                   +100 ppm, -100 ppm
 ``tones_b_minus``
 ``tones_c_minus``                  0.02, -0.05, 0.08                   -100 ppm
@@ -1203,13 +1252,30 @@ case                               tones, cycles per sample of the     ``e``
 ``tones_e_minus``
 =================================  ==================================  ======================
 
-After 600,000 cycles a run passes when, on each branch, the receive power over the output power
-across the last 100,000 cycles is at least 45 dB, every coefficient word of taps 1 and 2 lies
-within 100,000 of zero, and with the loop running ``INTEG`` lies within 10% of ``e * 2^23`` (839).
-In ``case_b`` ``INTEG`` must stay 0. The bench also checks every beat's branch and latency and the
-``CONFIG`` read-back. In the run below each took 1.5 to 3.8 s, twenty side by side.
+The seven broad cases of ``tests/cases/converge.cases`` run with the rate loop running.
 
-The figures below are from ``make test-converge-t2`` at commit e394c57. The same bench on the
+==================  ======================  ===============  ===============  =====  ==========  =====  ========
+case                tones                   ``h3``           ``h5``           ``m``  ``e``, ppm  ``o``  ``STEP``
+==================  ======================  ===============  ===============  =====  ==========  =====  ========
+``narrow_low``      -0.088, -0.068, -0.038  -0.020 + 0.137j  0.005 + 0.044j   0      -38.3       0.21   4
+``wide_high``       0.121, 0.185, 0.088     -0.127 + 0.071j  -0.043j          0      -81.2       0.91   4
+``spread_mixed``    -0.071, 0.126, -0.193   0.101 + 0.092j   -0.006 + 0.047j  0      -44.5       0.25   4
+``band_edges``      -0.191, -0.140, 0.163   0.122 + 0.065j   -0.033 + 0.042j  0      -53.2       0.29   4
+``coarse_step``     0.070, 0.125, -0.098    -0.022 + 0.083j  0.048 - 0.033j   0      +22.3       0.08   3
+``fine_step``       0.098, -0.178, 0.198    -0.106 + 0.044j  0.016 + 0.040j   0      +57.9       0.98   6
+``channel_memory``  0.011, -0.023, 0.037    0.12 + 0.09j     -0.05 + 0.04j    -0.3   +100        0.37   4
+==================  ======================  ===============  ===============  =====  ==========  =====  ========
+
+The 24 held-out cases ``held_out_01`` to ``held_out_24`` are broad, with the rate loop running.
+``tb/converge_cases.py`` draws them from a fixed seed and writes their table, and ``--check``
+compares the committed table with it. Their tones lie within 0.2 cycles per sample in magnitude,
+and 12 of the cases draw all three as a narrow band on one side of zero. ``|h3|`` lies in 0.08 to
+0.16 and ``|h5|`` in 0.03 to 0.07, each with a uniform phase. ``e`` is uniform within 100 ppm of
+zero, ``o`` uniform in [0, 1) in steps of 0.01 and ``STEP`` 3 to 6. Eight cases have a real
+channel memory of either sign with ``|m|`` from 0.1 to 0.35.
+
+The figures below are from ``make test-converge-t2`` at commit e394c57, when the bench held the
+ten tight cases and ran at ``TAPS`` 2 and 3 only, twenty runs side by side. The same bench on the
 derivative's source of commit 738aa83, before the filter centre entered the rate loop, failed 11
 of the 20 runs: the failing branches held the weight of a term on tap 1 or 2 with the memory-tap
 words at 1.7 to 2.6 million. ``TAPS`` 1 is ``pimc``'s reference model, driven with the same stimuli

@@ -153,9 +153,13 @@ of its own for radio units that need them. Its source is `rtl/` with `derivative
 applied by `make t2-src`, and it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. The patch
 holds the rules that memory taps need (specification, section Derivative pimc_t2): the correlator
 skip, updates normalized by the running power over every term and tap, a leak of the memory taps,
-and the filter centre in the rate loop's correlation. The convergence bench, in CI, runs ten cases
-at `TAPS` 2 and 3 and gives 45.4 to 55.4 dB on every branch with the memory taps below 39,000
-(verification document, section Convergence).
+and the filter centre in the rate loop's correlation. The convergence bench, in CI, runs 41 cases
+on `pimc` at `TAPS` 1 and on the derivative at `TAPS` 2 and 3 (verification document, section
+Convergence). At 6deb03f its ten tight cases give 45.4 to 55.4 dB on every branch at `TAPS` 2 and
+3 with the memory taps below 39,000, and at `TAPS` 1 the two `tones_e` cases miss 45 dB with 43.7
+to 44.1 dB. Of the 31 broad cases 16 fail at `TAPS` 1, 23 at 2 and 22 at 3, and in 13, 15 and 14
+of those runs the rate loop ran away with a lead error after the clear. `make test-converge` and
+`make test-converge-t2` therefore fail, and they stand as listed misses.
 
 Run 20 built it in `make signoff` in the outline frozen at run 15 (die 187.056 x 116.910 um,
 21,868.7 um2, core 184.356 x 114.210 um): 71,926 cells after synthesis, 85,246 on the final
