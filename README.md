@@ -153,9 +153,13 @@ of its own for radio units that need them. Its source is `rtl/` with `derivative
 applied by `make t2-src`, and it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. The patch
 holds the rules that memory taps need (specification, section Derivative pimc_t2): the correlator
 skip, updates normalized by the running power over every term and tap, a leak of the memory taps,
-and the filter centre in the rate loop's correlation. The convergence bench, in CI, runs ten cases
-at `TAPS` 2 and 3 and gives 45.4 to 55.4 dB on every branch with the memory taps below 39,000
-(verification document, section Convergence).
+and the filter centre in the rate loop's correlation. The convergence bench, in CI, runs 41 cases
+on `pimc` at `TAPS` 1 and on the derivative at `TAPS` 2 and 3 (verification document, section
+Convergence). At 6deb03f its ten tight cases give 45.4 to 55.4 dB on every branch at `TAPS` 2 and
+3 with the memory taps below 39,000, and at `TAPS` 1 the two `tones_e` cases miss 45 dB with 43.7
+to 44.1 dB. Of the 31 broad cases 16 fail at `TAPS` 1, 23 at 2 and 22 at 3, and in 13, 15 and 14
+of those runs the rate loop ran away with a lead error after the clear. `make test-converge` and
+`make test-converge-t2` therefore fail, and they stand as listed misses.
 
 Run 20 built it in `make signoff` in the outline frozen at run 15 (die 187.056 x 116.910 um,
 21,868.7 um2, core 184.356 x 114.210 um): 71,926 cells after synthesis, 85,246 on the final
@@ -236,8 +240,8 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
-lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), and the
-flow through detailed placement. On the placed database seven jobs of two threads then run side
+lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), the
+convergence bench at `TAPS` 1, and the flow through detailed placement. On the placed database seven jobs of two threads then run side
 by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
@@ -261,7 +265,7 @@ A check on a placement that failed is not run and counts as failed.
 | 8 | `test-place` (8), `pimc` through detailed placement |
 | 7 | `test-flow-t2` (7), `pimc_t2` through global placement, then the two lanes below |
 | 3 of those 7 | `test-function` (3), `test-flow-t2-early` (3) |
-| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-converge-t2`, `test-model-t2`, `test-model` |
+| 4 of those 7 | `test-function-t2` (4), `test-coverage-t2`, `test-coverage`, `test-converge`, `test-converge-t2`, `test-model-t2`, `test-model` |
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
@@ -283,7 +287,8 @@ there. The layout has not been timed on an idle machine.
 | `make signoff` | two lanes within the 15 cores. The first builds every stage of `pimc` to GDS and views at `THREADS` (8), and runs `signoff run signoff/pimc.toml` and the own scripts on its database (final-database checks, view read-back, clock report, scan shift, reset run, bad-input cases). The second runs `make t2-src`, builds `pimc_t2` from synthesis to GDS and views at `T2_THREADS` (7), and runs `signoff run signoff/pimc_t2.toml -j 7` and the same own scripts on its database except the cases. Every result goes into `build/pimc/reports/signoff_summary.txt`, those of `pimc_t2` under names ending in `_t2`. `SIGNOFF_ARGS=--record` records both runs' figures in `runs/signoff.csv` |
 | `make t2-src` | applies `derivative/pimc_t2.patch` to a copy in `build/t2/src`, regenerates its cases at two taps and writes its design file |
 | `make BUILD_DIR=build/pimc_t2 THREADS=7 gds views` | the derivative `pimc_t2` from synthesis to GDS and views, once `make t2-src` has run. The stage targets, `checks`, `final-checks`, `view-readback`, `clock-report`, `scan-shift`, `reset-x` and `image` take the same `BUILD_DIR` and use the flow folder `build/t2/flow`, in which each settings file is followed by `flow/settings/pimc_t2.tcl` |
-| `make test-converge-t2` | the derivative's convergence bench, three cases each at `TAPS` 2 and 3 |
+| `make test-converge` | the convergence bench on `pimc` at `TAPS` 1, every case of `tests/cases/converge.cases` and the generated `tests/cases/converge_held_out.cases`, at most six runs at a time |
+| `make test-converge-t2` | the same bench and cases on the derivative's copy at `TAPS` 2 and 3 |
 | `make final-checks` | utilization, Vt mix, floorplan and fanout on the final database, stage balance with its extracted parasitics and propagated clocks; the stage-balance and fanout reports go into the views |
 | `make checks PLACED=build/pimc/5_dpl.odb` | utilization, Vt mix, floorplan, fanout and stage balance at placement |
 | `make clock-report` | insertion delay and skew of each clock at SS and at FF, one corner a session |
