@@ -152,14 +152,14 @@ signoff` at commit 8035236 on release 1.1's final database, unless the row says 
 of its own for radio units that need them. Its source is `rtl/` with `derivative/pimc_t2.patch`,
 applied by `make t2-src`, and it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. The patch
 holds the rules that memory taps need (specification, section Derivative pimc_t2): the correlator
-skip, updates normalized by the running power over every term and tap, a leak of the memory taps,
-and the filter centre in the rate loop's correlation. The convergence bench, in CI, runs 41 cases
-on `pimc` at `TAPS` 1 and on the derivative at `TAPS` 2 and 3 (verification document, section
-Convergence). At 6deb03f its ten tight cases give 45.4 to 55.4 dB on every branch at `TAPS` 2 and
-3 with the memory taps below 39,000, and at `TAPS` 1 the two `tones_e` cases miss 45 dB with 43.7
-to 44.1 dB. Of the 31 broad cases 16 fail at `TAPS` 1, 23 at 2 and 22 at 3, and in 13, 15 and 14
-of those runs the rate loop ran away with a lead error after the clear. `make test-converge` and
-`make test-converge-t2` therefore fail, and they stand as listed misses.
+skip over the tap delay line, a leak of the memory taps, and updates normalized by the running
+power over every term and tap. The convergence bench, in CI, runs 41 cases on `pimc` at `TAPS` 1
+and on the derivative at `TAPS` 2 and 3 (verification document, section Convergence). At commit
+3666b5a every case of the earlier bench and the seven narrow, one-sided, wide and memory signals
+pass at `TAPS` 2 and 3, and at `TAPS` 1 all but the two `tones_e` cases, which cancel 44.7 dB
+against 45 dB. Of the 24 held-out cases 12, 16 and 11 fail at `TAPS` 1, 2 and 3, most of them
+narrow bands on one side of the centre. The failing runs stand in `tests/cases/converge.misses`
+as listed misses, and the bench fails on any other.
 
 Run 20 built it in `make signoff` in the outline frozen at run 15 (die 187.056 x 116.910 um,
 21,868.7 um2, core 184.356 x 114.210 um): 71,926 cells after synthesis, 85,246 on the final
@@ -241,8 +241,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks and the case check, `signoff run signoff/pimc.toml --only
 lock,design,bench,mutants`, the line and branch coverage of the RTL (at least 90% each), the
-convergence bench at `TAPS` 1, and the flow through detailed placement. On the placed database seven jobs of two threads then run side
-by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
+convergence bench at `TAPS` 1, and the flow through detailed placement. On the placed database
+seven jobs of two threads then run side by side: the constraint checks in both modes and on a bad SDC, `signoff run --early`, the
 floorplan, Vt and fanout checks, the scan shift and the four-state reset simulations of the
 placed netlist, the reset run with an early core release, which must fail, and each own check on
 its bad input. For the derivative it runs the model's self-checks and the case check of the copy
