@@ -201,9 +201,9 @@ following hold.
 * For even ``n``, the history entry that gives ``xm`` is good.
 
 An invalid window gives an interpolated sample of zero, so its basis terms, tap delay entries,
-power contribution and coefficient update are all zero, and the rate correlator skips the
-sample and the branch's next one. Random SRAM contents at power-up can therefore never reach
-the output.
+power contribution and coefficient update are all zero, and the rate correlator does not
+correlate the sample or the branch's next two (section Rate estimator). Random SRAM contents at
+power-up can therefore never reach the output.
 
 Resampler
 ---------
@@ -282,16 +282,21 @@ basis value that multiplied the selected coefficient::
     EBre = ere * bsre + eim * bsim
     EBim = eim * bsre - ere * bsim
     q    = bsre^2 + bsim^2
-    P    = max(p[t], q, 2^PFLOORt)
+    P    = max(p[0] + p[1], q, 2^PFLOORt)
     sh   = lead1(P) + STEP
     D    = (sat24(rnd(EBre * 2^21, sh)), sat24(rnd(EBim * 2^21, sh)))
     c24  = sat24(c24 + D)
 
 This is ``c += mu * e * conj(b) / P`` with ``mu = 2^-STEP`` and ``P`` taken at its leading one.
-Taking the largest of the running power, the instantaneous power and a programmed floor keeps
-the first updates after reset at or below the programmed step, and keeps updates small when the
-transmit power is low and the residual still holds the uplink signal. For an invalid window ``D``
-is zero.
+``p[0]`` and ``p[1]`` are the branch's running powers of both terms, so every update of a branch
+is normalized by the power of both. On a narrow band the two basis terms are nearly proportional.
+Normalized by its own term's power alone, each of them would take a full step along their common
+direction, and the coefficients would overshoot along the direction between them. Taking the
+largest of the running power, the instantaneous power and a programmed floor keeps the first
+updates after reset at or below the programmed step, and keeps updates small when the transmit
+power is low and the residual still holds the uplink signal. For an invalid window ``D`` is zero.
+Stage 21 takes both running powers after edge R+20, and stage 22 forms their sum beside ``q``, so
+the sum adds no stage to N.
 
 The increment is added to the coefficient as it stands at the commit edge, so two updates of one
 coefficient never overwrite each other. A sample with an invalid window still takes and advances
@@ -308,19 +313,42 @@ The power estimates are never gated and keep running while adaptation is frozen.
 Rate estimator
 --------------
 
-The correlator forms ``r = ere * dre + eim * dim`` with ``d = y - yprev``, the first difference of
-the estimate between the sample and the branch's previous correlated sample. The loop filter has
-shift gains ``KP`` and ``KI``::
+The correlator pairs the residual of one sample with the difference of the estimates on either
+side of it. With ``eprev`` the residual of the branch's previous correlator sample, ``yearlier``
+the estimate of the correlator sample before that, and ``y`` the estimate of the sample::
+
+    d     = y - yearlier
+    r     = eprevre * dre + eprevim * dim
+
+Counted in correlator samples ``n`` of the branch, this is ``r(n) = Re(e[n-1] conj(y[n] -
+y[n-2]))``, a centred difference of the estimate around the sample whose residual it takes. On a
+stationary signal the centred difference is uncorrelated with the estimate of the sample between
+its two ends, so a gain misadjustment of the coefficients, whose residual follows that estimate,
+does not move the loop. A backward difference ``y[n] - y[n-1]`` correlates with ``y[n]`` itself,
+and would take the residual of any coefficient misadjustment for a read-position error. A common
+phase error of the coefficients still enters on a band away from the centre, where it looks like
+a read-position error, as it does to any detector. The loop filter has shift gains ``KP`` and
+``KI``::
 
     integ = sat32(integ + rnd(r, KI))
     prop  = sat32(rnd(r, KP))
     corr  = sat32(integ + prop)
 
-``corr`` is formed from the new ``integ``. A sample is skipped, with ``integ``, ``prop`` and
-``corr`` unchanged, when its window is invalid,
-when the branch's previous correlated sample had an invalid window, or when it is the branch's
-first sample after reset or after the rate freeze bit is cleared. ``yprev`` and its valid bit are
-updated on every correlated sample, skipped or not.
+``corr`` is formed from the new ``integ``. Every receive sample of a branch that reaches the
+correlator while the rate freeze bit is clear is a correlator sample. It is taken when all of
+the following hold.
+
+* Its window is valid.
+* The branch's previous correlator sample had a valid window.
+* It is not the branch's first sample after reset or after the rate freeze bit is cleared.
+
+A sample is correlated, and enters the loop filter, when it is taken and the branch's previous
+correlator sample was taken too. For any other sample ``integ``, ``prop`` and ``corr`` are
+unchanged. ``yprev`` (the estimate of the previous correlator sample), ``yearlier``, ``eprev``
+and the valid and taken bits of the previous correlator sample are updated on every correlator
+sample, taken or not. An invalid sample and the branch's next two samples are therefore not
+correlated, and neither are the first two samples of a branch after the rate freeze bit is
+cleared.
 
 Each branch's phase accumulator adds the step on every receive sample of the branch::
 
@@ -376,11 +404,13 @@ output source selected                 R+20         the receive sample if ``BYPA
                                                     edge R+19
 update issued                          R+21         only if the counter was taken and
                                                     coefficient freeze is clear after edge R+20,
-                                                    ``p[t]`` taken after edge R+20
+                                                    ``p[0]`` and ``p[1]`` taken after edge R+20
 update shift ``sh`` formed             R+23         ``STEP`` and ``PFLOOR`` after edge R+22
 update committed                       R+25         dropped if coefficient freeze is set after
                                                     edge R+24
-correlator sample, ``yprev`` update    R+21         only if rate freeze is clear after edge R+20
+correlator sample and its history      R+21         ``yprev``, ``yearlier`` and ``eprev``
+                                                    updated, only if rate freeze is clear after
+                                                    edge R+20
 loop filter gains taken                R+23         ``KP`` and ``KI`` after edge R+22
 loop filter update                     R+24         dropped if rate freeze is set after any edge
                                                     from R+21 to R+23
@@ -467,7 +497,8 @@ coefficient net when it feeds a multiplier from the phase accumulator or the coe
 Synthesis merges flip-flops of equal inputs within a module and folds a select into the
 arithmetic behind it, so the branch-tag copies of stage 15 and the copy that loads the buffer's
 select copies are each a module of their own (``pimc_branch_copy``), and the running-power
-selects and enables of stage 15 sit in select modules (``pimc_branch_select``).
+selects and enables of stage 15 and the selects of both running powers at the update's issue sit
+in select modules (``pimc_branch_select``).
 
 Adaptation clock gates
 ======================
@@ -650,9 +681,8 @@ copies of the branch select over bits 23:11, the only bits that the rounding to 
 and each term's delay line takes one copy per 8 bits for its select and one per half of each
 branch's line for its shift enable. The commit of stage 25 takes a copy for the read of each half
 of each part and one for the write, and the update's enables of stage 15 load from a copy of the
-tap branch of their own. The filter centre of section Rate loop with memory taps is written with a
-copy of the branch of its own and read with another. Every copy and select is a module of its own,
-as in ``pimc``, and the registers of each complex product stand in a block of their own.
+tap branch of their own. Every copy and select is a module of its own, as in ``pimc``, and the
+registers of each complex product stand in a block of their own.
 
 The filter sums four complex products, two terms by two taps. N stays 20, so the port-to-port
 latency is N + 2 = 22 cycles, and ``CONFIG`` reads ``TAPS`` 2 and N 20. The stage cut is that of
@@ -687,24 +717,19 @@ holds the tap-1 term.
 Update with memory taps
 -----------------------
 
-Two rules of section Coefficient update differ. The power that normalizes an update is taken over
-every value that the filter multiplies, and a memory tap leaks towards zero at each of its
-commits::
+The update takes ``P = max(TAPS * (p[0] + p[1]), q, 2^PFLOORt)``, the rule of section Coefficient
+update with the factor ``TAPS``, and a memory tap leaks towards zero at each of its commits::
 
-    P   = max(TAPS * (p[0] + p[1]), q, 2^PFLOORt)
     L   = 0 for tap 0, (rnd(c24re, 11), rnd(c24im, 11)) for taps 1 and 2
     c24 = sat24(c24 + D - L)
 
-``p[0]`` and ``p[1]`` are the branch's running powers of both terms, taken at the issue edge as
-``p[t]`` is. The taps of a term share its running power, because the tap delay line holds the same
-term one and two samples back. ``L`` is formed from the coefficient as it stands at the commit
-edge, and a register write to the coefficient at that edge still wins. Stage 21 takes both running
-powers and stage 22 forms ``TAPS * (p[0] + p[1])`` beside ``q``, so N stays 20.
-
-The round robin changes one coefficient per sample. Normalized by the power of its own term alone,
-each tap of a term takes a full step although the taps multiply nearly the same value one sample
-apart, and with three taps the update diverges even without the pipeline's delay. Normalized by
-the power of every value, one round of updates moves the estimate by about the programmed step.
+The taps of a term share its running power, because the tap delay line holds the same term one
+and two samples back, so ``TAPS * (p[0] + p[1])`` is the power of every value that the filter
+multiplies. The round robin changes one coefficient per sample. Without the factor, each tap of a
+term takes a full step although the taps multiply nearly the same value one sample apart, and with
+three taps the update diverges even without the pipeline's delay. With it, one round of updates
+moves the estimate by about the programmed step. ``L`` is formed from the coefficient as it stands
+at the commit edge, and a register write to the coefficient at that edge still wins.
 
 The leak holds the memory taps near zero in the directions of the filter that the transmit signal
 does not excite, in which the update alone lets them drift, as three taps do on a narrow-band
@@ -715,50 +740,29 @@ cancellation of a channel with true memory (verification document, section Conve
 Rate loop with memory taps
 --------------------------
 
-A tap-0 and tap-1 pair forms a fractional delay, so the taps can take up an offset of the read
-position that the rate loop should remove. The residual is uncorrelated with every value that the
-filter multiplies once the update has converged, so the correlation of section Rate estimator no
-longer sees such an offset, and without a further term the filter settles with the weight of a term
-moved from tap 0 to tap 1 or 2 while ``INTEG`` holds the right rate. The loop therefore also reads the
-offset from the coefficients. For term ``t`` and part ``x`` (real or imaginary) of the branch's
-coefficients as the filter takes them (``c12``, after edge R+13)::
-
-    S[t,x] = sum over k of c12[t,k,x]
-    M[t,x] = sum over k of k * c12[t,k,x]
-    T      = sum over t, x of (M[t,x] if S[t,x] >= 0, else -M[t,x])
-    A      = sum over t, x of |S[t,x]|
-
-``M / S`` is the centre of the term's filter in samples, which is zero on a memoryless channel at
-the right read position and equals the offset of a fractional delay that the taps form. Folding
-``M`` by the sign of ``S`` projects it onto the sum without a multiplier, so that ``T`` is the offset
-times ``A``. Each branch keeps ``T`` and ``lead1(A)`` of its latest receive sample, written at edge
-R+15, as zero when ``A`` is zero, and cleared by a core reset. The correlation of a sample takes the
-pair as it stands after edge R+21::
-
-    r = ere * dre + eim * dim - T * 2^(15 - lead1(A))
-
-The scale of the centre term follows the magnitude of the coefficients, so that its weight in the
-loop does not depend on the level of the channel. ``A`` is below 2^15, so the shift is never
-negative. A centre term that the loop does not remove moves ``INTEG``, so that the read position
-settles where the centre of the filter is tap 0. The correlation is at most 2^34 in magnitude, and
-the proportional term saturates as in section Rate estimator. The pair is held and written whether
-the rate freeze bit is set or not, and enters only correlated samples.
+With memory taps the rate loop uses the centred correlation of section Rate estimator unchanged.
+A tap-0 and tap-1 pair forms a fractional delay, so the taps could take up an offset of the read
+position. The leak holds the memory taps that the channel leaves free near zero, so a memoryless
+channel settles with the weight on tap 0, at the read position where the residual is uncorrelated
+with the centred difference. This is not proved. The convergence bench shows the memory taps
+staying small on its cases (verification document, section Convergence).
 
 Correlator skip
 ---------------
 
 The difference between the estimate of the first valid sample after an invalid window and that of
-the next sample carries the whole tap-1 term, which would kick the rate loop after every
+a later sample carries the whole tap-1 term, which would kick the rate loop after every
 re-centring. Each branch therefore counts its run of valid windows ``w`` at edge R+21 of each of its
 receive samples. An invalid window sets ``w`` to 0, and a valid one adds 1 up to ``TAPS``. The count
 runs whether the rate freeze bit is set or not, and apart from an invalid window only a core reset
-clears it. A sample is correlated only when its window is valid, the branch's previous correlated
-sample had a valid window, it is not the branch's first sample after reset or after the rate freeze
-bit is cleared (section Rate estimator), and ``w`` equals ``TAPS`` before the sample.
+clears it. A sample is taken only when it meets the rule of section Rate estimator and ``w`` equals
+``TAPS`` before the sample, and it is correlated when it and the branch's previous correlator
+sample are both taken.
 
-With ``TAPS`` at 2 the correlator thus skips an invalid sample and the branch's next two samples,
-the first two samples of a branch after a core reset, and the first sample of a branch after the
-rate freeze bit is cleared. A re-centring made while the rate loop is frozen is counted too, so
-the samples after the freeze are skipped until ``w`` has reached 2. With ``TAPS`` at 3 the count
-runs to 3, so an invalid sample and the branch's next three samples are skipped, and the first
-three samples of a branch after a core reset.
+With ``TAPS`` at 2 an invalid sample and the branch's next three samples are therefore not
+correlated. The first sample of a branch after a core reset re-centres, so the same holds after a
+core reset. After the rate freeze bit is cleared the first two samples of a branch are not
+correlated, as in ``pimc``. A re-centring made while the rate loop is frozen is counted too, so
+after the clear no sample is taken before ``w`` has reached ``TAPS``, and the first correlated
+sample is the one after the first taken. With ``TAPS`` at 3 the count runs to 3, so an invalid
+sample and the branch's next four samples are not correlated.
