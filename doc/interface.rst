@@ -146,8 +146,9 @@ follows.
 | ``RATE_FREEZE`` set with a correlator      | the sample is dropped, the loop holds ``integ``    |
 | sample in flight                           | and the accumulators add ``NOMINAL_STEP + integ``  |
 +--------------------------------------------+----------------------------------------------------+
-| ``RATE_FREEZE`` cleared                    | each branch's first correlator sample afterwards   |
-|                                            | is skipped                                         |
+| ``RATE_FREEZE`` cleared                    | the first two samples of each branch afterwards    |
+|                                            | are not correlated, and ``CORR`` and ``INTEG``     |
+|                                            | keep their values for them                         |
 +--------------------------------------------+----------------------------------------------------+
 | ``BYPASS`` set or cleared with samples in  | a sample whose edge R+19 is at or after the write  |
 | flight                                     | takes the new source, and earlier samples keep the |
@@ -227,9 +228,10 @@ same outcome at either edge.
 |                          |              | setting (``integ`` when   | setting                   |
 |                          |              | set, ``corr`` when clear) |                           |
 +--------------------------+--------------+---------------------------+---------------------------+
-| ``RATE_FREEZE`` cleared  | R+20         | the sample is skipped and | the sample and the        |
-|                          |              | the branch's next sample  | branch's next sample are  |
-|                          |              | is correlated             | both skipped              |
+| ``RATE_FREEZE`` cleared  | R+20         | the sample and the        | the sample and the        |
+|                          |              | branch's next sample are  | branch's next two samples |
+|                          |              | not correlated, and the   | are not correlated, and   |
+|                          |              | one after them is         | the one after them is     |
 +--------------------------+--------------+---------------------------+---------------------------+
 | ``BYPASS`` set or        | R+19         | the sample's beat takes   | the sample's beat keeps   |
 | cleared                  |              | the new source            | the old source            |
@@ -303,6 +305,11 @@ as well (0x0104 and 0x0105 for branch 0 term 0), and each coefficient is updated
 receive sample of the branch.
 
 ``CORR`` and ``INTEG`` of a branch keep their values for a sample with an invalid window and for
-the branch's next two samples, so after a lead write or a lead range error the third sample after
-the re-centring sample is the first that can move them. They also keep their values for the first two samples of
-a branch after a core reset and for the first sample of a branch after ``RATE_FREEZE`` is cleared.
+the branch's next three samples, so after a lead write or a lead range error the fourth sample
+after the re-centring sample is the first that can move them. The first sample of a branch after
+a core reset re-centres, so the same holds after a core reset. After ``RATE_FREEZE`` is cleared
+they keep their values for the first two samples of a branch, as in ``pimc``. When the branch
+re-centred while the bit was set, they also keep them until ``TAPS`` valid windows have passed
+since the re-centring, and for one sample more.
+Built with ``TAPS`` at 3, they keep their values for a sample with an invalid window and the
+branch's next four samples.
