@@ -58,15 +58,17 @@ gives the same read-backs. The read-backs after every such write therefore show 
 sample took the new value, or whether the block took the register one edge early or late in
 traffic.
 
-The freeze bits and ``NOMINAL_STEP`` are written in flight next to a lone sample, at the last
-edge whose write reaches the sample and at the edge after it: ``COEF_FREEZE`` cleared at R+14,
-where the round-robin counter is taken at R+15, ``RATE_FREEZE`` set at R+23, the last edge before
-the loop filter update, ``RATE_FREEZE`` cleared at R+20, the last edge before the correlator
-sample, and ``NOMINAL_STEP`` at R-2, the edge that accepts the sample. The ``COEF_FREEZE`` case
-takes a branch whose next update goes to term 0, because the lone update of term 1 rounds to zero
-at the level of these cases. For each one the generator runs the model with the write at the
-last edge and at the edge after it, and stops with an error when the read-backs that follow are
-the same.
+The freeze bits and ``NOMINAL_STEP`` are written in flight next to a lone sample, at the last edge
+whose write reaches the sample and at the edge after it: ``COEF_FREEZE`` cleared at R+14, where the
+round-robin counter is taken at R+15, ``RATE_FREEZE`` set at R+23, the last edge before the loop
+filter update, ``RATE_FREEZE`` cleared at R+20, the last edge before the correlator sample, and
+``NOMINAL_STEP`` at R-2, the edge that accepts the sample. The ``COEF_FREEZE`` case runs at
+``STEP`` 0. It takes a branch whose next update goes to term 0 and a sample whose basis value is
+not zero, because the lone update of term 1 rounds to zero at the level of these cases and that of
+a zero basis value is zero. The ``RATE_FREEZE`` clear comes at the first of three samples of a
+branch, because the first two samples after a clear are not correlated. For each one the generator
+runs the model with the write at the last edge and at the edge after it, and stops with an error
+when the read-backs that follow are the same.
 
 ===================  =========================================================================
 run                  contents
@@ -107,7 +109,7 @@ run                  contents
                      at a commit to another, coefficient reads in flight at a commit and one
                      edge after it, ``COEF_FREEZE`` cleared in flight at R+14 and R+15 of a
                      lone update, ``RATE_FREEZE`` set in flight at R+23 and R+24 of a lone
-                     correlated sample and cleared at R+20 and R+21 of the first of two
+                     correlated sample and cleared at R+20 and R+21 of the first of three
                      samples of a branch
 ``csr_reset``        register port reset alone in mid-traffic, a request held across it, an
                      access in the first ``cfg_clk`` cycle after it, unmapped and read-only
@@ -779,6 +781,12 @@ Known gaps
   freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
   edge earlier, a ``STATUS`` clear at a lead error and one edge later, and writes of ``STEP``,
   ``PFLOOR`` and ``RATE_GAIN`` at R+21, R+22 and R+23 of one update or correlated sample.
+* ``test_update_against_float`` of ``pimc``'s model holds ``p[1]`` at zero, so it does not check
+  the normalization by the power of both terms. At commit 3666b5a a copy of the model normalized by
+  its own term's power passed every self-check, and only ``model/cases.py --check`` showed it,
+  with the expected output of all nine cases different.
+* The convergence bench builds only the derivative, so ``pimc``'s update and rate loop are not
+  run to convergence on narrow or one-sided transmit bands (design review, case D10).
 
 Fanout check
 ============
@@ -1073,11 +1081,11 @@ Model
 
 The model's default ``TAPS`` is 2, it accepts 3 and refuses 1, and it holds the rules of section
 Derivative pimc_t2 of the specification: the correlator's count of each branch's run of valid
-windows, the update normalized over every term and tap, the leak of the memory taps and the
-filter centre in the correlation. The self-checks run at ``TAPS`` 2. Those of a lone update feed ``TAPS`` + 1 samples, because the
+windows, the factor ``TAPS`` in the normalization of the update and the leak of the memory taps.
+The self-checks run at ``TAPS`` 2. Those of a lone update feed ``TAPS`` + 1 samples, because the
 updates of the samples after the re-centring one go to the zeros in the tap delay line, and those
-of a correlated sample feed ``TAPS`` + 2. ``test_update_against_float`` takes the power over both
-terms. Four self-checks are new, and they run at ``TAPS`` 2 and 3.
+of a correlated sample feed ``TAPS`` + 3. ``test_update_against_float`` takes the power over both
+terms. Three self-checks are new, and they run at ``TAPS`` 2 and 3.
 
 ===========================  ====================================================================
 self-check                   what it checks
@@ -1087,24 +1095,20 @@ self-check                   what it checks
                              line after a re-centring
 ``test_correlator_skips``    which samples are correlated after reset, after a lead write, and
                              after a re-centring made while ``RATE_FREEZE`` is set with 0 to
-                             ``TAPS`` + 1 valid samples before it is cleared
+                             ``TAPS`` + 1 valid samples before it is cleared, with the sample
+                             that is taken but not correlated before the first correlated one
 ``test_memory_tap_leak``     the commit of random increments to random coefficients of every
                              tap, against ``sat24(c + D - L)`` formed in floating point, with
                              ``L`` zero for tap 0
-``test_filter_centre``       coefficients that form a fractional delay of -0.45 to 0.45 samples
-                             (Lagrange weights times a random gain per term) give ``T`` equal to
-                             the delay times ``A`` within the rounding of the taps, and the shift
-                             ``lead1(A)`` with ``A`` below 2^15
 ===========================  ====================================================================
 
-A copy of the model that skips only one sample after an invalid window failed
-``test_correlator_skips`` with ``(2, [False, False, True, True, True])``, one whose run stands still
-while the rate loop is frozen failed it with ``(2, 0, [False, True, True, True])``, and one that
-steps the term before the tap failed ``test_round_robin_order``. A copy without the leak failed
-``test_memory_tap_leak`` with ``(2, 1, [8014183, -1741243], [2687, -2553])``, one that
-normalizes by its own term's power failed ``test_update_against_float``, and one that adds the
-moment without the sign of the sum failed ``test_filter_centre`` with
-``(2, -0.24596472655705606, 221, 2033)``.
+At commit 3666b5a, the copies of the model in ``model/cases.py`` that skip only one sample after
+an invalid window (``SkipOne``) and whose run stands still while the rate loop is frozen
+(``RunHeld``) failed ``test_correlator_skips`` with ``(2, [False, False, False, True, True,
+True])`` and ``(2, 0, [False, False, True, True])``, and the one that steps the term before the
+tap (``TermFirst``) failed ``test_round_robin_order``. A copy without the leak failed
+``test_memory_tap_leak`` with ``(2, 1, [8014183, -1741243], [2687, -2553])``, and one that
+normalizes by its own term's power failed ``test_update_against_float``.
 
 Runs
 ----
@@ -1137,10 +1141,10 @@ run                  added for the derivative
                      traffic with updates in the pipeline, cleared with the streams idle, and
                      every coefficient read before, after and once adaptation has resumed
 ``freeze_directed``  every tap-1 coefficient word must change with adaptation running; with
-                     the streams idle, the first sample after ``RATE_FREEZE`` is cleared must
-                     leave the loop registers as they were and the second must move ``INTEG0``
-                     and ``CORR0``; after a ``LEAD0`` write the re-centring sample and the next
-                     two must leave the loop registers and the third must move them
+                     the streams idle, the first two samples after ``RATE_FREEZE`` is cleared
+                     must leave the loop registers as they were and the third must move
+                     ``INTEG0`` and ``CORR0``; after a ``LEAD0`` write the re-centring sample and
+                     the next three must leave the loop registers and the fourth must move them
 ===================  =========================================================================
 
 ``rate``, ``ratio``, ``saturation``, ``csr_reset`` and ``core_reset_csr`` have the stimulus of
@@ -1151,24 +1155,25 @@ In the lone-sample segments the generator also stops unless the loop registers s
 the samples that the specification skips and change at the first correlated one. For the new
 segments it runs the same stimulus from the same state on copies of the model that are wrong in
 one way, and stops when a copy gives the same beats and read-backs. With each wrong copy replaced
-by the model itself, every one of these checks stopped the generator.
+by the model itself, every one of these checks stopped the generator. The differences below were
+counted at commit 3666b5a.
 
 ==============  ==============================  =============================================
 run             wrong copy                      difference from the model
 ==============  ==============================  =============================================
 ``startup``     tap delay line kept over a      2 of 400 beats (the re-centring samples)
                 core reset
-``lead``        one sample skipped after an     16 of 300 beats and 2 read-backs in traffic,
-                invalid window                  6 read-backs with lone samples, 12 beats and
+``lead``        one sample skipped after an     22 of 300 beats and 2 read-backs in traffic,
+                invalid window                  4 read-backs with lone samples, 18 beats and
                                                 2 read-backs in the transmit pause
-``lead``        tap delay line shifted only by  28 of 300 beats and 2 read-backs in traffic,
+``lead``        tap delay line shifted only by  87 of 300 beats and 2 read-backs in traffic,
                 valid windows                   2 beats in the transmit pause
-``lowpower``    term stepped before the tap     28 read-backs and 4 beats
+``lowpower``    term stepped before the tap     28 read-backs and 3 beats
 ``reset_core``  tap delay line kept over a      2 of 502 beats
                 core reset
-``freeze``      one sample skipped, run held    6 read-backs each with one frozen sample
+``freeze``      one sample skipped, run held    4 read-backs each with one frozen sample
                 while frozen
-``freeze``      run cleared while frozen        4 read-backs with three frozen samples
+``freeze``      run cleared while frozen        2 read-backs with three frozen samples
 ==============  ==============================  =============================================
 
 Convergence
@@ -1207,56 +1212,25 @@ After 600,000 cycles a run passes when, on each branch, the receive power over t
 across the last 100,000 cycles is at least 45 dB, every coefficient word of taps 1 and 2 lies
 within 100,000 of zero, and with the loop running ``INTEG`` lies within 10% of ``e * 2^23`` (839).
 In ``case_b`` ``INTEG`` must stay 0. The bench also checks every beat's branch and latency and the
-``CONFIG`` read-back. In the run below each took 1.5 to 3.8 s, twenty side by side.
+``CONFIG`` read-back.
 
-The figures below are from ``make test-converge-t2`` at commit e394c57. The same bench on the
-derivative's source of commit 738aa83, before the filter centre entered the rate loop, failed 11
-of the 20 runs: the failing branches held the weight of a term on tap 1 or 2 with the memory-tap
-words at 1.7 to 2.6 million. ``TAPS`` 1 is ``pimc``'s reference model, driven with the same stimuli
-by a script outside the repository.
+At commit 3666b5a ``make test-converge-t2`` passed all 20 runs. The same bench failed 11 of the 20
+runs on the derivative's source of commit 738aa83, which correlated the backward difference
+``y[n] - y[n-1]``, with the weight of a term held on tap 1 or 2. It passed all 20 on the source of
+commit e394c57, whose rate loop also took the filter centre, so the ten cases hold no signal on
+which that term fails, and they run only the derivative (design review, case D10).
 
-========  =================  =============  ====================  =============  =======================
-``TAPS``  case               ``TAPS`` 1,    before, dB            after, dB      after, ``INTEG`` and
-                             dB (model)                                          largest memory tap
-========  =================  =============  ====================  =============  =======================
-2         ``case_a_plus``    55.0 / 55.1    54.93 / 54.98         55.30 / 55.42  821 / 835, 10,664
-2         ``case_a_minus``   55.1 / 54.9    55.16 / 55.17         55.43 / 55.37  -844 / -849, 13,409
-2         ``case_b``         48.2 / 47.8    52.41 / 51.58         52.41 / 51.58  0 / 0, 22,706
-2         ``tones_b_plus``   52.9 / 50.3    52.99 / **28.75**     53.44 / 52.24  839 / 862, 11,366
-2         ``tones_b_minus``  52.6 / 50.5    52.82 / **28.74**     53.29 / 52.12  -867 / -833, 15,879
-2         ``tones_c_minus``  54.9 / 54.1    55.32 / 55.22         55.35 / 55.28  -838 / -846, 8,713
-2         ``tones_d_plus``   53.5 / 53.9    54.52 / 54.70         54.61 / 54.73  843 / 850, 7,038
-2         ``tones_d_minus``  53.5 / 53.2    54.58 / 54.59         54.56 / 54.68  -838 / -840, 10,677
-2         ``tones_e_plus``   43.7 / 43.8    **27.45** / 45.51     45.42 / 45.49  835 / 852, 25,630
-2         ``tones_e_minus``  44.1 / 43.9    **27.71** / 45.57     45.46 / 45.54  -824 / -841, 33,926
-3         ``case_a_plus``    55.0 / 55.1    54.60 / 54.92         55.22 / 55.27  816 / 820, 7,076
-3         ``case_a_minus``   55.1 / 54.9    54.43 / 54.20         55.37 / 55.31  -860 / -860, 9,172
-3         ``case_b``         48.2 / 47.8    52.78 / 51.49         52.78 / 51.49  0 / 0, 21,995
-3         ``tones_b_plus``   52.9 / 50.3    **27.32** / 51.35     53.64 / 51.32  825 / 837, 10,319
-3         ``tones_b_minus``  52.6 / 50.5    **27.30** / 51.05     53.72 / 51.15  -867 / -837, 23,746
-3         ``tones_c_minus``  54.9 / 54.1    **27.98 / 28.06**     55.18 / 55.18  -840 / -841, 4,908
-3         ``tones_d_plus``   53.5 / 53.9    **28.60** / 54.55     54.54 / 54.49  843 / 840, 8,727
-3         ``tones_d_minus``  53.5 / 53.2    **28.62 / 28.63**     54.66 / 54.55  -844 / -845, 8,526
-3         ``tones_e_plus``   43.7 / 43.8    **27.99 / 28.10**     45.54 / 45.56  830 / 836, 27,725
-3         ``tones_e_minus``  44.1 / 43.9    **28.01 / 28.08**     45.61 / 45.64  -843 / -839, 38,037
-========  =================  =============  ====================  =============  =======================
-
-The derivative's reference model, driven the same way, gives the same ``INTEG`` and memory-tap figures and the same depths to 0.1 dB. The ``tones_e`` cases
-lie 0.4 to 0.6 dB above the threshold after the change, and ``TAPS`` 1 reaches only 43.7 to 44.1 dB
-on them.
-
-The leak costs depth on a channel with true memory. In case C of the reference model, ``case_b``
-with a tap-1 weight of ``0.3 h3`` on ``x|x|^2`` and the loop frozen, ``TAPS`` 2 cancels 41.2 / 42.8 dB
-and ``TAPS`` 3 37.1 / 39.2 dB, against 54.1 / 53.3 dB at ``TAPS`` 2 without the leak and 16.6 / 16.1 dB at
-``TAPS`` 1. In case D, case A at +100 ppm with the same tap-1 weight and the loop running, the
-figures are 45.2 / 45.3 dB at ``TAPS`` 2, 47.5 / 47.4 dB at ``TAPS`` 3 and 35.1 / 35.1 dB at ``TAPS`` 1, with
-``INTEG`` within 6% of 839. Cases C and D are not bench runs.
+The leak costs depth on a channel with true memory. In case C, ``case_b`` with a tap-1 weight of
+``0.3 h3`` on ``x|x|^2`` and the loop frozen, the derivative's reference model at commit 88d28df
+cancels 41.2 / 42.8 dB at ``TAPS`` 2 and 37.1 / 39.2 dB at ``TAPS`` 3, against 54.1 / 53.3 dB at
+``TAPS`` 2 without the leak. The update and the leak of that model are those of the present
+source, and the frozen loop takes no correlation. Case C is not a bench run.
 
 Planted faults
 --------------
 
-Each fault below was planted in a copy of ``build/t2/src`` and run with ``tb/run.sh`` of the copy on
-the runs listed, which include every run that holds a segment meant for it. Every fault failed at
+Each fault below was planted in a copy of ``build/t2/src`` at commit 6c9a3a9 and run with
+``tb/run.sh`` of the copy on the runs listed, which include every run that holds a segment meant for it. Every fault failed at
 least one run.
 
 +--------------------------------------+-----------------------------+--------------------------------------------+
@@ -1291,15 +1265,6 @@ least one run.
 | every update goes to tap 0           | ``freeze_directed``         | ``coefficient 0102 of tap 1 did not change |
 |                                      |                             | with adaptation running``                  |
 +--------------------------------------+-----------------------------+--------------------------------------------+
-| filter centre of the other branch    | all twelve                  | 9 of 12; ``workload`` at beat 231,         |
-|                                      |                             | ``rate`` at beat 77                        |
-+--------------------------------------+-----------------------------+--------------------------------------------+
-| filter centre without the sign of    | all twelve                  | 7 of 12; ``workload`` at beat 273,         |
-| the tap sum                          |                             | ``rate`` at beat 77                        |
-+--------------------------------------+-----------------------------+--------------------------------------------+
-| filter centre added to the           | all twelve                  | 8 of 12; ``workload`` at beat 155,         |
-| correlation                          |                             | ``rate`` at beat 77                        |
-+--------------------------------------+-----------------------------+--------------------------------------------+
 
 Before the derivative's segments were added, the cases generated at ``TAPS`` 2 by a copy of the
 model with one tap's skip rule differed from those of the derivative's model in ``rate`` and
@@ -1323,7 +1288,8 @@ The mutant report gives 30 of 30 caught over all modules and 20 of 20 in control
 1 others proved equivalent. Three of the drawn mutants lie in the rules of the derivative: mutant
 21 and mutant 94 in the run count (its clear stuck at 1, and its saturation at ``TAPS`` removed),
 both caught by ``rate``, and mutant 90 in the filter centre (its core reset inverted), caught by
-``rate``. The twelve runs take 331,209 ``clk`` cycles in the bench check.
+``rate``. The twelve runs take 331,209 ``clk`` cycles in the bench check. No sign-off run of the
+present derivative source is recorded here.
 
 ``make test-coverage-t2 THREADS=2`` at the same commit ended with::
 
@@ -1350,13 +1316,10 @@ Known gaps of the derivative
   which the fixed traffic gives but no property guarantees.
 * N stays 20. Whether the four-product adder tree needs a stage of its own is decided by the
   derivative's placement, and no stage-balance figure of the derivative is given here.
-* The filter centre's weight in the rate loop is fixed (2^15 over the leading one of ``A``) and
-  follows ``KP`` and ``KI``. Convergence was run only at ``KP`` 3, ``KI`` 12 and ``STEP`` 4, on
-  three-tone signals with ``h3`` and ``h5`` of one level. In the reference model half and twice
-  the weight also passed every case at ``TAPS`` 2 and 3 by the bench's criteria.
-* No run reaches the saturation of the proportional term, which the filter centre makes
-  reachable at ``KP`` 1 as well as at 0. The model's ``test_loop_filter_limits`` checks the rule,
-  and the RTL's saturation arms are only read.
-* On a channel with true memory the filter centre moves the read position until the memory taps
-  balance, and the leak pulls them towards zero; neither is a bench run (cases C and D, section
-  Convergence).
+* Convergence was run only at ``KP`` 3, ``KI`` 12 and ``STEP`` 4, on three-tone signals with
+  ``h3`` and ``h5`` of one level. The ten cases pass with the filter centre too, so they do not
+  show the fault of design review case D10.
+* No run reaches the saturation of the proportional term, which can occur only at ``KP`` 0. The
+  model's ``test_loop_filter_limits`` checks the rule, and the RTL's saturation arms are only read.
+* On a channel with true memory the leak pulls the taps that the channel needs towards zero, which
+  is not a bench run (case C, section Convergence).
