@@ -326,8 +326,8 @@ stationary signal the centred difference is uncorrelated with the estimate of th
 its two ends, so a gain misadjustment of the coefficients, whose residual follows that estimate,
 does not move the loop. A backward difference ``y[n] - y[n-1]`` correlates with ``y[n]`` itself,
 and would take the residual of any coefficient misadjustment for a read-position error. A common
-phase error of the coefficients still enters on a band away from the centre, where it looks like
-a read-position error, as it does to any detector. The loop filter has shift gains ``KP`` and
+phase error of the coefficients still enters on a band away from zero frequency, where it looks
+like a read-position error, as it does to any detector. The loop filter has shift gains ``KP`` and
 ``KI``::
 
     integ = sat32(integ + rnd(r, KI))
