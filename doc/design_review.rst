@@ -10,8 +10,9 @@ from a reading of the plan for release 1.1, the output bypass made as a function
 F4 from a review of release 1.0's hand-off views and integration notes, and D1 to D5 from a
 reading of the plan for the derivative ``pimc_t2`` with two memory taps per term. D6 and D7 come
 from a model run of the update at two and three taps and from a reading of the fanout check
-against release 1.0's netlist, D8 from bench runs of the derivative on further tone sets, and D9
-from the ``rtl`` check of ``pimc_t2``. Each row
+against release 1.0's netlist, D8 from bench runs of the derivative on further tone sets, D9
+from the ``rtl`` check of ``pimc_t2``, and D10 from model runs of both sources on narrow and
+one-sided transmit bands at one, two and three taps. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -65,8 +66,8 @@ C2      high      With no power floor, a low transmit level and     A programmab
                   an uplink residual drove updates of about 0.5     reset 2^10) joins the maximum that sets the
                   per step.                                         normalization.
 C3      medium    Updates in flight at freeze were held by the      The valid bits run on the free clock and clear   ``freeze_directed`` run
-                  closed gate and committed after release, and      while frozen. Each branch's first correlator
-                  the correlator kept a stale ``y[n-1]``.           sample after rate freeze is skipped.
+                  closed gate and committed after release, and the  while frozen. The first two samples of each
+                  correlator kept a stale ``y[n-1]``.               branch after a rate freeze are not correlated.
 C4      medium    A frozen rate loop kept adding the last           While rate freeze is set the accumulators add    ``freeze`` run
                   proportional term, so the read position drifted.  only the nominal step and the integral term.
 C5      high      A window was marked valid once the branch had     A window is valid only when all four samples     ``startup`` run with the lead at 256 and
@@ -145,18 +146,19 @@ D1      medium    Four instances set the die's cost, and the        ``pimc`` kee
                   derivative's cells grow by about 16%, so its      ``pimc_t2`` is a separate macro with an outline  and 16, integration notes, section
                   outline at 56% is larger and a top of four pays   of its own, frozen once and never grown. The     Derivative pimc_t2
                   for it four times.                                integration notes give both areas.
-D2      medium    After an invalid window the tap delay holds       The correlator skips the invalid sample and the  ``lead`` and ``freeze_directed`` runs at
-                  zero, so the correlator's first difference after  branch's next ``TAPS`` samples. The              ``TAPS`` 2, with a lead write in
-                  a re-centring carries the whole tap-1 term and    specification states what the first valid        mid-traffic checked against the model
-                  kicks the rate loop.                              sample's update does and why.
+D2      medium    After an invalid window the tap delay holds       A sample is taken only after ``TAPS`` valid      ``lead`` and ``freeze_directed`` runs at
+                  zero, so the correlator's first difference after  windows in a row, so the invalid sample and the  ``TAPS`` 2, with a lead write in
+                  a re-centring carries the whole tap-1 term and    branch's next ``TAPS`` + 1 are not correlated.   mid-traffic checked against the model
+                  kicks the rate loop.                              The specification states what the first valid
+                                                                    sample's update does and why.
 D3      medium    Whether the adder tree over four products needs   A trial outline from the first synthesis, a      run 15 (trial placement), its
                   its own stage, and which register copies the      trial placement that settles N and the copies,   stage-balance and fanout reports,
                   fanout report asks for, is known only after       then the RTL and outline frozen together.        floorplan check
                   placement in the outline.
 D4      medium    Updates held while the coefficients are frozen    None needed: no update is issued or committed    ``freeze`` and ``freeze_directed`` runs at
-                  could commit at unfreeze with stale residuals,    while frozen, and each branch's first            ``TAPS`` 2
-                  and the first correlator difference after a rate  correlated sample after the rate unfreeze is
-                  unfreeze spans the freeze.                        skipped.
+                  could commit at unfreeze with stale residuals,    while frozen, and the first two samples of each  ``TAPS`` 2
+                  and the first correlator difference after a rate  branch after the rate unfreeze are not
+                  unfreeze spans the freeze.                        correlated.
 D5      medium    The derivative's CI jobs cost as much as          The jobs of both levels are laid out on the      CI log of a fresh clone, time recorded in
                   ``pimc``'s, so in series CI takes about twice as  cores with pinned thread counts, the longest     the README, section Commands
                   long, and two 8-thread flows need 16 of the 15    first, and the measured time is recorded.
@@ -171,15 +173,25 @@ D7      high      The fanout check picked registers by name, so     The check fi
                   two branch-tag registers of 137 and 133 sinks     and every branch-tag copy that synthesis could   ``fanout_branch.sv`` and
                   went unseen in releases 1.0 and 1.1.              merge is a module of its own.                    ``fanout_coefficient.sv``, fanout
                                                                                                                      check of both levels
-D8      high      On tones other than those of cases A and B the    The correlation also takes the filter centre,    convergence bench, ten cases at ``TAPS``
-                  memory taps took up an offset of about one        the first moment of the taps over their sum,     2 and 3, 11 of which fail on the source
-                  sample of the read position, which the residual   scaled to the coefficients' magnitude, so that   before the change; model self-check
-                  correlation cannot see once the taps absorb it,   the loop moves the read position until the       ``test_filter_centre``; planted faults
-                  and cancelled 27 to 29 dB.                        filter's centre is tap 0.
+D8      high      On tones other than those of cases A and B the    The correlator takes the residual of the         convergence bench, ten cases at ``TAPS`` 2
+                  memory taps took up an offset of about one        branch's previous sample against the centred     and 3, 11 of whose 20 runs fail on the
+                  sample of the read position, which the residual   difference of the estimate, and the leak holds   source of commit 738aa83
+                  correlation cannot see once the taps absorb it,   the free memory taps near zero, so the loop
+                  and cancelled 27 to 29 dB.                        settles with the weight on tap 0. The filter
+                                                                    centre is removed.
 D9      medium    Synthesis names the bits of an unpacked register  Each product's registers are packed vectors      ``rtl`` check of ``pimc_t2`` on the
                   array of two words as one vector under the first  with a stage prefix (``stage15_high``,           synthesized netlists of both sources:
                   word's name, unlike the RTL reader, and the       ``stage15_low``, ``stage16_part``) in a block    271 registers differ before, none after;
                   ``rtl`` check of ``pimc_t2`` failed on the        of their own, so that the netlist names every    ``rtl`` and stage balance in ``make
                   filter's product registers and the resampler's    bit as the RTL does.                             signoff``
                   phase copies.
+D10     high      On narrow or one-sided transmit bands the rate    The correlator takes the residual of the         convergence bench (``make test-converge-t2``)
+                  loop of ``pimc`` ran away (``INTEG`` far off,     branch's previous sample against the centred
+                  lead errors), and the derivative's filter-centre  difference of the estimate, every update is
+                  term drove the loop off or held weight on a       normalized by the running power of both terms,
+                  memory tap. The backward-difference correlation   and the filter centre is removed.
+                  also responds to a misadjustment of the
+                  coefficients, and each term's update, normalized
+                  by its own power, overshoots when the two terms
+                  are nearly proportional.
 ======  ========  ================================================  ===============================================  ==========================================
