@@ -1102,8 +1102,8 @@ self-check                   what it checks
                              ``L`` zero for tap 0
 ===========================  ====================================================================
 
-At commit 3666b5a, the copies of the model in ``model/cases.py`` that skip only one sample after
-an invalid window (``SkipOne``) and whose run stands still while the rate loop is frozen
+At commit 3666b5a, the copies of the model in ``model/cases.py`` that apply the rule of one tap
+after an invalid window (``SkipOne``) and whose run stands still while the rate loop is frozen
 (``RunHeld``) failed ``test_correlator_skips`` with ``(2, [False, False, False, True, True,
 True])`` and ``(2, 0, [False, False, True, True])``, and the one that steps the term before the
 tap (``TermFirst``) failed ``test_round_robin_order``. A copy without the leak failed
@@ -1152,18 +1152,18 @@ release 1.1 with the expected results at ``TAPS`` 2. ``csr_reset`` writes and re
 coefficient words, tap 1 included, and finds the tap 2 and tap 3 addresses unmapped.
 
 In the lone-sample segments the generator also stops unless the loop registers stay the same for
-the samples that the specification skips and change at the first correlated one. For the new
-segments it runs the same stimulus from the same state on copies of the model that are wrong in
-one way, and stops when a copy gives the same beats and read-backs. With each wrong copy replaced
-by the model itself, every one of these checks stopped the generator. The differences below were
-counted at commit 3666b5a.
+the samples that the specification does not correlate and change at the first correlated one. For
+the new segments it runs the same stimulus from the same state on copies of the model that are
+wrong in one way, and stops when a copy gives the same beats and read-backs. With each wrong copy
+replaced by the model itself, every one of these checks stopped the generator. The differences
+below were counted at commit 3666b5a.
 
 ==============  ==============================  =============================================
 run             wrong copy                      difference from the model
 ==============  ==============================  =============================================
 ``startup``     tap delay line kept over a      2 of 400 beats (the re-centring samples)
                 core reset
-``lead``        one sample skipped after an     22 of 300 beats and 2 read-backs in traffic,
+``lead``        rule of one tap after an        22 of 300 beats and 2 read-backs in traffic,
                 invalid window                  4 read-backs with lone samples, 18 beats and
                                                 2 read-backs in the transmit pause
 ``lead``        tap delay line shifted only by  87 of 300 beats and 2 read-backs in traffic,
@@ -1171,8 +1171,9 @@ run             wrong copy                      difference from the model
 ``lowpower``    term stepped before the tap     28 read-backs and 3 beats
 ``reset_core``  tap delay line kept over a      2 of 502 beats
                 core reset
-``freeze``      one sample skipped, run held    4 read-backs each with one frozen sample
-                while frozen
+``freeze``      rule of one tap after an        4 read-backs each with one frozen sample
+                invalid window, run held while
+                frozen
 ``freeze``      run cleared while frozen        2 read-backs with three frozen samples
 ==============  ==============================  =============================================
 
