@@ -1319,7 +1319,7 @@ Known gaps of the derivative
   derivative's placement, and no stage-balance figure of the derivative is given here.
 * Convergence was run only at ``KP`` 3, ``KI`` 12 and ``STEP`` 4, on three-tone signals with
   ``h3`` and ``h5`` of one level. The ten cases pass with the filter centre too, so they do not
-  show the fault of design review case D10.
+  show the fault of the filter centre (design review, case D10).
 * No run reaches the saturation of the proportional term, which can occur only at ``KP`` 0. The
   model's ``test_loop_filter_limits`` checks the rule, and the RTL's saturation arms are only read.
 * On a channel with true memory the leak pulls the taps that the channel needs towards zero, which
