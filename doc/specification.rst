@@ -327,8 +327,7 @@ its two ends, so a gain misadjustment of the coefficients, whose residual follow
 does not move the loop. A backward difference ``y[n] - y[n-1]`` correlates with ``y[n]`` itself,
 and would take the residual of any coefficient misadjustment for a read-position error. A common
 phase error of the coefficients still enters on a band away from zero frequency, where it looks
-like a read-position error, as it does to any detector. The loop filter has shift gains ``KP`` and
-``KI``::
+like a read-position error. The loop filter has shift gains ``KP`` and ``KI``::
 
     integ = sat32(integ + rnd(r, KI))
     prop  = sat32(rnd(r, KP))
@@ -744,8 +743,9 @@ With memory taps the rate loop uses the centred correlation of section Rate esti
 A tap-0 and tap-1 pair forms a fractional delay, so the taps could take up an offset of the read
 position. The leak holds the memory taps that the channel leaves free near zero, so a memoryless
 channel settles with the weight on tap 0, at the read position where the residual is uncorrelated
-with the centred difference. This is not proved. The convergence bench shows the memory taps
-staying small on its cases (verification document, section Convergence).
+with the centred difference. This is not proved. On the memoryless cases of the convergence bench
+the memory taps stay small except in its listed misses, most of them narrow bands on one side of
+the centre (verification document, section Convergence).
 
 Correlator skip
 ---------------
