@@ -45,7 +45,7 @@ DPL_INPUTS := $(B)/4_gpl.odb $(FLOW_DIR)/detail_place.tcl $(COMMON) $(S)/synth.t
 CTS_INPUTS := $(B)/5_dpl.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC_INPUTS)
 GRT_INPUTS := $(B)/6_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/decap.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(SDC_INPUTS)
 ROUTE_INPUTS := $(B)/7_grt.odb $(FLOW_DIR)/detail_route.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(SDC_INPUTS)
-ECO_INPUTS := $(B)/8_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(S)/eco.tcl $(SDC_INPUTS)
+ECO_INPUTS := $(B)/8_route.odb $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/area_recover.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(S)/eco.tcl $(SDC_INPUTS)
 FINISH_INPUTS := $(B)/8_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/physical.tcl $(FLOW_DIR)/report_corners.tcl $(COMMON) $(S)/synth.tcl $(S)/floorplan.tcl $(S)/pdn.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/route.tcl $(S)/finish.tcl $(SDC_INPUTS)
 
 .PHONY: all synth floorplan pdn global_place gpl detail_place dpl place clock_tree cts global_route grt detail_route route eco finish gds clean FORCE

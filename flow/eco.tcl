@@ -26,22 +26,10 @@ foreach corner [dict keys $liberty_corners] {
 }
 report_stage 8_eco.routed
 report_corners 8_eco.routed
-set setup [worst max]
-set hold [worst min]
-set report [open $build/reports/8_eco.change.rpt w]
-puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $setup $hold]
-close $report
+set routed_setup [worst max]
+set routed_hold [worst min]
 
-if {$setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
-  set report [open $build/reports/8_eco.change.rpt a]
-  puts $report "no change: both within their floors"
-  close $report
-  puts [exec cat $build/reports/8_eco.change.rpt]
-  write_db $build/8_eco.odb
-  exit
-}
-
-# each net's pins and each cell's master, to find what the repair changed
+# each net's pins and each cell's master, to find what the recovery and the repair changed
 set block [ord::get_db_block]
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
@@ -55,9 +43,39 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+source $::env(FLOW_DIR)/area_recover.tcl
+
+# worst_slack keeps stale endpoints once cells are deleted, so the reading after the recovery
+# comes from the worst path of each group
+proc worst_path {side} {
+  set slacks {}
+  foreach corner [dict keys $::liberty_corners] {
+    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] {
+      lappend slacks [get_property $path slack]
+    }
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+set setup [worst_path max]
+set hold [worst_path min]
+set report [open $build/reports/8_eco.change.rpt w]
+puts $report [format "routed: setup %.1f ps, hold %.1f ps over the corners" $routed_setup $routed_hold]
+puts $report $recover_line
+puts $report [format "recovered: setup %.1f ps, hold %.1f ps over the corners, merged nets estimated" $setup $hold]
+close $report
+
+if {!$recover_changes && $setup >= $eco_setup_floor_ps && $hold >= $eco_hold_floor_ps} {
+  set report [open $build/reports/8_eco.change.rpt a]
+  puts $report "no change: both within their floors"
+  close $report
+  puts [exec cat $build/reports/8_eco.change.rpt]
+  write_db $build/8_eco.odb
+  exit
+}
+
 # repair with routed parasitics; buffer removal and cloning stay off, so that every change is a
 # new buffer or a resized cell
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_repair_utilization
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization \
   -skip_buffer_removal -skip_gate_cloning

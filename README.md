@@ -176,9 +176,11 @@ derivative is not signed off.
   and the floorplan check fails on the same figure. Both rows stand in `signoff/pending`. The
   timing-driven placer's buffers (3.4 points), the clock tree and hold repair come on top of the
   synthesized area from which the outline was derived; run 19's five trials did not lower it.
-  Run 21 removed 2,524 of the placer's buffers on the routed database and reached 55.99%, but
-  its estimate had no wire resistance and setup ended at -11.6 ps, so its step stays outside the
-  flow as `eco/area_recover.patch` (`runs/21_area_recovery.rst`).
+  The timing ECO now starts with an area recovery (`flow/area_recover.tcl`) that removes only
+  placer buffers with short merged nets and wide setup margins. On run 17's routed database it
+  gave 56.71% with setup +14.4 ps at SS, hold +5.7 ps at FF and no router violations
+  (`runs/23_area_recovery.rst`). No `make signoff` has run with it, and `pimc_t2` has not been
+  laid out with it, so both utilization rows stay in `signoff/pending`.
 - `pimc_t2` from the source at 0624677 was laid out in run 22, whose `make signoff` failed on two
   out-of-memory kills and was resumed by hand (`runs/22_make_signoff.rst`). On that layout setup
   is +10.1 ps at SS, hold +6.2 ps at FF, fanout (worst 24) and stage balance pass, and utilization
@@ -212,7 +214,7 @@ derivative is not signed off.
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macro and the clock-gate cell |
-| `eco/` | release 1.1's patch of the RTL, model, bench and cases (section Release 1.1) and run 21's area recovery, kept out of the build |
+| `eco/` | release 1.1's patch of the RTL, model, bench and cases (section Release 1.1), kept out of the build |
 | `derivative/` | the derivative's patch of the RTL, model, bench and cases |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking top-level testbench, coverage script, gate-level scan shift and reset benches |
