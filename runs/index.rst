@@ -38,6 +38,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 21     d4abcd4  ECO, routed   -11.6      -29.4       5.5   --        0    68,837      55.99%        ``21_area_recovery.rst``
 22     d4abcd4  make signoff  14.2       0.0         5.8   0         0    71,599      57.10%        ``22_make_signoff.rst``
 22t2   d4abcd4  make signoff  10.1       0.0         6.2   0         0    84,298      57.24%        ``22_make_signoff.rst``
+23     56a2425  ECO, routed   14.3       0.0         6.0   --        0    70,164      56.54%        ``23_area_recovery.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.

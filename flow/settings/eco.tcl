@@ -12,10 +12,10 @@ set eco_full_route [expr {$design eq "pimc_t2"}]
 # taps and macros are down to recover_utilization of the core
 set recover_utilization 56.5
 set recover_buffer_pattern place*
-set recover_candidate_slack_ps 60
-set recover_setup_slack_ps 40
+set recover_candidate_slack_ps 50
+set recover_setup_slack_ps 35
 set recover_hold_slack_ps 20
 set recover_max_slew_ps 150
 set recover_max_fanout 24
-set recover_max_span_um 25
+set recover_max_span_um 20
 set recover_tie_fanout 8

@@ -178,7 +178,7 @@ derivative is not signed off.
   synthesized area from which the outline was derived; run 19's five trials did not lower it.
   The timing ECO now starts with an area recovery (`flow/area_recover.tcl`) that removes only
   placer buffers with short merged nets and wide setup margins. On run 17's routed database it
-  gave 56.71% with setup +14.4 ps at SS, hold +5.7 ps at FF and no router violations
+  gave 56.54% with setup +14.3 ps at SS, hold +6.0 ps at FF and no router violations
   (`runs/23_area_recovery.rst`). No `make signoff` has run with it, and `pimc_t2` has not been
   laid out with it, so both utilization rows stay in `signoff/pending`.
 - `pimc_t2` from the source at 0624677 was laid out in run 22, whose `make signoff` failed on two
