@@ -218,7 +218,7 @@ derivative is not signed off.
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | simulation models of the SRAM macro and the clock-gate cell |
-| `eco/` | release 1.1's patch of the RTL, model, bench and cases (section Release 1.1), kept out of the build |
+| `eco/` | release 1.1's patch of the RTL, model, bench and cases (section Release 1.1), and `area_recover.patch`, run 21's first area recovery with its wider margins, which applies with `patch -p1` at commit d4abcd4; both kept out of the build and CI |
 | `derivative/` | the derivative's patch of the RTL, model, bench and cases |
 | `model/` | bit-exact reference model and the case generator |
 | `tb/` | self-checking top-level testbench, coverage script, gate-level scan shift and reset benches |
