@@ -115,7 +115,6 @@ module pimc_rate (
   logic               previous_valid [2];
   logic               previous_taken [2];
   logic               sample_taken;
-  logic               stage21_residual_branch;
   logic [31:0]        previous_estimate [2];
   logic [31:0]        earlier_estimate [2];
   logic [31:0]        previous_residual [2];
@@ -175,10 +174,21 @@ module pimc_rate (
       stage21_difference_q[b] <= 17'($signed(estimate[31:16])) - 17'($signed(earlier_estimate[b][31:16]));
     end
 
-    // written one edge after the sample, so that stage 22 still reads the residual before it
-    always_ff @(posedge rate_clk) begin
-      if (stage21_sample && stage21_residual_branch == 1'(b)) begin
-        previous_residual[b] <= stage21_residual;
+    // written one edge after the sample, so that stage 22 still reads the residual before it,
+    // each byte's enable from a copy of the branch of its own
+    for (genvar group = 0; group < 4; group++) begin : g_residual_byte
+      logic residual_branch;
+
+      pimc_branch_copy u_residual_branch (
+        .clk(rate_clk),
+        .branch(res_branch_sel[b]),
+        .copy(residual_branch)
+      );
+
+      always_ff @(posedge rate_clk) begin
+        if (stage21_sample && residual_branch == 1'(b)) begin
+          previous_residual[b][8 * group +: 8] <= stage21_residual[8 * group +: 8];
+        end
       end
     end
   end
@@ -186,12 +196,6 @@ module pimc_rate (
   always_ff @(posedge rate_clk) begin
     stage21_residual <= residual;
   end
-
-  pimc_branch_copy u_residual_branch (
-    .clk(rate_clk),
-    .branch(res_branch_sel[1]),
-    .copy(stage21_residual_branch)
-  );
 
   for (genvar c = 0; c < DIFFERENCE_COPIES; c++) begin : g_stage21_branch_sel
     (* keep *)
