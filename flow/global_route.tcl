@@ -22,16 +22,35 @@ global_route -congestion_report_file $build/reports/7_grt.congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_corners 7_grt_initial
 
-# repair with global-route parasitics, whose M2 and M3 wires are slower than the placement estimate
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
-detailed_placement
-source $::env(FLOW_DIR)/decap.tcl
-global_connect
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt
+if {$route_repair_parasitics eq "global_routing"} {
+  # repair with global-route parasitics, whose M2 and M3 wires are slower than the placement
+  # estimate, while the router follows each change incrementally
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_utilization $max_repair_utilization
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
+  detailed_placement
+  source $::env(FLOW_DIR)/decap.tcl
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt
+} else {
+  # repair on the placement estimate, with the setup margin raised by the worst path's difference
+  # between the two estimates, and route the whole design again afterwards: no incremental
+  # global route runs, since its usage count can wrap below zero during repair (GRT-0229)
+  set margin [expr {$route_setup_margin_ps + $route_placement_estimate_offset_ps}]
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_wire_rc -signal -layers $signal_wire_layers
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $max_repair_utilization
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
+  detailed_placement
+  source $::env(FLOW_DIR)/decap.tcl
+  global_connect
+  check_placement -verbose
+  global_route -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 report_stage 7_grt

@@ -11,3 +11,11 @@ set frozen_core {184.356 114.210}
 # hold buffers it put among the receive delay line's flip-flops left a scan enable pin without
 # access, and the incremental route ended with 252 violations.
 set eco_padding_sites 1
+
+# the incremental global router stopped pimc_t2's repair at the global-route stage with a usage
+# count wrapped below zero (GRT-0229, usage 65535), so its repair runs on the placement estimate
+# and the design is routed again afterwards. The offset is the worst path's difference between the
+# two estimates on the tree's database of run 24: setup -14.1 ps on the placement estimate and
+# -38.2 ps on global routes.
+set route_repair_parasitics placement
+set route_placement_estimate_offset_ps 24
