@@ -44,7 +44,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-source $::env(FLOW_DIR)/area_recover.tcl
+if {$eco_area_recovery} {
+  source $::env(FLOW_DIR)/area_recover.tcl
+} else {
+  set recover_changes 0
+  set recover_line "area recovery: off for $design"
+  puts $recover_line
+}
 
 # worst_slack keeps stale endpoints once cells are deleted, so the reading after the recovery
 # comes from the worst path of each group

@@ -10,6 +10,7 @@ set eco_full_route [expr {$design eq "pimc_t2"}]
 
 # area recovery on the routed database, ahead of the timing repair; it stops once the cells,
 # taps and macros are down to recover_utilization of the core
+set eco_area_recovery 1
 set recover_utilization 56.5
 set recover_buffer_pattern place*
 set recover_candidate_slack_ps 50
