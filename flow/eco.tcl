@@ -43,7 +43,13 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The incremental router follows the changes only where the changed nets are routed again
+# incrementally. With eco_full_route every net is routed again from a new global route, and the
+# repair works on the extracted parasitics without it: in run 24, after the hold repair, the
+# router's route of one net reached 2 of its 5 pins and stopped pimc_t2's setup repair (RSZ-0074).
+if {!$eco_full_route} {
+  global_route -start_incremental
+}
 if {$eco_area_recovery} {
   source $::env(FLOW_DIR)/area_recover.tcl
 } else {
@@ -143,7 +149,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+if {!$eco_full_route} {
+  global_route -end_incremental
+}
 
 # with eco_full_route every signal net loses its wires and is routed again from a new global route
 if {$eco_full_route} {

@@ -20,9 +20,8 @@ set eco_padding_sites 1
 set route_repair_parasitics placement
 set route_placement_estimate_offset_ps 24
 
-# In run 24 the timing repair after the area recovery stopped on pimc_t2 with RSZ-0074: the
-# incremental global router still held a merged net's route to 2 of its 5 pins. The recovery had
-# removed 1,389 placement buffers and merged 224 ties (113.2 um2 of a 294.5 um2 goal), which
-# leaves pimc_t2 outside the utilization target either way, so its ECO runs without the recovery,
-# as in run 22.
+# The area recovery judges each merged net on the incremental router's estimate, which pimc_t2's
+# ECO does not run (eco_full_route), so its ECO runs without the recovery, as in run 22. In run 24
+# the recovery removed 1,389 placement buffers and merged 224 ties (113.2 um2 of a 294.5 um2 goal),
+# which leaves pimc_t2 outside the utilization target either way.
 set eco_area_recovery 0
