@@ -43,12 +43,20 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The incremental router follows the changes only where the changed nets are routed again
-# incrementally. With eco_full_route every net is routed again from a new global route, and the
-# repair works on the extracted parasitics without it: in run 24, after the hold repair, the
-# router's route of one net reached 2 of its 5 pins and stopped pimc_t2's setup repair (RSZ-0074).
+# pimc routes only the changed nets again, with the incremental router. With eco_full_route
+# (pimc_t2) every net is routed again from a new global route, so the incremental router is not
+# started and the resizer estimates the nets that it changes from the placement: in run 24 its
+# tree from the global routes of one net reached 2 of its 5 pins after the hold repair and stopped
+# pimc_t2's setup repair (RSZ-0074), with the incremental router and without it.
 if {!$eco_full_route} {
   global_route -start_incremental
+} else {
+  # the resizer estimates the nets that it changes from the placement, and every other net keeps
+  # its extracted parasitics, which are read again over the estimate
+  estimate_parasitics -placement
+  foreach corner [dict keys $liberty_corners] {
+    read_spef -corner $corner $build/8_eco.routed.spef
+  }
 }
 if {$eco_area_recovery} {
   source $::env(FLOW_DIR)/area_recover.tcl
