@@ -45,18 +45,21 @@ foreach inst [$block getInsts] {
 
 # pimc routes only the changed nets again, with the incremental router. With eco_full_route
 # (pimc_t2) every net is routed again from a new global route, so the incremental router is not
-# started, the first route's guides are cleared and the resizer estimates the nets that it changes
-# from the placement: in run 24 its tree from the global routes of one net reached 2 of its 5 pins
+# started, the first route's guides and wires are removed and the resizer estimates the nets that
+# it changes from the placement: in run 24 its tree from the global routes of one net reached 2 of its 5 pins
 # after the hold repair and stopped pimc_t2's setup repair (RSZ-0074), with the incremental router
 # and without it.
 if {!$eco_full_route} {
   global_route -start_incremental
 } else {
   # the resizer estimates the nets that it changes from the placement, and every other net keeps
-  # its extracted parasitics, which are read again over the estimate. The guides of the first
-  # route are cleared: with them in place the resizer still built its trees from global routes.
+  # its extracted parasitics, which are read again over the estimate. The first route's guides and
+  # wires go before the repair, since the resizer built its trees from them where they exist.
   foreach net [$block getNets] {
     $net clearGuides
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   estimate_parasitics -placement
   foreach corner [dict keys $liberty_corners] {
