@@ -124,9 +124,12 @@ foreach inst [$block getInsts] {
 
 # only the new and resized cells move, with a gap of eco_padding_sites to either side so that a
 # new buffer never closes the pin access of the cell beside it
-if {$eco_padding_sites > 0 && [llength $changed]} {
-  set_placement_padding -instances [lmap inst $changed {$inst getName}] \
-    -left $eco_padding_sites -right $eco_padding_sites
+# (set by database instance: set_placement_padding looks the names up in the timing network,
+# which finds no register whose name holds escaped brackets)
+if {$eco_padding_sites > 0} {
+  foreach inst $changed {
+    dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
+  }
 }
 set locked {}
 foreach inst [$block getInsts] {
