@@ -13,10 +13,11 @@ The block is one flat hard macro called ``pimc`` at every level: module, sign-of
 layout. It runs at 1.0 GHz on the ASAP7 kit and holds four ``fakeregfile_128x64`` SRAM macros.
 The requirements estimate about 50,000 cells. Release 1.0 synthesizes to 60,588 cells, and its
 routed database holds 71,041 placed cells in a die of 173.664 by 108.540 um (run 10). Release 1.2
-synthesizes to 61,093 cells and holds 71,599 in the same die (run 17). The derivative ``pimc_t2``
-of section Derivative pimc_t2, with two taps per term, synthesized to 72,000 cells when its die of
-187.056 by 116.910 um was derived and frozen (run 15), and its present source synthesizes to
-71,926 cells, of which the routed database holds 85,246 placed cells (run 20). Ports and registers are given in the Niesen-PIMC interface
+synthesized to 61,093 cells and held 71,599 in the same die (run 17), and release 1.3 synthesizes
+to 61,694 cells and holds 70,244 (run 24). The derivative ``pimc_t2`` of section Derivative
+pimc_t2, with two taps per term, synthesized to 72,000 cells when its die of 187.056 by 116.910 um
+was derived and frozen (run 15), and its present source synthesizes to 73,913 cells (run 24).
+Ports and registers are given in the Niesen-PIMC interface
 document. This document fixes the arithmetic, the pipeline timing that the reference model
 follows, the clocks, the floorplan and the sign-off targets.
 

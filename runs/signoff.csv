@@ -1,19 +1,19 @@
 name,figure,value
 pimc,bench_cycles,8137
 pimc,bench_samples_per_cycle,1
-pimc,cell_area_um2,9139.09
+pimc,cell_area_um2,9100.49
 pimc,core_area_um2,18094.8
 pimc,die_area_um2,18849.5
 pimc,excepted_endpoints,696
 pimc,exceptions,10
-pimc,hold_slack_ns,0.005761
+pimc,hold_slack_ns,0.009863
 pimc,max_delays_ns,1
 pimc,period_ns,1
-pimc,power_mw,59.8488
-pimc,setup_slack_ns,0.014244
-pimc,synth_cells,61089
-pimc,timed_endpoints,22146
-pimc,wire_length_um,240286
+pimc,power_mw,59.8022
+pimc,setup_slack_ns,0.017498
+pimc,synth_cells,61694
+pimc,timed_endpoints,22806
+pimc,wire_length_um,239247
 pimc_eco,bench_cycles,8137
 pimc_eco,bench_samples_per_cycle,1
 pimc_eco,cell_area_um2,9122.46

@@ -6,34 +6,37 @@ forms the `x|x|^2` and `x|x|^4` basis terms, filters each with an adaptive NLMS 
 subtracts the estimate from the received samples, while a rate loop tracks up to 100 ppm of drift
 between the converters. Two interleaved receive branches share every unit at one complex sample
 per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard macro at 1.0 GHz with
-the project's own Yosys and OpenROAD scripts. It holds 61,093 cells after synthesis (run 17) and
+the project's own Yosys and OpenROAD scripts. It holds 61,694 cells after synthesis (run 24) and
 four `fakeregfile_128x64` SRAMs.
 
-![routed pimc, release 1.2, wires coloured by metal](runs/17_routed.png)
+![routed pimc, run 24, wires coloured by metal](runs/24_routed.png)
 
-The current source is release 1.2, laid out from synthesis in run 17 (`runs/17_release_1_2.rst`):
-`rtl/` holds release 1.1's `BYPASS` and copies of two branch-tag registers that the fanout check,
-which picked its registers by name, had not seen (137 and 133 sinks in releases 1.0 and 1.1). On
-run 17's final database `signoff run signoff/pimc.toml --record` ended in **SIGNOFF PASS** with 28
-checks passed. Run 20 (`runs/20_make_signoff.rst`), one `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of e394c57 with an empty build folder, rebuilt the same database stage by stage and
-gave **SIGNOFF PASS** (28 passed) again. Every own script passed except the utilization check and
-the floorplan check's utilization rule, at 57.10% against 56% within 1 point, which stand in
-`signoff/pending` after five trials that did not lower it (`runs/19_utilization_trials.rst`).
-Release 1.2 is therefore not signed off.
+The current source is release 1.3: release 1.2 with the rate loop's centred correlator, the
+coefficient update normalized by the power of both basis terms (specification, sections
+Coefficient update and Rate estimator), and branch copies of the saved residual's write enables.
+Run 24 (`runs/24_make_signoff.rst`), one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of 8d6ec0c with an empty build folder, laid `pimc` out from synthesis with the area
+recovery at the start of the timing ECO. On its final database `signoff run signoff/pimc.toml`
+ended in **SIGNOFF PASS** with 28 checks passed, and every own script passed, utilization at
+56.88% among them. The same invocation failed for the derivative `pimc_t2`, whose global-route
+stage stopped on a tool error (section Derivative pimc_t2), so it ended with `7 failed`, and the
+design is not signed off as a whole: that needs one `make signoff` in which every level passes.
+The flow changes made since 8d6ec0c for the derivative act only where its settings select them,
+so `pimc`'s stages run as in run 24.
 
 Release 1.0 is commit 6ddaec9, signed off by run 10 with **SIGNOFF PASS** (28 passed, `--release`
 29 passed). Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final
 database and is released from run 14 at commit 8035236 (`pimc_eco` **SIGNOFF PASS**, 30 passed,
 `--release` 30 passed). Both releases miss the fanout target that the check by connectivity
-measures (section Release 1.0).
+measures (section Release 1.0). Release 1.2 (run 17) missed the utilization target at 57.10%.
 
 ## RTL freeze
 
-The RTL is frozen for closure. Release 1.2 takes release 1.1's bypass into `rtl/`, adds
+The RTL is frozen for closure. Release 1.2 took release 1.1's bypass into `rtl/`, added
 branch-tag copies as modules of their own for the fanout target (specification, section Pipeline
 timing), and stops elaboration at any `TAPS` but 1, since two and three taps need the
-derivative's rules. The update pipeline has no freeze checks at stages 22 to 24, because they
+derivative's rules. Release 1.3 changes only the rate loop's correlator, the normalization of the
+coefficient update and the write enables of the saved residual. The update pipeline has no freeze checks at stages 22 to 24, because they
 could change an outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two
 register accesses are at least 80 cycles apart, at least 20 with a register port reset between
 them, or 10 when a core reset also holds the first access (specification, section Pipeline
@@ -51,31 +54,32 @@ run 10), and the floorplan check fails on any other die or core.
 
 ## Targets and results
 
-Figures are from run 17 (`runs/17_release_1_2.rst`), release 1.2, whose database run 20 rebuilt
-unchanged: `signoff run signoff/pimc.toml --record` on the final database, with extracted parasitics and 5% OCV, and the own scripts on that
-database, unless the row says otherwise. TAPS is 1, the value that brings synthesis nearest 50,000
-cells (60,806 cells at 1, 70,379 at 2, 81,164 at 3, run 03).
+Figures are from run 24 (`runs/24_make_signoff.rst`), release 1.3: `signoff run
+signoff/pimc.toml --record` on the final database, with extracted parasitics and 5% OCV, and the
+own scripts on that database, in one `make signoff` from a clean checkout, unless the row says
+otherwise. TAPS is 1, the value that brings synthesis nearest 50,000 cells (60,806 cells at 1,
+70,379 at 2, 81,164 at 3, run 03).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +14.2 ps worst slack, func mode | met |
-| hold at SS, TT and FF, func and shift | 8 ps uncertainty | +17.4 ps SS, +12.7 ps TT, +5.8 ps FF | met |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +17.5 ps worst slack, func mode | met |
+| hold at SS, TT and FF, func and shift | 8 ps uncertainty | +12.4 ps SS, +13.1 ps TT, +9.9 ps FF | met |
 | port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass | met |
-| clock tree | built, slew and skew within limits | clk 236.1 to 274.3 ps at SS, 36.3 ps across its flip-flops (`make clock-report`) | met |
-| SLVT share | at most 32% of cells | 4.3% of 71,599 cells on the final database | met |
+| clock tree | built, slew and skew within limits | clk 235.0 to 269.8 ps at SS, 34.8 ps across its flip-flops (`make clock-report`) | met |
+| SLVT share | at most 32% of cells | 3.7% of 70,244 cells on the final database | met |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
-| stage balance | 55% to 100% of the period at SS | 65.9% to 98.5% on the final database, extracted, propagated clocks | met |
+| stage balance | 55% to 100% of the period at SS | 64.2% to 98.2% on the final database, extracted, propagated clocks | met |
 | fanout | at most 24 sinks on the branch-tag, phase and coefficient nets | worst 24 (`u_basis.stage14_branch`), registers found by connectivity | met |
-| utilization | 56% | 57.10% of cells, taps and macros on the final database; decap 18.44% apart; five trials in run 19 | missed, in `signoff/pending` |
-| static IR drop | 3% per rail, each SRAM at 2 mW | 1.77% (12.4 mV) at 59.85 mW | met |
+| utilization | 56% | 56.88% of cells, taps and macros on the final database, within the check's 1 point; decap 18.21% apart | met |
+| static IR drop | 3% per rail, each SRAM at 2 mW | 1.77% (12.4 mV) at 59.80 mW | met |
 | DRC and LVS | no marker beyond a stock block's | pass; LVS traced | met |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
-| scan | 16 chains within 5% | 16 chains of 333 or 334 flip-flops; `make scan-shift` passes on the final netlist | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.8% of branches (sign-off's `coverage`); 98.4% and 96.2% by `tb/coverage.sh` | met |
+| scan | 16 chains within 5% | 16 chains of 343 to 345 flip-flops; `make scan-shift` passes on the final netlist | met |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.9% of branches (sign-off's `coverage`) | met |
 | mutants | as the sign-off command sets | 30 of 30 caught, 20 of 20 in control logic | met |
 | outline | 18,850 um2 at most, frozen | 18,849.5 um2, frozen die and core | met |
-| views | read back within 6 ps | every mode and corner within 4.76 ps, three broken models fail | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in one `make signoff` from a clean checkout (run 20) | met, with the pending rows above |
+| views | read back within 6 ps | every port of four instances within 4.05 ps, three broken models fail | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in one `make signoff` from a clean checkout (run 24) | met for `pimc`; the invocation failed for `pimc_t2` |
 
 ## Release 1.0
 
@@ -101,7 +105,7 @@ registers by name. The check that finds them by connectivity (verification docum
 Fanout check) fails release 1.0's detailed placement, rebuilt at commit b411967 whose `rtl/` and flow
 are release 1.0's: `u_nlms.stage15_branch` drives 137 sinks and `u_fir.stage20_branch` 133, against
 the limit of 24. Release 1.1's ECO left both registers as they were, so both releases miss the
-fanout target. Release 1.2 copies them.
+fanout target. Releases 1.2 and 1.3 copy them.
 
 ## Release 1.1
 
@@ -122,12 +126,13 @@ clocked them from one new buffer beside an ungated leaf, and routed incrementall
 `flow/bypass_eco.tcl` then repaired only the patch's cells with extracted parasitics, and release
 1.0's finish stage wrote the final database and GDS.
 
-Release 1.2 holds the bypass in `rtl/` and is laid out from synthesis, so its layout needs none of
-this. The ECO's scripts stay in the tree, outside the build and CI: `eco/bypass.patch`,
+Releases 1.2 and 1.3 hold the bypass in `rtl/` and are laid out from synthesis, so their layouts
+need none of this. The ECO's scripts stay in the tree, outside the build and CI: `eco/bypass.patch`,
 `flow/bypass_patch.tcl`, `flow/bypass_eco.tcl`, `flow/bypass_place.tcl`, `flow/settings/bypass.tcl`,
 `flow/eco_image.py`, `scripts/report_eco_clock.tcl`, `scripts/compare_eco_clock.py` with its cases
 `tests/cases/checks/eco_clock_*.tsv`, and `signoff/pimc_eco.toml`. They run at commit 8035236, whose
-`make signoff` rebuilds releases 1.0 and 1.1; at later commits `rtl/` holds release 1.2's source.
+`make signoff` rebuilds releases 1.0 and 1.1; at later commits `rtl/` holds a later release's
+source.
 
 Figures are from run 14 (`runs/14_release.rst`), `signoff run signoff/pimc_eco.toml` in `make
 signoff` at commit 8035236 on release 1.1's final database, unless the row says otherwise:
@@ -161,54 +166,53 @@ against 45 dB. Of the 24 held-out cases 12, 16 and 11 fail at `TAPS` 1, 2 and 3,
 narrow bands on one side of the centre. The failing runs stand in `tests/cases/converge.misses`
 as listed misses, and the bench fails on any other.
 
-Run 20 built it in `make signoff` in the outline frozen at run 15 (die 187.056 x 116.910 um,
-21,868.7 um2, core 184.356 x 114.210 um): 71,926 cells after synthesis, 85,246 on the final
-database, setup +12.9 ps at SS, hold +7.5 ps at FF, 0 router violations, IR drop within its limit
-at 61.99 mW, and the view read-back (within 3.60 ps), clock report, scan shift and reset run pass.
-`signoff run signoff/pimc_t2.toml --record` passed 27 checks and left `rtl` open: 271 registers
-differ from the RTL while `equiv`, `gatesim` and the bench pass, and the cause is not found. The
-own scripts fail on utilization (57.70%), the floorplan check's utilization rule, fanout (the
-filter centre's branch select drives 44 sinks) and stage balance (stages 15 and 16 lose their
-product registers to a renaming). All stand in `signoff/pending` with their causes, and the
-derivative is not signed off.
+It is laid out in the outline frozen at run 15 (die 187.056 x 116.910 um, 21,868.7 um2, core
+184.356 x 114.210 um), with its own settings in `flow/settings/pimc_t2.tcl`: its global-route
+stage repairs on the placement estimate with a setup margin 24 ps higher and routes the whole
+design again afterwards, and its timing ECO routes every net again, without the incremental
+router and without the area recovery. These settings follow the tool errors of run 24, where the
+incremental router stopped the global-route repair (GRT-0229) and the resizer stopped the ECO's
+setup repair (RSZ-0074) (`runs/24_make_signoff.rst`).
 
-![routed pimc_t2, run 20, wires coloured by metal](runs/20_t2_routed.png)
+In run 24 its source synthesized to 73,913 cells. The `make signoff` of that run stopped in the
+derivative's global-route stage. Resumed by hand from that stage with the settings above, global
+route gave 57.90% and setup -30.5 ps on global routes, detailed route 0 violations and setup
+-6.5 ps and hold -4.9 ps extracted.
+The timing ECO, which routes the whole design again, did not complete in this run, so the
+derivative has no final database from this source, no sign-off and no layout picture of it; its
+last routed picture is run 20's, of an earlier source.
 
 ## Open points
 
-- Release 1.2 misses the utilization target by 0.10 points (57.10% against 56% within 1 point),
-  and the floorplan check fails on the same figure. Both rows stand in `signoff/pending`. The
-  timing-driven placer's buffers (3.4 points), the clock tree and hold repair come on top of the
-  synthesized area from which the outline was derived; run 19's five trials did not lower it.
-  The timing ECO now starts with an area recovery (`flow/area_recover.tcl`) that removes only
-  placer buffers with short merged nets and wide setup margins. On run 17's routed database it
-  gave 56.54% with setup +14.3 ps at SS, hold +6.0 ps at FF and no router violations
-  (`runs/23_area_recovery.rst`). No `make signoff` has run with it, and `pimc_t2` has not been
-  laid out with it, so both utilization rows stay in `signoff/pending`.
-- `pimc_t2` from the source at 0624677 was laid out in run 22, whose `make signoff` failed on two
-  out-of-memory kills and was resumed by hand (`runs/22_make_signoff.rst`). On that layout setup
-  is +10.1 ps at SS, hold +6.2 ps at FF, fanout (worst 24) and stage balance pass, and utilization
-  misses at 57.24%. Its sign-off gave 27 passed and failed only on the stale pending row of the
-  `rtl` check, whose registers now match, and that row is removed. No sign-off has run since, and
-  no single `make signoff` has built the derivative from this source.
-- Run 20's `make final-checks` stopped at the utilization failure; the other checks ran by name
-  afterwards. The Makefile now runs all of them when one fails, which no run has used yet.
+- `pimc_t2` is not signed off: the `make signoff` of run 24 stopped in its global-route stage on
+  a tool error, and the lane resumed by hand is recorded in run 24's record. Its utilization
+  misses the target (57.90% at global route, against 56% within 1 point): the placer's buffers,
+  the clock tree and hold repair come on top of the synthesized area of its frozen outline, which
+  was derived from 72,000 cells where its source now synthesizes to 73,913. Its attempts were the
+  stage prefixes and centre-select copies of run 22 (57.70% to 57.24%) and, in run 24, the area
+  recovery of the timing ECO, which removed 113.2 um2 of its 294.5 um2 goal before the resizer
+  stopped the repair after it (RSZ-0074), and which its ECO therefore runs without. Both rows
+  stand in `signoff/pending`.
+- The flow's sessions read the SDC before the parasitics. On a port path whose input delay is
+  referred to a clock pin this reads hold better than the sign-off: +6.2 ps against +0.3 ps on
+  run 22's derivative. On run 24's `pimc` the worst hold path starts at a flip-flop and both read
+  +9.9 ps (run 24's record, section Hold at FF). The recorded figure is the sign-off's.
 - The fanout check by connectivity misses branch tags that pass through logic and phase or
   coefficient values more than one stage of logic from their loop state (verification document,
-  section Fanout check). Outside its three kinds of net, 165 select and operand registers drive
-  more than 24 sinks (worst `u_buffer.stage00_bank_swap_reg`, 321), which the specification does
-  not limit.
+  section Fanout check). Outside its three kinds of net, select and operand registers drive
+  more than 24 sinks in run 24 (154, worst `u_buffer.stage00_bank_swap_reg`, 321), which the
+  specification does not limit.
 - The leak of the memory taps costs depth on a channel with true memory: 41 to 43 dB against 53
   to 54 dB without it in the model's case C (verification document, section Convergence).
 - The ECO extracts with the via resistances of the technology LEF, while the sign-off command
-  sets its own. In run 17 the ECO's routed setup (+14.2 ps at SS) and the sign-off's (+14.2 ps)
-  agree.
+  sets its own. In run 24 the ECO's routed setup (+17.8 ps at SS, before its repair) and the
+  sign-off's (+17.5 ps) lie within 0.3 ps.
 - The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
   a few cells.
 - DRC runs on 40 of the die's 198 windows, as the sign-off command draws them.
 - The early timing models keep the late tables' slope against load and the late output slews,
   so they are exact only at the 10 fF load (integration notes, section Read-back of the views).
-- The integration notes give release 1.0's figures (run 10); release 1.2's are in run 17's record.
+- The integration notes give release 1.0's figures (run 10); release 1.3's are in run 24's record.
 - The bench's open points are listed in the verification document, section Known gaps.
 
 ## Layout of the repository
