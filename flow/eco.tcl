@@ -109,12 +109,14 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_uti
   -skip_buffer_removal -skip_gate_cloning
 
 set changed {}
+set new_insts {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     lappend changed $inst
+    lappend new_insts $inst
     incr added
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
@@ -122,12 +124,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# only the new and resized cells move, with a gap of eco_padding_sites to either side so that a
-# new buffer never closes the pin access of the cell beside it
-# (set by database instance: set_placement_padding looks the names up in the timing network,
-# which finds no register whose name holds escaped brackets)
+# only the new and resized cells move, and each new cell keeps a gap of eco_padding_sites to
+# either side so that a new buffer never closes the pin access of the cell beside it. Resized
+# cells get no gap: with one, two resized registers of pimc_t2 found no site (DPL-0036). The gap
+# is set by database instance, since set_placement_padding looks the names up in the timing
+# network, which finds no register whose name holds escaped brackets.
 if {$eco_padding_sites > 0} {
-  foreach inst $changed {
+  foreach inst $new_insts {
     dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
   }
 }
