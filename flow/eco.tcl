@@ -134,8 +134,12 @@ if {$eco_padding_sites > 0} {
     dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
   }
 }
+# with eco_move_decap the decap cells move too, so that a resized cell finds room among them
 set locked {}
 foreach inst [$block getInsts] {
+  if {$eco_move_decap && [[$inst getMaster] getName] in $decap_cells} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

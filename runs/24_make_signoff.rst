@@ -143,13 +143,15 @@ buffers and merged 224 ties (113.2 um2 of a 294.5 um2 goal) before it stopped.
 
 The timing ECO and the later steps at 14 threads, alone on the machine, from e39a538:
 
-Five attempts of the ECO stopped before it routed: four on RSZ-0074 (with the recovery, without
-it, without the incremental router, and with the guides cleared), one after a setup repair that
-reached +5.1 ps against its 5 ps margin with 88 hold buffers, 1 buffer and 37 resized cells,
-when ``set_placement_padding`` did not find a resized register whose name holds escaped brackets
-(STA-0127). From 3bf9009 the wires go with the guides, and from 0668049 the padding is set by
-database instance. The ECO from 0668049 was started at 03:10, and its result is not part of this
-record.
+Six attempts of the ECO stopped before it routed. Four stopped on RSZ-0074: with the recovery,
+without it, without the incremental router, and with the guides cleared. The fifth reached a setup
+repair of +5.1 ps against its 5 ps margin, with 88 hold buffers, 1 buffer and 37 resized cells,
+and then stopped because ``set_placement_padding`` did not find a resized register whose name
+holds escaped brackets (STA-0127). The sixth, with the padding set by database instance, stopped
+in legalization because two resized registers found no site with their gap (DPL-0036). Since
+3bf9009 the wires go with the guides, and since d4eac03 only new cells get the gap.
+
+RESULT_T2_ECO
 
 Hold at FF: the flow against the sign-off
 =========================================

@@ -20,8 +20,12 @@ set eco_padding_sites 1
 set route_repair_parasitics placement
 set route_placement_estimate_offset_ps 24
 
-# The area recovery judges each merged net on the incremental router's estimate, which pimc_t2's
-# ECO does not run (eco_full_route), so its ECO runs without the recovery, as in run 22. In run 24
+# The area recovery has run only inside the incremental router's session, which pimc_t2's ECO no
+# longer starts (eco_full_route), so its ECO runs without the recovery, as in run 22. In run 24
 # the recovery removed 1,389 placement buffers and merged 224 ties (113.2 um2 of a 294.5 um2 goal),
 # which leaves pimc_t2 outside the utilization target either way.
 set eco_area_recovery 0
+
+# In run 24 a resized register of pimc_t2 found no site among the locked cells (DPL-0036), so the
+# decap cells move in its ECO's legalization.
+set eco_move_decap 1

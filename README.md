@@ -191,8 +191,9 @@ last routed picture is run 20's, of an earlier source.
   was derived from 72,000 cells where its source now synthesizes to 73,913. Its attempts were the
   stage prefixes and centre-select copies of run 22 (57.70% to 57.24%) and, in run 24, the area
   recovery of the timing ECO, which removed 113.2 um2 of its 294.5 um2 goal before the resizer
-  stopped the repair after it (RSZ-0074), and which its ECO therefore runs without. Both rows
-  stand in `signoff/pending`.
+  stopped the repair after it (RSZ-0074, which stopped it without the recovery too). The
+  derivative's ECO now runs without the incremental router, inside whose session alone the
+  recovery has run, and without the recovery. Both rows stand in `signoff/pending`.
 - The flow's sessions read the SDC before the parasitics. On a port path whose input delay is
   referred to a clock pin this reads hold better than the sign-off: +6.2 ps against +0.3 ps on
   run 22's derivative. On run 24's `pimc` the worst hold path starts at a flip-flop and both read
