@@ -107,15 +107,17 @@ Flow changes for the derivative
   the two estimates on the tree's database (-14.1 ps on the placement estimate, -38.2 ps on global
   routes), and routes the whole design again afterwards. ``pimc`` keeps the incremental repair on
   global routes (setting ``route_repair_parasitics``).
-- e840563, d350113, 24041af and e39a538: the timing ECO of ``pimc_t2``, which routes every net
-  again (``eco_full_route``), stopped in its setup repair with ``[ERROR RSZ-0074] Failed to build
-  tree from global routes for pin '_090943_/Y' and net '_015587_' ...: found route to 2 pins,
-  expected 5``, first after the area recovery, then with the recovery off, then without the
-  incremental router, and then with the placement estimate for the changed nets. It now runs
-  without the incremental router, clears the first route's guides, and estimates the nets that
-  the repair changes from the placement, with the extracted parasitics read again over the
-  estimate. The area recovery, which judges merged nets on the incremental router's estimate,
-  is off for ``pimc_t2``. ``pimc``'s ECO is unchanged.
+- e840563 to ed6ee67: the timing ECO of ``pimc_t2``, which routes every net again
+  (``eco_full_route``), stopped in its setup repair with ``[ERROR RSZ-0074] Failed to build tree
+  from global routes for pin '_090943_/Y' and net '_015587_' ...: found route to 2 pins, expected
+  5``, first after the area recovery, then with the recovery off, then without the incremental
+  router, and then with the first route's guides cleared. It now runs without the incremental
+  router, removes the first route's guides and wires before the repair, and estimates the nets
+  that the repair changes from the placement, with the extracted parasitics read again over the
+  estimate. The area recovery, which has run only inside the incremental router's session, is
+  off for ``pimc_t2``. The placement gap of ``eco_padding_sites`` is set by database instance and
+  on new cells only, and the decap cells are free to move in the derivative's legalization
+  (``eco_move_decap``). ``pimc``'s ECO is unchanged.
 
 Each of these changes reads a setting that only the derivative's settings change, so ``pimc``'s
 stages run as in this invocation. Since the derivative's settings file is appended to each of its
@@ -141,17 +143,38 @@ routes then read -30.5 ps, while the extracted routed database reads -6.5 ps: th
 are the more pessimistic estimate here. With the recovery, the ECO removed 1,389 placement
 buffers and merged 224 ties (113.2 um2 of a 294.5 um2 goal) before it stopped.
 
-The timing ECO and the later steps at 14 threads, alone on the machine, from e39a538:
+The timing ECO was then run at 14 threads, alone on the machine. Eight attempts stopped before
+it routed:
 
-Six attempts of the ECO stopped before it routed. Four stopped on RSZ-0074: with the recovery,
-without it, without the incremental router, and with the guides cleared. The fifth reached a setup
-repair of +5.1 ps against its 5 ps margin, with 88 hold buffers, 1 buffer and 37 resized cells,
-and then stopped because ``set_placement_padding`` did not find a resized register whose name
-holds escaped brackets (STA-0127). The sixth, with the padding set by database instance, stopped
-in legalization because two resized registers found no site with their gap (DPL-0036). Since
-3bf9009 the wires go with the guides, and since d4eac03 only new cells get the gap.
+- the first (b6fd228, at 7 threads), with the area recovery: RSZ-0074 in the setup repair;
+- e840563, without the recovery; d350113, without the incremental router; 24041af, with the
+  placement estimate for changed nets; e39a538, with the first route's guides cleared: RSZ-0074
+  on the same net each time;
+- 3bf9009, with the first route's wires removed too: the setup repair reached +5.1 ps against
+  its 5 ps margin with 88 hold buffers, 1 buffer and 37 resized cells, and then
+  ``set_placement_padding`` did not find a resized register whose name holds escaped brackets
+  (STA-0127, a fault of the project's script);
+- 0668049, with the gap set by database instance: two resized registers found no site with their
+  gap (DPL-0036);
+- d4eac03, with the gap on new cells only: one resized register found no site among the locked
+  cells (DPL-0036).
 
-RESULT_T2_ECO
+The ninth attempt, from ed6ee67, with the decap cells free to move in legalization, started at
+03:30::
+
+    area recovery: off for pimc_t2
+    88 hold buffers; setup repair of 64 endpoints: 1 buffer, 37 cells resized (5 up, 32 Vt),
+    3 pin swaps, worst +5.1 ps against its 5 ps margin on the placement estimate of changed nets
+    legalization of 23,163 cells (the changed cells and the decap), 0 failures, largest move 3.5 um
+    all wires removed, global route, detailed route from 03:41: 15,909 violations after the
+    first pass (13 minutes)
+
+The detailed route was in its second pass when this record was written, at 04:00.
+
+The derivative therefore has no final database from its present source, no sign-off and no
+layout picture in this run. What remains is the ECO's detailed route, the finish stage, the views,
+the sign-off and the own scripts, from the build folder of this lane or from one ``make
+signoff`` at the final commit.
 
 Hold at FF: the flow against the sign-off
 =========================================

@@ -170,17 +170,19 @@ It is laid out in the outline frozen at run 15 (die 187.056 x 116.910 um, 21,868
 184.356 x 114.210 um), with its own settings in `flow/settings/pimc_t2.tcl`: its global-route
 stage repairs on the placement estimate with a setup margin 24 ps higher and routes the whole
 design again afterwards, and its timing ECO routes every net again, without the incremental
-router and without the area recovery. These settings follow the tool errors of run 24, where the
-incremental router stopped the global-route repair (GRT-0229) and the resizer stopped the ECO's
-setup repair (RSZ-0074) (`runs/24_make_signoff.rst`).
+router, without the area recovery and with the decap cells free to move. These settings follow
+the errors of run 24, where the incremental router stopped the global-route repair (GRT-0229)
+and the resizer the ECO's setup repair (RSZ-0074), and a resized register found no site among
+locked cells (DPL-0036) (`runs/24_make_signoff.rst`).
 
 In run 24 its source synthesized to 73,913 cells. The `make signoff` of that run stopped in the
 derivative's global-route stage. Resumed by hand from that stage with the settings above, global
 route gave 57.90% and setup -30.5 ps on global routes, detailed route 0 violations and setup
 -6.5 ps and hold -4.9 ps extracted.
-The timing ECO, which routes the whole design again, did not complete in this run, so the
-derivative has no final database from this source, no sign-off and no layout picture of it; its
-last routed picture is run 20's, of an earlier source.
+The timing ECO, which routes the whole design again, stopped eight times on tool and script
+errors before it repaired, legalized and routed from ed6ee67, and that route did not end within
+the run (run 24's record). The derivative has no final database from this source, no sign-off
+and no layout picture of it.
 
 ## Open points
 
