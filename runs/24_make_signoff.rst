@@ -169,12 +169,26 @@ The ninth attempt, from ed6ee67, with the decap cells free to move in legalizati
     all wires removed, global route, detailed route from 03:41: 15,909 violations after the
     first pass (13 minutes)
 
-The detailed route was in its second pass when this record was written, at 04:00.
+The ECO and the finish stage then ended (``build/pimc_t2/reports/8_eco.change.rpt`` and
+``9_final.rpt``)::
 
-The derivative therefore has no final database from its present source, no sign-off and no
-layout picture in this run. What remains is the ECO's detailed route, the finish stage, the views,
-the sign-off and the own scripts, from the build folder of this lane or from one ``make
-signoff`` at the final commit.
+    89 buffers added, 37 cells resized, all nets routed again, 0 retries
+    router violations 0
+    8_eco: 2914 s, 9_final: 203 s, 9_gds: 14 s
+    utilization 57.93% (cells and taps 11073.9 um2, macros 1123.6 um2, core 21055.3 um2)
+    cells 85672: LVT 80226 (93.6%) RVT 1758 (2.1%) SLVT 3688 (4.3%)
+    slow: setup wns -5.8 ps, tns -5.8 ps; hold wns 13.1 ps, tns 0.0 ps
+    fast: setup wns 221.5 ps, tns 0.0 ps; hold wns 6.4 ps, tns 0.0 ps
+
+One endpoint misses setup by 5.8 ps at SS in the flow's report, on the path from ``scan_in[0]``
+to ``u_csr.coef_index[0]_reg``, after the repair had reached +5.1 ps on its estimate and every
+net was routed again. The sign-off of this database was started at 04:24, beside the views, and
+its result is not part of this record. With that setup miss it is not expected to pass.
+
+The derivative therefore has no signed-off database from its present source, and no layout
+picture of it is committed. What remains is a repair round on this routed database for its last
+setup endpoint, then the sign-off and the own scripts, and one ``make signoff`` at the final
+commit.
 
 Hold at FF: the flow against the sign-off
 =========================================

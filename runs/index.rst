@@ -40,7 +40,7 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 22t2   d4abcd4  make signoff  10.1       0.0         6.2   0         0    84,298      57.24%        ``22_make_signoff.rst``
 23     56a2425  ECO, routed   14.3       0.0         6.0   --        0    70,164      56.54%        ``23_area_recovery.rst``
 24     8d6ec0c  make signoff  17.5       0.0         9.9   0         0    70,244      56.88%        ``24_make_signoff.rst``
-24t2   b6fd228  global route  -30.5      -3791.5     5.9   0         --   --          57.90% grt    ``24_make_signoff.rst``
+24t2   ed6ee67  ECO, routed   -5.8       -5.8        6.4   0         0    85,672      57.93%        ``24_make_signoff.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.
@@ -50,7 +50,8 @@ derivative's second pass, from its source with the update for memory taps. Run 1
 against the utilization miss on run 17's databases. Run 20 is one ``make signoff`` from a clean
 checkout, with ``pimc`` (row 20) and ``pimc_t2`` (row 20t2). Run 24 is one ``make signoff`` from a
 clean checkout of release 1.3, whose ``pimc`` lane passed (row 24) and whose derivative lane
-stopped in global route on a tool error and was resumed by hand (row 24t2, at global route).
+stopped in global route on a tool error and was resumed by hand (row 24t2, the flow's final
+report of the resumed lane, before its sign-off).
 
 Cells count every placed instance but the taps and the macros; for runs 06, 08, 09 and 10 the count
 is that of the routed database, before fill, and runs 10 and 11 leave out their decap. Run 11 is

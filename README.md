@@ -180,9 +180,11 @@ derivative's global-route stage. Resumed by hand from that stage with the settin
 route gave 57.90% and setup -30.5 ps on global routes, detailed route 0 violations and setup
 -6.5 ps and hold -4.9 ps extracted.
 The timing ECO, which routes the whole design again, stopped eight times on tool and script
-errors before it repaired, legalized and routed from ed6ee67, and that route did not end within
-the run (run 24's record). The derivative has no final database from this source, no sign-off
-and no layout picture of it.
+errors before it repaired, legalized and routed from ed6ee67 with 0 violations. The final
+database holds 85,672 cells at 57.93%, with hold +6.4 ps at FF and one endpoint 5.8 ps short of
+setup at SS in the flow's report (`scan_in[0]` to `u_csr.coef_index[0]_reg`). Its sign-off has
+no result in the run's record, so the derivative is not signed off from this source, and no
+picture of its layout is committed.
 
 ## Open points
 
@@ -190,7 +192,8 @@ and no layout picture of it.
   a tool error, and the lane resumed by hand is recorded in run 24's record. Its utilization
   misses the target (57.90% at global route, against 56% within 1 point): the placer's buffers,
   the clock tree and hold repair come on top of the synthesized area of its frozen outline, which
-  was derived from 72,000 cells where its source now synthesizes to 73,913. Its attempts were the
+  was derived from 72,000 cells where its source now synthesizes to 73,913 (57.93% on the final
+  database of the resumed lane). Its attempts were the
   stage prefixes and centre-select copies of run 22 (57.70% to 57.24%) and, in run 24, the area
   recovery of the timing ECO, which removed 113.2 um2 of its 294.5 um2 goal before the resizer
   stopped the repair after it (RSZ-0074, which stopped it without the recovery too). The
