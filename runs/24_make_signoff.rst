@@ -185,8 +185,10 @@ to ``u_csr.coef_index[0]_reg``, after the repair had reached +5.1 ps on its esti
 net was routed again. The sign-off of this database was started at 04:24, beside the views, and
 its result is not part of this record. With that setup miss it is not expected to pass.
 
-The derivative therefore has no signed-off database from its present source, and no layout
-picture of it is committed. What remains is a repair round on this routed database for its last
+.. image:: 24_t2_routed.png
+
+The picture is this database's GDS (``flow/route_image.py``). The derivative has no signed-off
+database from its present source. What remains is a repair round on this routed database for its last
 setup endpoint, then the sign-off and the own scripts, and one ``make signoff`` at the final
 commit.
 

@@ -183,8 +183,9 @@ The timing ECO, which routes the whole design again, stopped eight times on tool
 errors before it repaired, legalized and routed from ed6ee67 with 0 violations. The final
 database holds 85,672 cells at 57.93%, with hold +6.4 ps at FF and one endpoint 5.8 ps short of
 setup at SS in the flow's report (`scan_in[0]` to `u_csr.coef_index[0]_reg`). Its sign-off has
-no result in the run's record, so the derivative is not signed off from this source, and no
-picture of its layout is committed.
+no result in the run's record, so the derivative is not signed off from this source.
+
+![routed pimc_t2, run 24's resumed lane, not signed off, wires coloured by metal](runs/24_t2_routed.png)
 
 ## Open points
 
