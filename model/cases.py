@@ -10,7 +10,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pimc_model import (Pimc, pack, unpack, coef_address, ADDR_ID, ADDR_CONFIG, ADDR_CONTROL,
+from pimc_model import (Pimc, pack, unpack, coef_address, rnd, sat, ADDR_ID, ADDR_CONFIG, ADDR_CONTROL,
                         ADDR_STATUS, ADDR_STEP, ADDR_PFLOOR, ADDR_RATE_GAIN, ADDR_NOMINAL_STEP,
                         ADDR_LEAD, ADDR_CORR, ADDR_INTEG)
 
@@ -222,44 +222,59 @@ class FullScale:
 RAILS = {1: pack((32767, 32767)), -1: pack((-32768, -32768))}
 
 
-# receive sample j of a branch reads transmit sample base + j at zero phase, and where the signs
-# of the transmit samples on either side of it differ it sits on the rail that drives the
-# correlation in the direction of push. The sign changes only between pairs of samples, so that
-# with change at 1 the samples on either side of each one differ.
-class Rails:
-    def __init__(self, seed, lead, push):
-        self.rng = random.Random(seed)
-        self.lead = lead
+# the integer read position of the next receive sample of branch b, from the model's state before
+# the edge that accepts it, or None before the branch is aligned
+def predicted_read(model, b):
+    if not model.aligned[b]:
+        return None
+    edge = model.edge
+    integ, corr = model.integ[b], model.corr[b]
+    acc = model.acc[b]
+    # the branch's previous sample, accepted an edge before, is accumulated at this edge
+    previous = model.flight.get(edge - model.AT_ACCUMULATE)
+    if previous is not None and previous.branch == b:
+        acc = (acc + model.nominal + (integ if model.rate_freeze else corr)) % (1 << 32)
+    # the loop filter update at this edge comes before the sample's own accumulation
+    looped = model.flight.get(edge - model.AT_LOOP)
+    if looped is not None and looped.branch == b and looped.correlation is not None and not model.rate_freeze:
+        kp, ki = looped.gains
+        integ = sat(integ + rnd(looped.correlation, ki), 32)
+        corr = sat(integ + sat(rnd(looped.correlation, kp), 32), 32)
+    acc = (acc + model.nominal + (integ if model.rate_freeze else corr)) % (1 << 32)
+    return ((acc + (1 << 10)) >> 23) % 512
+
+
+# a transmit ramp up and down at 45 degrees, and receive samples on the rail of the slope that
+# the read position meets times push, so that with real coefficients the residual along the
+# estimate has the sign of push times the slope and every correlation the sign of push
+class Ramps:
+    PERIOD = 8
+    LOW = 8000
+    STEP = 3750
+
+    def __init__(self, model, b, push):
+        self.model = model
+        self.b = b
         self.push = push
-        self.change = 1.0
-        self.signs = [1]
         self.tx_count = 0
-        self.rx_count = 0
-        self.base = None
 
-    def sign(self, index):
-        while len(self.signs) <= index:
-            flip = len(self.signs) % 2 == 0 and self.rng.random() < self.change
-            self.signs.append(-self.signs[-1] if flip else self.signs[-1])
-        return self.signs[index]
-
-    def recentre(self):
-        self.base = None
-        self.rx_count = 0
+    def value(self, n):
+        phase = n % self.PERIOD
+        half = self.PERIOD // 2
+        return self.LOW + self.STEP * (phase if phase < half else self.PERIOD - phase)
 
     def next_tx(self):
-        word = RAILS[self.sign(self.tx_count)]
+        level = self.value(self.tx_count)
         self.tx_count += 1
-        return word
+        return pack((level, level))
 
     def next_rx(self):
-        if self.base is None:
-            self.base = self.tx_count - self.lead
-        n = self.base + self.rx_count
-        self.rx_count += 1
-        if self.sign(n + 1) != self.sign(n - 1):
-            return RAILS[self.sign(n + 1) * self.push]
-        return pack((self.rng.randint(-32768, 32767), self.rng.randint(-32768, 32767)))
+        n = predicted_read(self.model, self.b)
+        if n is None:
+            return pack((0, 0))
+        index = self.tx_count - (self.tx_count - n) % 512
+        rising = index % self.PERIOD < self.PERIOD // 2
+        return RAILS[self.push if rising else -self.push]
 
 
 def balanced(rng, length):
@@ -534,17 +549,18 @@ def rate(kp=5, ki=11, true_ppm=60):
         case.read_loop()
         case.read(ADDR_NOMINAL_STEP)
 
-    case.comment('RATE_GAIN written in flight at R+21, R+22 and R+23 of a lone correlated sample')
+    case.comment('RATE_GAIN written in flight at R+23, R+24 and R+25 of a lone correlated sample')
     written = (ADDR_RATE_GAIN, gains(2, 8))
-    for stage in (21, 22, 23):
+    for stage in (23, 24, 25):
         b = stage % 2
         setting_at_lone_sample(case, branches, b, stage, written,
-                               lambda model, b=b: (model.integ[b], model.corr[b]))
+                               lambda model, b=b: (model.integ[b], model.corr[b]), GAINS_EDGE)
         case.read(ADDR_CORR[b])
         case.read(ADDR_INTEG[b])
         case.write(ADDR_RATE_GAIN, gains(kp, ki))
     case.comment('RATE_GAIN written in flight in full-rate traffic')
-    setting_in_traffic(case, branches, rng, written, correlating, lambda model: (model.integ, model.corr))
+    setting_in_traffic(case, branches, rng, written, correlating, lambda model: (model.integ, model.corr),
+                       GAINS_EDGE)
     case.read_loop()
     case.write(ADDR_RATE_GAIN, gains(kp, ki))
 
@@ -605,33 +621,44 @@ def saturation():
     return case, sources
 
 
-def loop_limits(case, lead=128):
+def loop_limits(case, lead=128, segment=80):
     rng = random.Random(901)
     # a nominal step of 2^31 + 2^23 + 1 cancels either saturated correction modulo 2^32
     cancelling = (1 << 31) + NOMINAL + 1
-    for pushes, gain, seed in (((-1, 1), gains(0, 0), 91), ((1, -1), gains(2, 1), 93)):
-        case.comment('rate loop filter driven to its limits, branch 0 %s, branch 1 %s, KP %d, KI %d' % (
-            'down' if pushes[0] < 0 else 'up', 'down' if pushes[1] < 0 else 'up', gain & 0x3F, gain >> 8))
+    for push in (1, -1):
+        case.comment('rate loop filter driven %s to its limit on both branches, KP 63, KI 0, the nominal step '
+                     'rewritten against the correction' % ('up' if push > 0 else 'down'))
         case.reset()
         case.write(ADDR_CONTROL, 1)
         for b in range(2):
             case.write(ADDR_LEAD[b], lead)
             for t in range(2):
                 case.write(coef_address(b, t, 0, 0), 0x7FFFFF)
-        case.write(ADDR_RATE_GAIN, gain)
-        sources = [Rails(seed + b, lead, pushes[b]) for b in range(2)]
+        case.write(ADDR_RATE_GAIN, gains(63, 0))
+        sources = [Ramps(case.model, b, push) for b in range(2)]
         traffic(case, sources, [None] * (2 * lead + 16), [0, 1] * (lead + 8))
-        full_rate(case, sources, rng, 240)
+        # each correlation is at most 2^23 in magnitude, and a read position that moves by more than
+        # two samples leaves the window invalid, so the loop filter climbs to its limit over many
+        # segments, each with a nominal step that keeps the read position near one sample per
+        # sample and the lead near its programmed value
+        growth = 0
+        for _ in range(600):
+            before = sum(case.model.corr) // 2
+            if min(abs(c) for c in case.model.corr) >= (1 << 31) - 1:
+                break
+            reads = [predicted_read(case.model, b) for b in range(2)]
+            drift = 0 if None in reads else sum((case.model.wptr[b] - reads[b]) % 512 - lead for b in range(2)) // 2
+            nominal = NOMINAL - before - push * growth // 2 + drift * (NOMINAL // (segment // 2))
+            case.write(ADDR_NOMINAL_STEP, nominal % (1 << 32))
+            full_rate(case, sources, rng, segment)
+            growth = abs(sum(case.model.corr) // 2 - before)
         case.read_loop()
         case.read(ADDR_STATUS)
 
-        case.comment('nominal step that cancels the saturated correction, re-centred, random sign changes')
+        case.comment('nominal step that cancels the saturated correction, KP 2, KI 1')
         case.write(ADDR_NOMINAL_STEP, cancelling)
-        for b in range(2):
-            case.write(ADDR_LEAD[b], lead)
-            sources[b].recentre()
-            sources[b].change = 0.5
-        full_rate(case, sources, rng, 1600)
+        case.write(ADDR_RATE_GAIN, gains(2, 1))
+        full_rate(case, sources, rng, 400)
         case.read_loop()
         case.read(ADDR_STATUS)
         case.read(ADDR_NOMINAL_STEP)
@@ -863,10 +890,11 @@ def freeze():
                               lambda model, b=b: model.coef[b])
         branch_coefficients(case, b)
     case.write(ADDR_STEP, 4)
-    case.comment('RATE_FREEZE set in flight at R+23 and R+24 of a lone correlated sample')
-    for stage in (23, 24):
+    case.comment('RATE_FREEZE set in flight at R+25 and R+26 of a lone correlated sample')
+    for stage in (25, 26):
         b = stage % 2
-        access_at_lone_sample(case, [pair(branches, b)], (ADDR_CONTROL, 2), stage, 23,
+        lone_until_correlated(case, branches, rng, b)
+        access_at_lone_sample(case, [pair(branches, b)], (ADDR_CONTROL, 2), stage, 25,
                               lambda model, b=b: (model.integ[b], model.corr[b]))
         case.read(ADDR_CORR[b])
         case.read(ADDR_INTEG[b])
@@ -1063,8 +1091,10 @@ def coefficient_read_at_commit(case, branches, rng, shift, delay=40, length=100)
     branch_coefficients(case, chosen[0])
 
 
-# edge R+22, after which an update takes STEP and PFLOOR and the loop filter KP and KI
+# edge R+22, after which an update takes STEP and PFLOOR, and edge R+24, after which the loop
+# filter takes KP and KI
 SETTING_EDGE = 22
+GAINS_EDGE = Pimc.AT_GAINS - Pimc.AT_READ - 1
 
 
 # the outcome with the write at another edge, settled after the last input
@@ -1080,8 +1110,9 @@ def replay(model, inputs, write, edge, cycles=40):
     return settled(model, cycles)
 
 
-def setting_at_lone_sample(case, branches, b, stage, write, observe):
-    # a write at R+22 reaches the sample's own update and loop filter update, and one at R+23 does not
+def setting_at_lone_sample(case, branches, b, stage, write, observe, setting_edge=SETTING_EDGE):
+    # a write at the setting edge reaches the sample's own update or loop filter update, and one an
+    # edge later does not
     case.align()
     start = copy.deepcopy(case.model)
     read = start.edge + Pimc.AT_READ
@@ -1089,10 +1120,10 @@ def setting_at_lone_sample(case, branches, b, stage, write, observe):
     for tx, rx in inputs:
         case.clock(tx=tx, rx=rx)
     case.clock(write=write)
-    taken = observe(replay(start, inputs, write, read + SETTING_EDGE))
-    missed = observe(replay(start, inputs, write, read + SETTING_EDGE + 1))
+    taken = observe(replay(start, inputs, write, read + setting_edge))
+    missed = observe(replay(start, inputs, write, read + setting_edge + 1))
     assert taken != missed, '%04x written at R+%d: taken and missed look alike' % (write[0], stage)
-    assert observe(settled(case.model)) == (taken if stage <= SETTING_EDGE else missed), (
+    assert observe(settled(case.model)) == (taken if stage <= setting_edge else missed), (
         '%04x written at R+%d: outcome of neither edge' % (write[0], stage))
 
 
@@ -1106,6 +1137,22 @@ def lone_basis(case, branches, b):
     while model.edge - 1 < sample_edge(sample, model) + Pimc.AT_READ:
         model.step(1)
     return any(value != (0, 0) for value in sample.basis)
+
+
+# full-rate traffic until a lone sample of branch b would correlate to other than zero, since a
+# weak estimate, or one equal to that two samples back, gives the loop filter no correlation
+def lone_until_correlated(case, branches, rng, b, tries=20):
+    for _ in range(tries):
+        model = copy.deepcopy(case.model)
+        sources = copy.deepcopy(branches)
+        model.step(1, *pair(sources, b), 0)
+        sample = model.flight[model.edge - 1]
+        for _ in range(Pimc.AT_ISSUE):
+            model.step(1)
+        if sample.correlation not in (None, 0):
+            return
+        full_rate(case, branches, rng, 6)
+    raise AssertionError('branch %d: no lone sample with a correlation in %d tries' % (b, tries))
 
 
 def sample_edge(sample, model):
@@ -1130,9 +1177,11 @@ def access_at_lone_sample(case, inputs, write, stage, last, observe):
         '%04x written at R%+d: outcome of neither edge' % (write[0], stage))
 
 
-def setting_in_traffic(case, sources, rng, write, ready, observe, delay=40, length=100):
-    # in full-rate traffic the write is at R+21, R+22 and R+23 of three samples in a row, so the same
-    # write one edge earlier or later must give another outcome
+def setting_in_traffic(case, sources, rng, write, ready, observe, setting_edge=SETTING_EDGE, delay=40,
+                       length=100):
+    # in full-rate traffic the write is at the setting edge of one sample and an edge before and
+    # after it of the samples beside it, so the same write one edge earlier or later must give
+    # another outcome
     case.align()
     start = copy.deepcopy(case.model)
     first = start.edge + delay
@@ -1143,7 +1192,7 @@ def setting_in_traffic(case, sources, rng, write, ready, observe, delay=40, leng
         inputs.append((tx, rx))
     edges = []
     for tx, rx in inputs:
-        now = not edges and case.model.edge >= first and ready(case.model)
+        now = not edges and case.model.edge >= first and ready(case.model, setting_edge)
         if now:
             edges.append(case.model.edge)
         case.clock(tx=tx, rx=rx, write=write if now else None)
@@ -1163,14 +1212,16 @@ def branch_updating(model, terms, first):
     return choices[0]
 
 
-def updating(model):
-    sample = in_flight(model, SETTING_EDGE)
+def updating(model, setting_edge=SETTING_EDGE):
+    sample = in_flight(model, setting_edge)
     return sample is not None and sample.product is not None
 
 
-def correlating(model):
-    sample = in_flight(model, SETTING_EDGE)
-    return sample is not None and sample.correlation is not None
+def correlating(model, setting_edge=GAINS_EDGE):
+    # the sample at the edge and the one before it both correlate to other than zero, so that a
+    # write an edge earlier or later changes the outcome
+    samples = [in_flight(model, setting_edge), in_flight(model, setting_edge + 1)]
+    return all(sample is not None and sample.correlation not in (None, 0) for sample in samples)
 
 
 def repeating(pattern, length):

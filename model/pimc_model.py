@@ -53,6 +53,31 @@ def power(b):
     return b[0] * b[0] + b[1] * b[1]
 
 
+def ones(v):
+    return v if v >= 0 else -v - 1
+
+
+def direction(m):
+    # both parts of m rounded by one shift, so that the larger lands in 16 to 32 in magnitude;
+    # None for an estimate too weak to give a direction
+    bits = ones(m[0]) | ones(m[1])
+    if bits < 16:
+        return None
+    shift = lead1(bits) - 4
+    return (rnd(m[0], shift), rnd(m[1], shift))
+
+
+def radial_correlation(e, d, m):
+    # r = Re(e conj(m)) * Re(d conj(m)) with m reduced to its direction, the first factor rounded
+    # by 3 bits and saturated to 8 bits, the second rounded by 6 bits; zero for a weak estimate
+    mhat = direction(m)
+    if mhat is None:
+        return 0
+    u = sat(rnd(e[0] * mhat[0] + e[1] * mhat[1], 3), 8)
+    v = rnd(d[0] * mhat[0] + d[1] * mhat[1], 6)
+    return u * v
+
+
 ID = 0x50494D43
 LATENCY = 20
 TAPS = 1
@@ -104,8 +129,9 @@ class Pimc:
     AT_OUTPUT = AT_READ + LATENCY
     AT_ISSUE = AT_OUTPUT + 1
     AT_SHIFT = AT_OUTPUT + 3
-    AT_LOOP = AT_OUTPUT + 4
     AT_COMMIT = AT_OUTPUT + 5
+    AT_GAINS = AT_OUTPUT + 5
+    AT_LOOP = AT_OUTPUT + 6
 
     def __init__(self, taps=TAPS):
         assert taps == 1, "pimc builds with TAPS 1 only"
@@ -212,17 +238,22 @@ class Pimc:
             self.restart = [True, True]
             self.previous_taken = [False, False]
 
-        # STEP, PFLOOR, KP and KI are taken as they stand after edge R+22
+        # STEP and PFLOOR are taken as they stand after edge R+22
         sample = self.flight.get(edge - self.AT_SHIFT)
         if sample:
             self.scale(sample)
+
+        # KP and KI are taken as they stand after edge R+24
+        sample = self.flight.get(edge - self.AT_GAINS)
+        if sample:
             sample.gains = (self.kp, self.ki)
 
-        sample = self.flight.pop(edge - self.AT_COMMIT, None)
+        sample = self.flight.get(edge - self.AT_COMMIT)
         if sample:
             self.commit(sample)
 
-        sample = self.flight.get(edge - self.AT_LOOP)
+        # the loop filter is the last stage that a sample reaches
+        sample = self.flight.pop(edge - self.AT_LOOP, None)
         if sample:
             self.loop(sample)
 
@@ -405,6 +436,7 @@ class Pimc:
         b = sample.branch
         y = sample.estimate
         earlier = self.earlier_estimate[b]
+        middle = self.previous_estimate[b]
         e = self.previous_residual[b]
         taken = sample.window_valid and self.previous_valid[b] and not self.restart[b]
         correlated = taken and self.previous_taken[b]
@@ -417,9 +449,12 @@ class Pimc:
         if not correlated:
             self.events['correlator_skip'] += 1
             return
-        # the residual of the branch's previous sample against the difference of the estimates
-        # on either side of it
-        sample.correlation = e[0] * (y[0] - earlier[0]) + e[1] * (y[1] - earlier[1])
+        # the residual of the branch's previous sample and the difference of the estimates on
+        # either side of it, each projected on the direction of that sample's estimate
+        sample.correlation = radial_correlation(e, (y[0] - earlier[0], y[1] - earlier[1]),
+                                                middle)
+        if sample.correlation == 0:
+            self.events['correlation_zero'] += 1
 
     def loop(self, sample):
         if sample.correlation is None:

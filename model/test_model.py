@@ -1,10 +1,12 @@
+import cmath
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack,
+from pimc_model import (Pimc, Sample, rnd, sat, lead1, interpolate, basis, pack, unpack, direction,
+                        radial_correlation,
                         coef_address, ADDR_CONTROL, ADDR_LEAD, ADDR_PFLOOR, ADDR_RATE_GAIN, ADDR_STATUS,
                         ADDR_STEP, LATENCY, TAPS)
 
@@ -102,6 +104,47 @@ def test_update_against_float():
         assert (t, k) == (0, 0)
         assert abs(d_re - max(-limit, min(limit, change.real * 2 ** 25))) <= 0.5
         assert abs(d_im - max(-limit, min(limit, change.imag * 2 ** 25))) <= 0.5
+
+
+def test_radial_correlation():
+    rng = random.Random(12)
+    for _ in range(3000):
+        m = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+        if rng.random() < 0.3:
+            m = (m[0] >> rng.randint(0, 13), m[1] >> rng.randint(0, 13))
+        e = (rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+        if rng.random() < 0.5:
+            e = (e[0] >> rng.randint(4, 14), e[1] >> rng.randint(4, 14))
+        d = (rng.randint(-65535, 65535), rng.randint(-65535, 65535))
+        r = radial_correlation(e, d, m)
+        mhat = direction(m)
+        bits = (m[0] if m[0] >= 0 else -m[0] - 1) | (m[1] if m[1] >= 0 else -m[1] - 1)
+        if bits < 16:
+            assert mhat is None and r == 0, (m, r)
+            continue
+        # the larger part of the direction lies in 16 to 32 in magnitude, and the direction is
+        # that of m to within the rounding of its parts
+        assert 16 <= max(abs(mhat[0]), abs(mhat[1])) <= 32, (m, mhat)
+        angle = abs(cmath.phase(complex(*mhat) / complex(*m)))
+        assert angle <= 1.0 / 15, (m, mhat, angle)
+        # against the projections in floating point on the same direction: u saturated to 8 bits
+        # and rounded by 3 bits, v rounded by 6 bits
+        h = complex(*mhat)
+        u = max(-128.0, min(127.0, (complex(*e) * h.conjugate()).real / 8))
+        v = (complex(*d) * h.conjugate()).real / 64
+        assert abs(r - u * v) <= (abs(u) + abs(v) + 1) * 0.5, (e, d, m, r, u * v)
+        # at most 2^23 in magnitude, so the proportional term always fits in 32 bits
+        assert abs(r) <= 1 << 23
+    # a residual at right angles to the estimate, as a phase error of the coefficients leaves,
+    # gives next to no correlation (the direction holds 5 bits), and one along it gives one of
+    # the sign of the projected difference
+    for m in ((12000, 5000), (-3000, 800), (40, -33)):
+        along = (m[0] // 64, m[1] // 64)
+        across = (-m[1] // 64, m[0] // 64)
+        d = (m[0] // 4, m[1] // 4)
+        assert abs(radial_correlation(across, d, m)) <= abs(radial_correlation(along, d, m)) >> 4
+        assert radial_correlation(along, d, m) > 0
+        assert radial_correlation(along, (-d[0], -d[1]), m) < 0
 
 
 def test_loop_filter_limits():
@@ -209,9 +252,9 @@ def test_zero_phase_read_through_model():
     assert model.read_register(ADDR_STATUS) == 0x10
 
 
-def one_update(stage=None, access=None, lead=50, samples=2, coefficient=0):
+def one_update(stage=None, access=None, lead=50, samples=2, coefficient=0, seed=7):
     # the last receive sample of branch 0 reads at R, and the access is applied after edge R + stage
-    rng = random.Random(7)
+    rng = random.Random(seed)
     model = Pimc()
     for _ in range(6):
         model.step(0 if model.edge < 4 else 1)
@@ -262,7 +305,8 @@ def test_accesses_at_one_edge():
 
 
 def test_settings_at_one_edge():
-    # the update takes STEP and PFLOOR, and the loop filter KP and KI, as they stand after edge R+22
+    # the update takes STEP and PFLOOR as they stand after edge R+22, and the loop filter KP and KI
+    # as they stand after edge R+24
     def setting(address, data):
         def write(model):
             model.write_register(address, data)
@@ -279,8 +323,9 @@ def test_settings_at_one_edge():
 
     # the first sample re-centres and the second and third fill the correlator, so the fourth is
     # the first that it takes
+    # inputs whose correlated sample has an estimate strong enough to give a correlation
     def loop(stage=None, access=None):
-        model = one_update(stage, access, samples=4, coefficient=0x200000)
+        model = one_update(stage, access, samples=4, coefficient=0x200000, seed=2)
         return model.integ[0], model.corr[0]
 
     free = loop()
@@ -288,9 +333,9 @@ def test_settings_at_one_edge():
         write = setting(ADDR_RATE_GAIN, data)
         taken = loop(0, write)
         assert taken != free, hex(data)
-        for stage in (21, 22):
+        for stage in (23, 24):
             assert loop(stage, write) == taken, (hex(data), stage)
-        assert loop(23, write) == free, hex(data)
+        assert loop(25, write) == free, hex(data)
 
 
 def bypass_run(control, write_at=None, count=600):

@@ -111,6 +111,8 @@ module pimc_rate (
   logic               stage21_valid;
   logic               stage22_valid;
   logic               stage23_valid;
+  logic               stage24_valid;
+  logic               stage25_valid;
   logic               stage21_sample;
   logic               previous_valid [2];
   logic               previous_taken [2];
@@ -121,6 +123,8 @@ module pimc_rate (
   logic [31:0]        stage21_residual;
   logic signed [16:0] stage21_difference_i [2];
   logic signed [16:0] stage21_difference_q [2];
+  logic [14:0]        previous_direction [2];
+  logic [14:0]        stage21_direction;
   (* keep *)
   logic [DIFFERENCE_COPIES-1:0] stage21_branch_sel;
 
@@ -132,10 +136,14 @@ module pimc_rate (
       stage21_valid <= 1'b0;
       stage22_valid <= 1'b0;
       stage23_valid <= 1'b0;
+      stage24_valid <= 1'b0;
+      stage25_valid <= 1'b0;
     end else begin
       stage21_valid <= res_valid && sample_taken && previous_taken[res_branch];
       stage22_valid <= stage21_valid;
       stage23_valid <= stage22_valid;
+      stage24_valid <= stage23_valid;
+      stage25_valid <= stage24_valid;
     end
   end
 
@@ -145,6 +153,36 @@ module pimc_rate (
     end else begin
       stage21_sample <= res_valid;
     end
+  end
+
+  // direction of the sample's estimate, kept beside it for the next correlator sample of its branch:
+  // both parts rounded by the same shift lead1(ones(re) | ones(im)) - 4, so that the larger part
+  // lands in 16 to 32 in magnitude. ones(x) is x, or -x - 1 for a negative x. An estimate with
+  // ones(re) | ones(im) below 16 is weak, and a correlation on it is zero.
+  logic [14:0] magnitude_bits;
+  logic [3:0]  direction_shift;
+  logic        direction_strong;
+  logic [14:0] direction;
+
+  assign magnitude_bits = (estimate[14:0] ^ {15{estimate[15]}}) | (estimate[30:16] ^ {15{estimate[31]}});
+
+  always_comb begin
+    direction_strong = 1'b0;
+    direction_shift = 4'd0;
+    for (int i = 4; i < 15; i++) begin
+      if (magnitude_bits[i]) begin
+        direction_strong = 1'b1;
+        direction_shift = 4'(i - 4);
+      end
+    end
+  end
+
+  assign direction = {direction_strong, direction_part(estimate[31:16], direction_shift),
+                      direction_part(estimate[15:0], direction_shift)};
+
+  // the direction of the branch's previous correlator sample, read before this sample replaces it
+  always_ff @(posedge rate_clk) begin
+    stage21_direction <= previous_direction[res_branch];
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_previous
@@ -166,6 +204,7 @@ module pimc_rate (
       if (sample_here) begin
         previous_estimate[b] <= estimate;
         earlier_estimate[b] <= previous_estimate[b];
+        previous_direction[b] <= direction;
       end
     end
 
@@ -204,13 +243,14 @@ module pimc_rate (
     end
   end
 
-  // stage 22, partial products on the two halves of the residual
+  // stage 22, the residual and the difference projected on the direction
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
-  logic signed [24:0] stage22_low_i;
-  logic signed [24:0] stage22_high_i;
-  logic signed [24:0] stage22_low_q;
-  logic signed [24:0] stage22_high_q;
+  logic signed [6:0]  direction_i;
+  logic signed [6:0]  direction_q;
+  logic signed [23:0] stage22_residual_projection;
+  logic signed [24:0] stage22_difference_projection;
+  logic               stage22_strong;
   logic               stage22_branch;
 
   logic [33:0] difference_pair [2];
@@ -229,56 +269,80 @@ module pimc_rate (
   end
 
   assign {difference_q, difference_i} = difference_selected;
+  assign direction_i = stage21_direction[6:0];
+  assign direction_q = stage21_direction[13:7];
 
   always_ff @(posedge rate_clk) begin
-    stage22_low_i <= difference_i * $signed({1'b0, residual_selected[7:0]});
-    stage22_high_i <= difference_i * $signed(residual_selected[15:8]);
-    stage22_low_q <= difference_q * $signed({1'b0, residual_selected[23:16]});
-    stage22_high_q <= difference_q * $signed(residual_selected[31:24]);
+    stage22_residual_projection <= 24'($signed(residual_selected[15:0]) * direction_i) + 24'($signed(residual_selected[31:16]) * direction_q);
+    stage22_difference_projection <= 25'(difference_i * direction_i) + 25'(difference_q * direction_q);
+    stage22_strong <= stage21_direction[14];
     stage22_branch <= stage21_branch_sel[DIFFERENCE_COPIES-1];
   end
 
-  // stage 23, correlation and gain shifts
-  // rnd(r, k) is (t >>> 1) + t[0] with t = (2 * r) >>> k, and the t[0] terms enter the
-  // loop filter adders as carries
-  logic signed [33:0] correlation;
-  logic signed [34:0] correlation_doubled;
-  logic [32:0]        proportional_doubled;
-  logic               correlation_overflow;
-  logic signed [34:0] stage23_integral_doubled;
-  logic signed [31:0] stage23_proportional;
-  logic               stage23_proportional_round;
-  (* keep *)
-  logic [INTEG_COPIES-1:0] stage23_branch_sel;
+  // stage 23, u = sat8(rnd(Re(e conj(m)), 3)) and v = rnd(Re(d conj(m)), 6), u zero for a weak
+  // direction
+  logic signed [20:0] residual_rounded;
+  logic signed [7:0]  stage23_u;
+  logic signed [17:0] stage23_v;
+  logic               stage23_branch;
 
-  assign correlation = (34'(stage22_high_i) <<< 8) + 34'(stage22_low_i) + (34'(stage22_high_q) <<< 8) + 34'(stage22_low_q);
-  assign correlation_doubled = {correlation, 1'b0};
-  assign proportional_doubled = 33'(correlation_doubled >>> kp);
-  assign correlation_overflow = correlation[33:31] != 3'b000 && correlation[33:31] != 3'b111;
+  assign residual_rounded = 21'((stage22_residual_projection + 24'sd4) >>> 3);
 
-  // with kp of 1 or more the proportional term always fits in 32 bits, so only kp = 0 saturates
   always_ff @(posedge rate_clk) begin
-    stage23_integral_doubled <= correlation_doubled >>> ki;
-    if (kp == 6'd0 && correlation_overflow) begin
-      stage23_proportional <= correlation[33] ? 32'sh80000000 : 32'sh7fffffff;
+    if (!stage22_strong) begin
+      stage23_u <= '0;
+    end else if (residual_rounded > 21'sd127) begin
+      stage23_u <= 8'sd127;
+    end else if (residual_rounded < -21'sd128) begin
+      stage23_u <= -8'sd128;
     end else begin
-      stage23_proportional <= proportional_doubled[32:1];
+      stage23_u <= 8'(residual_rounded);
     end
-    stage23_proportional_round <= proportional_doubled[0];
+    stage23_v <= 18'((stage22_difference_projection + 25'sd32) >>> 6);
+    stage23_branch <= stage22_branch;
   end
 
-  for (genvar c = 0; c < INTEG_COPIES; c++) begin : g_stage23_branch_sel
+  // stage 24, the correlation r = u * v, |r| <= 2^23
+  logic signed [23:0] stage24_correlation;
+  logic               stage24_branch;
+
+  always_ff @(posedge rate_clk) begin
+    stage24_correlation <= stage23_u * stage23_v;
+    stage24_branch <= stage23_branch;
+  end
+
+  // stage 25, gain shifts
+  // rnd(r, k) is (t >>> 1) + t[0] with t = (2 * r) >>> k, and the t[0] terms enter the
+  // loop filter adders as carries; |r| <= 2^23, so the proportional term always fits in 32 bits
+  logic signed [24:0] correlation_doubled;
+  logic signed [24:0] stage25_integral_doubled;
+  logic signed [31:0] stage25_proportional;
+  logic               stage25_proportional_round;
+  logic signed [24:0] proportional_doubled;
+  (* keep *)
+  logic [INTEG_COPIES-1:0] stage25_branch_sel;
+
+  assign correlation_doubled = {stage24_correlation, 1'b0};
+  assign proportional_doubled = correlation_doubled >>> kp;
+
+  always_ff @(posedge rate_clk) begin
+    stage25_integral_doubled <= correlation_doubled >>> ki;
+    stage25_proportional <= 32'($signed(proportional_doubled[24:1]));
+    stage25_proportional_round <= proportional_doubled[0];
+  end
+
+  for (genvar c = 0; c < INTEG_COPIES; c++) begin : g_stage25_branch_sel
     (* keep *)
     always_ff @(posedge rate_clk) begin
-      stage23_branch_sel[c] <= stage22_branch;
+      stage25_branch_sel[c] <= stage24_branch;
     end
   end
 
-  // stage 24, loop filter
+  // stage 26, loop filter
   // corr saturates integ_next + proportional, formed in parallel from the unsaturated sum and
   // from the two saturation limits plus the proportional term
   logic [31:0]        integ_selected;
-  logic signed [33:0] integral_step;
+  logic signed [23:0] integral_step;
   logic               integral_round;
   logic signed [35:0] integ_sum;
   logic signed [35:0] corr_sum;
@@ -288,15 +352,15 @@ module pimc_rate (
   logic signed [31:0] corr_next;
 
   for (genvar i = 0; i < 32; i++) begin : g_integ_select
-    assign integ_selected[i] = stage23_branch_sel[i / INTEG_GROUP] ? integ[1][i] : integ[0][i];
+    assign integ_selected[i] = stage25_branch_sel[i / INTEG_GROUP] ? integ[1][i] : integ[0][i];
   end
 
-  assign integral_step = stage23_integral_doubled[34:1];
-  assign integral_round = stage23_integral_doubled[0];
+  assign integral_step = stage25_integral_doubled[24:1];
+  assign integral_round = stage25_integral_doubled[0];
   assign integ_sum = 36'($signed(integ_selected)) + 36'(integral_step) + 36'(integral_round);
-  assign corr_sum = 36'($signed(integ_selected)) + 36'(integral_step) + 36'(stage23_proportional) + 36'(integral_round) + 36'(stage23_proportional_round);
-  assign corr_high_sum = 36'sh07fffffff + 36'(stage23_proportional) + 36'(stage23_proportional_round);
-  assign corr_low_sum = -36'sh080000000 + 36'(stage23_proportional) + 36'(stage23_proportional_round);
+  assign corr_sum = 36'($signed(integ_selected)) + 36'(integral_step) + 36'(stage25_proportional) + 36'(integral_round) + 36'(stage25_proportional_round);
+  assign corr_high_sum = 36'sh07fffffff + 36'(stage25_proportional) + 36'(stage25_proportional_round);
+  assign corr_low_sum = -36'sh080000000 + 36'(stage25_proportional) + 36'(stage25_proportional_round);
   assign integ_next = saturate32(integ_sum);
 
   always_comb begin
@@ -314,12 +378,22 @@ module pimc_rate (
       if (rst) begin
         integ[b] <= '0;
         corr[b] <= '0;
-      end else if (stage23_valid && stage23_branch_sel[INTEG_COPIES-1] == 1'(b)) begin
+      end else if (stage25_valid && stage25_branch_sel[INTEG_COPIES-1] == 1'(b)) begin
         integ[b] <= integ_next;
         corr[b] <= corr_next;
       end
     end
   end
+
+  // rnd(x, shift) of one part of the estimate, in 16 to 32 in magnitude for the larger part
+  function automatic logic signed [6:0] direction_part(input logic [15:0] value, input logic [3:0] shift);
+    logic signed [16:0] rounded;
+    rounded = 17'($signed(value));
+    if (shift != 4'd0) begin
+      rounded = (17'($signed(value)) + (17'sd1 <<< (shift - 4'd1))) >>> shift;
+    end
+    return 7'(rounded);
+  endfunction
 
   function automatic logic signed [31:0] saturate32(input logic signed [35:0] value);
     if (value > 36'sh07fffffff) begin

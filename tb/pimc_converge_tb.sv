@@ -236,6 +236,7 @@ module pimc_converge_tb #(
     string loop;
     real   ppm;
     real   values [10];
+    int    line_step;
 
     fd = $fopen(case_table, "r");
     if (fd == 0)
@@ -248,7 +249,7 @@ module pimc_converge_tb #(
         continue;
       count = $sscanf(line, "%s %s %s %f %f %f %f %f %f %f %f %f %f %d", name, criteria, loop,
                       values[0], values[1], values[2], values[3], values[4], values[5], values[6],
-                      values[7], values[8], values[9], step);
+                      values[7], values[8], values[9], line_step);
       if (count != 14)
         fail($sformatf("%s line %0d not read as a case: %s", case_table, line_number, line));
       if (criteria != "tight" && criteria != "broad")
@@ -270,6 +271,8 @@ module pimc_converge_tb #(
       memory = values[7];
       ppm = values[8];
       offset = values[9];
+      // the step of the case's own line; every line is read, so it is kept only here
+      step = line_step;
     end
     $fclose(fd);
     if (found != 1)

@@ -1531,7 +1531,12 @@ module pimc_tb;
     read_coefficients(second);
     require_change(written, second, "after freeze released and traffic resumed");
 
-    // rate freeze in mid-traffic, twice
+    // rate freeze in mid-traffic, twice. The coefficients are held large meanwhile: with receive
+    // samples that the transmit samples do not explain the filter adapts towards zero, and an
+    // estimate that weak gives the rate loop no correlation.
+    csr_write(CONTROL_ADDR, 32'h0000_0001);
+    for (int i = 0; i < coef_count(); i++)
+      csr_write(coef_address_of(i), 32'h0040_0000);
     for (int episode = 0; episode < 2; episode++) begin
       read_loop(loop_a);
       wait_clk(300);
@@ -1539,8 +1544,8 @@ module pimc_tb;
       if (loop_a == loop_b)
         fail("rate loop registers did not move with the loop running");
       wait_clk(53 * episode);
-      csr_write(CONTROL_ADDR, 32'h0000_0002);
-      csr_check(CONTROL_ADDR, 32'h0000_0002, "CONTROL");
+      csr_write(CONTROL_ADDR, 32'h0000_0003);
+      csr_check(CONTROL_ADDR, 32'h0000_0003, "CONTROL");
       read_loop(loop_a);
       wait_clk(400);
       read_loop(loop_b);
@@ -1550,12 +1555,13 @@ module pimc_tb;
         if (loop_a[i] !== loop_b[i] || loop_a[i] !== loop_c[i])
           fail($sformatf("%s moved from %h to %h and %h while RATE_FREEZE was set", loop_name(i), loop_a[i],
                          loop_b[i], loop_c[i]));
-      csr_write(CONTROL_ADDR, 32'h0000_0000);
+      csr_write(CONTROL_ADDR, 32'h0000_0001);
       wait_clk(400);
     end
     read_loop(loop_b);
     if (loop_a == loop_b)
       fail("rate loop registers did not move after RATE_FREEZE was cleared");
+    csr_write(CONTROL_ADDR, 32'h0000_0000);
 
     set_traffic(0, 0);
     wait_clk(60);

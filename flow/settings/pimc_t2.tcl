@@ -29,3 +29,8 @@ set eco_area_recovery 0
 # In run 24 a resized register of pimc_t2 found no site among the locked cells (DPL-0036), so the
 # decap cells move in its ECO's legalization.
 set eco_move_decap 1
+
+# The ECO repairs pimc_t2 on the placement estimate ahead of routing every net again. In run 24
+# its worst endpoint went from +5.1 ps of setup on that estimate to -5.8 ps on the extracted routes
+# (scan_in[0] to u_csr.coef_index[0]_reg), so its setup margin adds the 10.9 ps between the two.
+set eco_setup_margin_ps 16
