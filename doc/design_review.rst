@@ -12,7 +12,8 @@ reading of the plan for the derivative ``pimc_t2`` with two memory taps per term
 from a model run of the update at two and three taps and from a reading of the fanout check
 against release 1.0's netlist, D8 from bench runs of the derivative on further tone sets, D9
 from the ``rtl`` check of ``pimc_t2``, and D10 from model runs of both sources on narrow and
-one-sided transmit bands at one, two and three taps. Each row
+one-sided transmit bands at one, two and three taps, and D11 from bench runs of both sources on
+further narrow, wide and memory signals. Each row
 gives the failing case found, its severity, the fix now in the specification, and the test or run
 that must show the fix. Run names refer to the testbench runs listed in the verification document.
 
@@ -194,4 +195,12 @@ D10     high      On narrow or one-sided transmit bands the rate    The correlat
                   coefficients, and each term's update, normalized
                   by its own power, overshoots when the two terms
                   are nearly proportional.
+D11     high      On narrow bands on one side of the centre a       The correlation projects the residual and the    convergence bench (``make test-converge``,
+                  common phase error of the coefficients still      centred difference on the direction of the       ``make test-converge-t2``), 30 of whose
+                  moved the rate loop like a read-position error,   estimate between them, so a phase error gives    runs fail on the sources of commit
+                  and the loop and the filter chased each other     none; the derivative takes each update's term    a9c1ad0; ``test_radial_correlation``,
+                  (INTEG far off, 0 to 12 dB). With memory taps     and tap from a 16-bit LFSR per branch.           ``test_update_order``
+                  the fixed round-robin order of the updates
+                  diverged on some signals, even with the loop
+                  frozen at the exact ratio.
 ======  ========  ================================================  ===============================================  ==========================================

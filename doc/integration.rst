@@ -236,7 +236,12 @@ reset values do not suit, starts both streams, polls ``STATUS`` for ``ALIGNED0``
 ``ALIGNED1``, and clears any ``LEAD_ERR`` bit. Adaptation runs from reset unless ``CONTROL``
 freezes it. The reset gains hold the rate loop almost still unless the PIM is strong. Because
 ``r`` grows with the square of the PIM level, ``KP`` and ``KI`` are chosen for that level, 2 lower
-for each 6 dB less.
+for each 6 dB less. The correlation takes only the residual along the estimate (specification,
+section Rate estimator), so the loop follows the envelope of the estimate: on a band of small
+spread it moves slowly, and while the filter has not converged a large residual gives it bounded
+steps. Where a channel with memory meets one tap, and where the memory-tap leak of ``pimc_t2``
+meets a channel with memory on a wide band, the cancellation stays below the convergence bench's
+criteria (verification document, section Convergence).
 
 Hand-off views
 ==============

@@ -163,10 +163,12 @@ follows.
 | ``STATUS`` write of 1 and a new lead error | the error bit stays set                            |
 | at the same edge                           |                                                    |
 +--------------------------------------------+----------------------------------------------------+
-| write of ``STEP``, ``PFLOOR`` or           | a write at edge R+22 of a sample reaches that      |
-| ``RATE_GAIN`` with an update in flight     | sample's update and loop filter update, and one at |
-|                                            | R+23 only later samples, as the specification      |
-|                                            | gives in section Pipeline timing                   |
+| write of ``STEP``, ``PFLOOR`` or           | a write of ``STEP`` or ``PFLOOR`` at edge R+22 of  |
+| ``RATE_GAIN`` with an update in flight     | a sample reaches that sample's update, and one at  |
+|                                            | R+23 only later samples; a write of ``RATE_GAIN``  |
+|                                            | at edge R+24 reaches its loop filter update, and   |
+|                                            | one at R+25 only later samples, as the             |
+|                                            | specification gives in section Pipeline timing     |
 +--------------------------------------------+----------------------------------------------------+
 | core reset during a request, before the    | the access is performed once the core leaves       |
 | core has performed it                      | reset, and acknowledged once                       |
@@ -217,10 +219,12 @@ same outcome at either edge.
 |                          |              | dropped                   |                           |
 +--------------------------+--------------+---------------------------+---------------------------+
 | ``COEF_FREEZE`` cleared  | R+14         | the sample takes the      | the sample makes no       |
-|                          |              | round-robin counter and   | update and the counter    |
-|                          |              | updates a coefficient     | stays                     |
+|                          |              | round-robin counter (the  | update and the counter    |
+|                          |              | derivative's update-order | stays                     |
+|                          |              | register) and updates a   |                           |
+|                          |              | coefficient               |                           |
 +--------------------------+--------------+---------------------------+---------------------------+
-| ``RATE_FREEZE`` set      | R+23         | the sample's loop filter  | the loop filter update    |
+| ``RATE_FREEZE`` set      | R+25         | the sample's loop filter  | the loop filter update    |
 |                          |              | update is dropped         | is made                   |
 +--------------------------+--------------+---------------------------+---------------------------+
 | ``RATE_FREEZE`` set or   | R-2          | the sample's accumulator  | the sample's accumulator  |
@@ -236,9 +240,11 @@ same outcome at either edge.
 | ``BYPASS`` set or        | R+19         | the sample's beat takes   | the sample's beat keeps   |
 | cleared                  |              | the new source            | the old source            |
 +--------------------------+--------------+---------------------------+---------------------------+
-| ``STEP``, ``PFLOOR`` or  | R+22         | reaches the sample's      | reaches only later        |
-| ``RATE_GAIN`` write      |              | update and loop filter    | samples                   |
-|                          |              | update                    |                           |
+| ``STEP`` or ``PFLOOR``   | R+22         | reaches the sample's      | reaches only later        |
+| write                    |              | update                    | samples                   |
++--------------------------+--------------+---------------------------+---------------------------+
+| ``RATE_GAIN`` write      | R+24         | reaches the sample's loop | reaches only later        |
+|                          |              | filter update             | samples                   |
 +--------------------------+--------------+---------------------------+---------------------------+
 | ``NOMINAL_STEP`` write   | R-2          | reaches the sample's      | reaches only later        |
 |                          |              | accumulator update and    | samples                   |

@@ -13,10 +13,11 @@ The block is one flat hard macro called ``pimc`` at every level: module, sign-of
 layout. It runs at 1.0 GHz on the ASAP7 kit and holds four ``fakeregfile_128x64`` SRAM macros.
 The requirements estimate about 50,000 cells. Release 1.0 synthesizes to 60,588 cells, and its
 routed database holds 71,041 placed cells in a die of 173.664 by 108.540 um (run 10). Release 1.2
-synthesized to 61,093 cells and held 71,599 in the same die (run 17), and release 1.3 synthesizes
-to 61,694 cells and holds 70,244 (run 24). The derivative ``pimc_t2`` of section Derivative
-pimc_t2, with two taps per term, synthesized to 72,000 cells when its die of 187.056 by 116.910 um
-was derived and frozen (run 15), and its present source synthesizes to 73,913 cells (run 24).
+synthesized to 61,093 cells and held 71,599 in the same die (run 17), release 1.3 synthesized to
+61,694 cells and held 70,244 (run 24), and release 1.4 synthesizes to 61,228 cells (run 25). The
+derivative ``pimc_t2`` of section Derivative pimc_t2, with two taps per term, synthesized to
+72,000 cells when its die of 187.056 by 116.910 um was derived and frozen (run 15), and its present
+source synthesizes to 73,518 cells (run 25).
 Ports and registers are given in the Niesen-PIMC interface
 document. This document fixes the arithmetic, the pipeline timing that the reference model
 follows, the clocks, the floorplan and the sign-off targets.
@@ -24,7 +25,8 @@ follows, the clocks, the floorplan and the sign-off targets.
 Release 1.1 adds the output bypass of section Output bypass and is otherwise the same as release
 1.0. It is made as a functional ECO on the final database of release 1.0. Release 1.2 holds the
 bypass in its source, with the branch-tag copies of section Pipeline timing, and is laid out from
-synthesis.
+synthesis. Release 1.3 changed the rate loop's correlator and the normalization of the update, and
+release 1.4 has the correlation of section Rate estimator.
 
 Notation
 ========
@@ -77,7 +79,8 @@ lockup latch joins them in the scan chain.
 Core reset alone
 ----------------
 
-A core reset clears the datapath valid bits, the coefficients, the round-robin counters, the
+A core reset clears the datapath valid bits, the coefficients, the round-robin counters (the
+derivative's update-order registers, section Update order), the
 power estimates, the tap delay lines, the phase accumulators, the rate loop, the buffer pointers,
 the history good bits and the registers.
 ``out_tvalid`` falls at the edge at which the reset is taken, and samples in flight are lost.
@@ -315,23 +318,42 @@ Rate estimator
 --------------
 
 The correlator pairs the residual of one sample with the difference of the estimates on either
-side of it. With ``eprev`` the residual of the branch's previous correlator sample, ``yearlier``
-the estimate of the correlator sample before that, and ``y`` the estimate of the sample::
+side of it, each projected on the direction of that sample's estimate. With ``eprev`` the residual
+and ``yprev`` the estimate of the branch's previous correlator sample, ``yearlier`` the estimate of
+the correlator sample before that, and ``y`` the estimate of the sample::
 
     d     = y - yearlier
-    r     = eprevre * dre + eprevim * dim
+    ones(x) = x for x >= 0, -x - 1 for x < 0
+    a     = ones(yprevre) | ones(yprevim)
+    r     = 0                                        if a < 16
+    s     = lead1(a) - 4                             otherwise
+    m     = (rnd(yprevre, s), rnd(yprevim, s))
+    u     = sat8(rnd(eprevre * mre + eprevim * mim, 3))
+    v     = rnd(dre * mre + dim * mim, 6)
+    r     = u * v
 
-Counted in correlator samples ``n`` of the branch, this is ``r(n) = Re(e[n-1] conj(y[n] -
-y[n-2]))``, a centred difference of the estimate around the sample whose residual it takes. On a
-stationary signal the centred difference is uncorrelated with the estimate of the sample between
-its two ends, so a gain misadjustment of the coefficients, whose residual follows that estimate,
-does not move the loop. A backward difference ``y[n] - y[n-1]`` correlates with ``y[n]`` itself,
-and would take the residual of any coefficient misadjustment for a read-position error. A common
-phase error of the coefficients still enters on a band away from zero frequency, where it looks
-like a read-position error. The loop filter has shift gains ``KP`` and ``KI``::
+``m`` is the direction of ``yprev``, both parts rounded by one shift so that the larger lies in 16
+to 32 in magnitude, and an estimate with ``a`` below 16 is too weak to give one. Counted in
+correlator samples ``n`` of the branch, ``r(n)`` is ``Re(e[n-1] conj(m)) * Re((y[n] - y[n-2])
+conj(m))`` with the first factor divided by 8 and saturated and the second divided by 64. It lies
+between half and four times ``Re(e conj(y')) * Re(d conj(y'))`` for ``y'`` the unit vector of
+``yprev``, the factor following ``|m|^2 / 512``, and ``|r| <= 2^23``.
+
+A read-position error moves the estimate along its own derivative. The projection keeps the part
+of the residual along the estimate and drops the part at right angles to it. A common phase error
+of the coefficients leaves a residual at right angles to the estimate, so it gives no correlation,
+also on a narrow band away from zero frequency, where it looks like a read-position error in the
+residual itself. A gain error of the coefficients leaves a residual along the estimate. On a
+stationary signal the projection of the centred difference on the estimate between its two ends,
+the change of ``|y|``, is uncorrelated with any function of ``|y|``, so a gain error does not move
+the loop either. A read-position error ``tau`` leaves a correlation of ``-tau`` times the square of
+the change of ``|y|``, so the loop acts on the envelope of the estimate. On a band of small spread
+its gain is small, and it stays free of the coefficients' phase. The saturation of ``u`` bounds the
+step that a large residual, before the filter has converged, gives the loop, and keeps its sign.
+The loop filter has shift gains ``KP`` and ``KI``::
 
     integ = sat32(integ + rnd(r, KI))
-    prop  = sat32(rnd(r, KP))
+    prop  = rnd(r, KP)
     corr  = sat32(integ + prop)
 
 ``corr`` is formed from the new ``integ``. Every receive sample of a branch that reaches the
@@ -411,16 +433,17 @@ update committed                       R+25         dropped if coefficient freez
 correlator sample and its history      R+21         ``yprev``, ``yearlier`` and ``eprev``
                                                     updated, only if rate freeze is clear after
                                                     edge R+20
-loop filter gains taken                R+23         ``KP`` and ``KI`` after edge R+22
-loop filter update                     R+24         dropped if rate freeze is set after any edge
-                                                    from R+21 to R+23
+loop filter gains taken                R+25         ``KP`` and ``KI`` after edge R+24
+loop filter update                     R+26         dropped if rate freeze is set after any edge
+                                                    from R+21 to R+25
 =====================================  ===========  =============================================
 
 A coefficient read by the filter in the cycle of its own update is therefore the old value. A
 register write to a coefficient word wins over an update that commits to the same coefficient at
 the same edge for the word it writes, and the other half of the coefficient takes the update. A
-write of ``STEP``, ``PFLOOR`` or ``RATE_GAIN`` at edge R+22 reaches the sample's own update and
-loop filter update, and a write at edge R+23 reaches only later samples. A write of
+write of ``STEP`` or ``PFLOOR`` at edge R+22 reaches the sample's own update, and a write at edge
+R+23 reaches only later samples. A write of ``RATE_GAIN`` at edge R+24 reaches the sample's own
+loop filter update, and a write at edge R+25 reaches only later samples. A write of
 ``NOMINAL_STEP`` at edge R-2, the edge that accepts the receive sample, reaches the sample's own
 accumulator update and so its read position, and a write at edge R-1 reaches only later samples. A
 write of ``BYPASS`` at edge R+19 reaches the sample's own output beat, and a write at edge R+20
@@ -695,24 +718,48 @@ stage     work
 18        adder tree over four complex products, terms 0 and 1 by taps 0 and 1
 ========  ====================================================================
 
-Round-robin order
------------------
+Update order
+------------
 
-The counter ``j`` of section Coefficient update runs from 0 to 3. In that order it selects term 0
-tap 0, term 0 tap 1, term 1 tap 0 and term 1 tap 1, so each coefficient of a branch is updated on
-every fourth receive sample of the branch while the coefficient freeze bit is clear. With ``TAPS``
-at 3 it runs from 0 to 5 over taps 0 to 2 of term 0 and then of term 1. A sample with an invalid
-window takes its turn like any other and changes nothing.
+The derivative replaces the counter ``j`` of section Coefficient update by a 16-bit linear feedback
+shift register ``s`` per branch. A core reset sets ``s`` to 0xACE1 for branch 0 and to 0xACE0 for
+branch 1. A receive sample that takes the counter under the rule of section Coefficient update, at
+the same edge and only while the coefficient freeze bit is clear, takes instead term ``t`` and tap
+``k`` from ``s`` as it stands before the sample, and ``s`` then advances::
 
-The first valid sample after an invalid window issues its update as usual. When the counter
-selects a tap-1 coefficient, ``bs`` is the zero that the invalid window left in the tap delay line,
-so ``EB`` and ``D`` are zero, the coefficient only leaks and the counter moves on. When the
-counter selects a tap-0 coefficient, the update takes the sample's own basis value and its
-residual, which was formed without a tap-1 term. Neither update is held back, because
-``e * conj(bs)`` is the gradient of the error that the filter made with the tap values it was given.
-A tap that held zero takes no step, and the tap-0 step follows the error of the estimate as it was
-formed. The rate correlator differs, because it compares two estimates of which only the second
-holds the tap-1 term.
+    t = s[0]
+    k = s[1]                                      with TAPS at 2
+    k = (3 * s[7:1]) >> 7                         with TAPS at 3, so k is 0, 1 or 2
+    s = {s[14:0], s[15] ^ s[13] ^ s[12] ^ s[10]}
+
+``s`` holds while the coefficient freeze bit is set. A sample with an invalid window takes its
+selection and advances ``s`` like any other, and changes nothing. With ``TAPS`` at 3 the tap is held
+in a register of its own, loaded from the next state when ``s`` advances, so that the selection
+comes from flip-flops at either ``TAPS``. With ``TAPS`` at 2 the tap of one sample is the term of
+the sample before it, since ``s[0]`` shifts into ``s[1]``.
+
+The register has maximal length: ``s`` runs through all 65,535 states other than zero before it
+repeats, and over that period each term is selected on 32,768 or 32,767 samples of the branch. With
+``TAPS`` at 2 each of the branch's four coefficients is selected on one receive sample in four on
+average. With ``TAPS`` at 3, ``s[7:1]`` below 43, from 43 to 85 and from 86 to 127 selects taps 0, 1
+and 2, on 43, 43 and 42 of its 128 values.
+
+A fixed order, such as the round robin of ``pimc``, makes the update a sequential partial update.
+That can diverge on a legal signal whose structure lines up with the period of the order, even with
+the rate loop frozen at the exact converter ratio and no offset: with ``TAPS`` at 2 and the round
+robin, the coefficients of both taps of term 1 of ``held_out_07`` (verification document, section
+Convergence) ran to the rail together while those of term 0 grew the other way, along the direction
+in which the two terms are nearly proportional. The order of ``s`` has no period shorter than
+65,535 samples of the branch for a signal to line up with.
+
+The first valid sample after an invalid window issues its update as usual. When the order selects
+a tap-1 coefficient, ``bs`` is the zero that the invalid window left in the tap delay line, so
+``EB`` and ``D`` are zero, the coefficient only leaks and ``s`` advances. When it selects a tap-0
+coefficient, the update takes the sample's own basis value and its residual, which was formed
+without a tap-1 term. Neither update is held back, because ``e * conj(bs)`` is the gradient of the
+error that the filter made with the tap values it was given. A tap that held zero takes no step,
+and the tap-0 step follows the error of the estimate as it was formed. The rate correlator differs,
+because it compares two estimates of which only the second holds the tap-1 term.
 
 Update with memory taps
 -----------------------
@@ -725,28 +772,30 @@ update with the factor ``TAPS``, and a memory tap leaks towards zero at each of 
 
 The taps of a term share its running power, because the tap delay line holds the same term one
 and two samples back, so ``TAPS * (p[0] + p[1])`` is the power of every value that the filter
-multiplies. The round robin changes one coefficient per sample. Without the factor, each tap of a
+multiplies. The update order changes one coefficient per sample. Without the factor, each tap of a
 term takes a full step although the taps multiply nearly the same value one sample apart, and with
-three taps the update diverges even without the pipeline's delay. With it, one round of updates
-moves the estimate by about the programmed step. ``L`` is formed from the coefficient as it stands
+three taps the update diverges even without the pipeline's delay. With it, 2 * ``TAPS`` updates, one
+per coefficient on average, move the estimate by about the programmed step. ``L`` is formed from the coefficient as it stands
 at the commit edge, and a register write to the coefficient at that edge still wins.
 
 The leak holds the memory taps near zero in the directions of the filter that the transmit signal
 does not excite, in which the update alone lets them drift, as three taps do on a narrow-band
-signal. Its time constant is 2^11 updates of the coefficient, 8,192 receive samples of the branch
-with ``TAPS`` at 2. It also pulls a tap that the channel needs towards zero, which limits the
-cancellation of a channel with true memory (verification document, section Convergence).
+signal. Its time constant is 2^11 updates of the coefficient, on average 8,192 receive samples of
+the branch with ``TAPS`` at 2. It also pulls a tap that the channel needs towards zero, which limits
+the cancellation of a channel with true memory on a wide band: ``held_out_04`` cancels 28.1 dB at
+``TAPS`` 2 and 29.0 dB at ``TAPS`` 3, and ``held_out_22`` 29.8 dB on one branch at ``TAPS`` 3
+(verification document, section Convergence).
 
 Rate loop with memory taps
 --------------------------
 
-With memory taps the rate loop uses the centred correlation of section Rate estimator unchanged.
-A tap-0 and tap-1 pair forms a fractional delay, so the taps could take up an offset of the read
-position. The leak holds the memory taps that the channel leaves free near zero, so a memoryless
-channel settles with the weight on tap 0, at the read position where the residual is uncorrelated
-with the centred difference. This is not proved. On the memoryless cases of the convergence bench
-the memory taps stay small except in its listed misses, most of them narrow bands on one side of
-the centre (verification document, section Convergence).
+With memory taps the rate loop uses the correlation of section Rate estimator unchanged. A tap-0
+and tap-1 pair forms a fractional delay, so the taps could take up an offset of the read position.
+The leak holds the memory taps that the channel leaves free near zero, so a memoryless channel
+settles with the weight on tap 0, at the read position where the residual along the estimate is
+uncorrelated with the change of its envelope. This is not proved. On every memoryless case of the
+convergence bench, at ``TAPS`` 2 and 3, each memory-tap word ends below 2^18 in magnitude
+(verification document, section Convergence).
 
 Correlator skip
 ---------------

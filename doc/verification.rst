@@ -47,26 +47,31 @@ request, in a copy of the bench, the ``freeze`` and ``lead`` runs failed (sectio
 A case file in which a stretch holds no access in flight or more than one is rejected before the
 run starts.
 
-Writes of ``STEP``, ``PFLOOR`` and ``RATE_GAIN`` in flight are placed around edge R+22, the last
-edge whose write reaches a sample's update and loop filter update (specification, section Pipeline
-timing). A write next to a lone sample comes at its edge R+21, R+22 or R+23. For each one
-``model/cases.py`` also runs the model with the write at R+22 and with the write at R+23, and it
-stops with an error when the read-backs that follow are the same in both. A write in full-rate
-traffic is at R+21, R+22 and R+23 of three samples in a row. For it the generator runs the model
-with the same write one edge earlier and one edge later, and it stops with an error when either
-gives the same read-backs. The read-backs after every such write therefore show whether the lone
+Writes of ``STEP`` and ``PFLOOR`` in flight are placed around edge R+22, the last edge whose write
+reaches a sample's update, and writes of ``RATE_GAIN`` around edge R+24, the last edge whose write
+reaches its loop filter update (specification, section Pipeline timing). A write next to a lone
+sample comes at the last edge, one edge before it or one edge after it. For each one
+``model/cases.py`` also runs the model with the write at the last edge and at the edge after it,
+and it stops with an error when the read-backs that follow are the same in both. A write in
+full-rate traffic is at the last edge of one sample and one edge before and after it of the
+samples beside it. For it the generator runs the model with the same write one edge earlier and
+one edge later, and it stops with an error when either gives the same read-backs. For
+``RATE_GAIN`` it places the write where both samples concerned correlate to other than zero, since
+a zero correlation takes no gain. The read-backs after every such write therefore show whether the lone
 sample took the new value, or whether the block took the register one edge early or late in
 traffic.
 
 The freeze bits and ``NOMINAL_STEP`` are written in flight next to a lone sample, at the last edge
 whose write reaches the sample and at the edge after it: ``COEF_FREEZE`` cleared at R+14, where the
-round-robin counter is taken at R+15, ``RATE_FREEZE`` set at R+23, the last edge before the loop
+round-robin counter is taken at R+15, ``RATE_FREEZE`` set at R+25, the last edge before the loop
 filter update, ``RATE_FREEZE`` cleared at R+20, the last edge before the correlator sample, and
 ``NOMINAL_STEP`` at R-2, the edge that accepts the sample. The ``COEF_FREEZE`` case runs at
 ``STEP`` 0. It takes a branch whose next update goes to term 0 and a sample whose basis value is
 not zero, because the lone update of term 1 rounds to zero at the level of these cases and that of
 a zero basis value is zero. The ``RATE_FREEZE`` clear comes at the first of three samples of a
-branch, because the first two samples after a clear are not correlated. For each one the generator
+branch, because the first two samples after a clear are not correlated. The ``RATE_FREEZE`` set
+comes at a lone sample whose correlation is not zero, after full-rate traffic until the generator's
+look-ahead finds one, since a weak estimate gives no correlation. For each one the generator
 runs the model with the write at the last edge and at the edge after it, and stops with an error
 when the read-backs that follow are the same.
 
@@ -86,15 +91,17 @@ run                  contents
                      a re-centring, a ``LEAD1`` write in flight at and one edge after one
 ``rate``             nominal step at +100 and -100 ppm against drift the other way, repeated
                      even positions, the rounding half point and the 511 wrap, a ``RATE_GAIN``
-                     write in flight at R+21, R+22 and R+23 of a lone correlated sample and
+                     write in flight at R+23, R+24 and R+25 of a lone correlated sample and
                      one in full-rate traffic, a ``NOMINAL_STEP`` write in flight at R-2 and
                      R-1 of a lone sample
 ``ratio``            ratios of 1.6 and 0.75, moves of two samples from even positions with a
                      nonzero phase, repeated even positions after re-centring
 ``saturation``       full-scale inputs saturating the interpolation, basis, estimate, residual
                      and update, irregular branch tags and TVALID gaps on both streams, the
-                     rate loop filter driven to both limits on each branch, then held there
-                     with a nominal step of 0x80800001, which cancels the saturated correction
+                     rate loop filter driven to both limits on each branch by a transmit ramp
+                     and receive samples on the rail of its slope, with ``NOMINAL_STEP``
+                     rewritten every 80 cycles against the correction, then held there with a
+                     nominal step of 0x80800001, which cancels the saturated correction
 ``lowpower``         low transmit level with the uplink present, then a step to full power, with
                      the default and a programmed power floor, ``STEP`` and ``PFLOOR`` writes in
                      flight at R+21, R+22 and R+23 of a lone update to each term and one of
@@ -108,7 +115,7 @@ run                  contents
                      one edge before, at and one edge after a commit to the same coefficient and
                      at a commit to another, coefficient reads in flight at a commit and one
                      edge after it, ``COEF_FREEZE`` cleared in flight at R+14 and R+15 of a
-                     lone update, ``RATE_FREEZE`` set in flight at R+23 and R+24 of a lone
+                     lone update, ``RATE_FREEZE`` set in flight at R+25 and R+26 of a lone
                      correlated sample and cleared at R+20 and R+21 of the first of three
                      samples of a branch
 ``csr_reset``        register port reset alone in mid-traffic, a request held across it, an
@@ -117,7 +124,10 @@ run                  contents
 ``core_reset_csr``   core reset in each half of a write and of a read, swept across the access,
                      an access in the first cycle after the core reset
 ``freeze_directed``  three coefficient freezes and two rate freezes in mid-traffic, coefficient
-                     writes and read-back while frozen, release with idle streams
+                     writes and read-back while frozen, release with idle streams; the rate
+                     freezes run with the coefficients written large and held, since the filter
+                     adapts towards zero on these uncorrelated streams and a weak estimate gives
+                     the loop no correlation
 ===================  =========================================================================
 
 Register port at a walking phase
@@ -742,8 +752,8 @@ Known gaps
 
 * Accesses in flight cover ``COEF_FREEZE`` set and cleared, ``RATE_FREEZE`` set and cleared,
   coefficient writes and reads against a commit, a ``STATUS`` clear against a new lead error,
-  ``LEAD0`` and ``LEAD1`` writes against a re-centring, writes of ``STEP``, ``PFLOOR`` and
-  ``RATE_GAIN`` around edge R+22 and writes of ``NOMINAL_STEP`` at R-2 and R-1. ``NOMINAL_STEP``,
+  ``LEAD0`` and ``LEAD1`` writes against a re-centring, writes of ``STEP`` and ``PFLOOR`` around
+  edge R+22 and of ``RATE_GAIN`` around R+24, and writes of ``NOMINAL_STEP`` at R-2 and R-1. ``NOMINAL_STEP``,
   the clear of ``COEF_FREEZE`` and both writes of ``RATE_FREEZE`` are placed next to a lone sample
   only, not in full-rate traffic. The directed runs check properties and compare no outcome at the edge of an access.
 * No access is moved to the fourth ``clk`` edge, so an access that the synchronizer resolves one
@@ -779,14 +789,23 @@ Known gaps
 * The vector runs trust the model. The model's self-checks cover the arithmetic functions, the
   interpolation of a cubic, the update against floating point, the latency, the reset timing, a
   freeze at each edge from R+20 to R+25 of one update, a coefficient write at its commit and one
-  edge earlier, a ``STATUS`` clear at a lead error and one edge later, and writes of ``STEP``,
-  ``PFLOOR`` and ``RATE_GAIN`` at R+21, R+22 and R+23 of one update or correlated sample.
+  edge earlier, a ``STATUS`` clear at a lead error and one edge later, writes of ``STEP`` and
+  ``PFLOOR`` at R+21, R+22 and R+23 of one update and of ``RATE_GAIN`` at R+23, R+24 and R+25 of
+  one correlated sample, and the correlation of section Rate estimator
+  (``test_radial_correlation``) against the projections formed in floating point on the same
+  direction, with a residual at right angles to the estimate giving at most a sixteenth of the
+  correlation of one along it. That check failed on three copies of the function: the earlier
+  correlation ``Re(e conj(d))``, a direction whose parts are rounded by shifts of their own, and a
+  first factor without its saturation.
 * ``test_update_against_float`` of ``pimc``'s model holds ``p[1]`` at zero, so it does not check
   the normalization by the power of both terms. At commit 3666b5a a copy of the model normalized by
   its own term's power passed every self-check, and only ``model/cases.py --check`` showed it,
   with the expected output of all nine cases different.
-* The convergence bench builds only the derivative, so ``pimc``'s update and rate loop are not
-  run to convergence on narrow or one-sided transmit bands (design review, case D10).
+* The saturation segment of ``saturation`` reaches the loop filter's limits only by rewriting
+  ``NOMINAL_STEP`` against the correction every 80 cycles, with a generator that looks ahead to
+  each sample's read position. Since one correlation is at most 2^23, the loop filter cannot reach a
+  limit from the streams alone without moving the read position by more than two samples per
+  sample, which leaves the window invalid.
 
 Fanout check
 ============
@@ -1081,34 +1100,52 @@ Model
 
 The model's default ``TAPS`` is 2, it accepts 3 and refuses 1, and it holds the rules of section
 Derivative pimc_t2 of the specification: the correlator's count of each branch's run of valid
-windows, the factor ``TAPS`` in the normalization of the update and the leak of the memory taps.
-The self-checks run at ``TAPS`` 2. Those of a lone update feed ``TAPS`` + 1 samples, because the
-updates of the samples after the re-centring one go to the zeros in the tap delay line, and those
-of a correlated sample feed ``TAPS`` + 3. ``test_update_against_float`` takes the power over both
-terms. Three self-checks are new, and they run at ``TAPS`` 2 and 3.
+windows, the factor ``TAPS`` in the normalization of the update, the leak of the memory taps and
+the update order of a 16-bit LFSR per branch. The self-checks run at ``TAPS`` 2. Those of a lone
+update feed ``TAPS`` + 1 samples, because the updates of the samples after the re-centring one go
+to the zeros in the tap delay line, and those of a correlated sample feed ``TAPS`` + 3.
+``test_update_against_float`` takes the power over both terms. The self-checks below are the
+derivative's own, and they run at ``TAPS`` 2 and 3.
 
-===========================  ====================================================================
-self-check                   what it checks
-===========================  ====================================================================
-``test_round_robin_order``   the counter of every sample, the term and tap of every update in
-                             the order of the specification, and zero updates from the tap delay
-                             line after a re-centring
-``test_correlator_skips``    which samples are correlated after reset, after a lead write, and
-                             after a re-centring made while ``RATE_FREEZE`` is set with 0 to
-                             ``TAPS`` + 1 valid samples before it is cleared, with the sample
-                             that is taken but not correlated before the first correlated one
-``test_memory_tap_leak``     the commit of random increments to random coefficients of every
-                             tap, against ``sat24(c + D - L)`` formed in floating point, with
-                             ``L`` zero for tap 0
-===========================  ====================================================================
+========================================  ============================================================
+self-check                                what it checks
+========================================  ============================================================
+``test_update_order``                     the term and tap of every update against a bit-by-bit
+                                          reference of the LFSR and the selection rule, and zero
+                                          updates from the tap delay line after a re-centring
+``test_update_order_per_branch``          each branch steps its own state from its own seed, whatever
+                                          the other branch takes
+``test_update_order_holds_while_frozen``  samples taken while the coefficient freeze bit is set take
+                                          no selection, and the state holds
+``test_lfsr_period``                      the state's period of 65,535 from both seeds, the count of
+                                          each term over it and, at ``TAPS`` 3, the counts of the
+                                          three taps
+``test_correlator_skips``                 which samples are correlated after reset, after a lead
+                                          write, and after a re-centring made while ``RATE_FREEZE`` is
+                                          set with 0 to ``TAPS`` + 1 valid samples before it is
+                                          cleared, with the sample that is taken but not correlated
+                                          before the first correlated one
+``test_memory_tap_leak``                  the commit of random increments to random coefficients of
+                                          every tap, against ``sat24(c + D - L)`` formed in floating
+                                          point, with ``L`` zero for tap 0
+========================================  ============================================================
 
 At commit 3666b5a, the copies of the model in ``model/cases.py`` that apply the rule of one tap
 after an invalid window (``SkipOne``) and whose run stands still while the rate loop is frozen
 (``RunHeld``) failed ``test_correlator_skips`` with ``(2, [False, False, False, True, True,
 True])`` and ``(2, 0, [False, False, True, True])``, and the one that steps the term before the
-tap (``TermFirst``) failed ``test_round_robin_order``. A copy without the leak failed
+tap (``TermFirst``) failed the order's check of that commit. A copy without the leak failed
 ``test_memory_tap_leak`` with ``(2, 1, [8014183, -1741243], [2687, -2553])``, and one that
 normalizes by its own term's power failed ``test_update_against_float``.
+
+For the update order, copies of the model that take the term from ``s[1]`` and the tap from ``s[0]``
+(``SelectSwapped``), that select from the state after it advances (``StateAfter``), that keep the
+round robin, that swap the two seeds, that advance the state while frozen, or that do not advance
+it on an invalid window each failed at least one self-check, and ``model/cases.py`` stops unless
+the design's updates differ from those of ``SelectSwapped`` and ``StateAfter`` in its tap-1
+segment. A copy of the derivative's RTL at commit f914aab with the term and tap bits swapped failed
+9 of the 12 vector and directed runs, every vector run among them, at its first beat after the
+first update.
 
 Runs
 ----
@@ -1258,7 +1295,8 @@ case                               tones                               ``e``
 ``tones_e_minus``
 =================================  ==================================  ======================
 
-The seven broad cases of ``tests/cases/converge.cases`` run with the rate loop running.
+The eight broad cases of ``tests/cases/converge.cases`` run with the rate loop running.
+``narrow_memory`` is ``held_out_07`` with a channel memory of 0.2.
 
 ==================  ======================  ===============  ===============  =====  ==========  =====  ========
 case                tones                   ``h3``           ``h5``           ``m``  ``e``, ppm  ``o``  ``STEP``
@@ -1270,6 +1308,7 @@ case                tones                   ``h3``           ``h5``           ``
 ``coarse_step``     0.070, 0.125, -0.098    -0.022 + 0.083j  0.048 - 0.033j   0      +22.3       0.08   3
 ``fine_step``       0.098, -0.178, 0.198    -0.106 + 0.044j  0.016 + 0.040j   0      +57.9       0.98   6
 ``channel_memory``  0.011, -0.023, 0.037    0.12 + 0.09j     -0.05 + 0.04j    -0.3   +100        0.37   4
+``narrow_memory``   -0.128, -0.003, 0.006   0.124 + 0.002j   -0.009 + 0.031j  0.2    -28.9       0.58   3
 ==================  ======================  ===============  ===============  =====  ==========  =====  ========
 
 The 24 held-out cases ``held_out_01`` to ``held_out_24`` are broad, with the rate loop running.
@@ -1280,16 +1319,39 @@ and 12 of the cases draw all three as a narrow band on one side of zero. ``|h3|`
 zero, ``o`` uniform in [0, 1) in steps of 0.01 and ``STEP`` 3 to 6. Eight cases have a real
 channel memory of either sign with ``|m|`` from 0.1 to 0.35.
 
-At commit 3666b5a ``make test-converge`` gave 28 passed runs and 14 listed misses at ``TAPS`` 1,
-and ``make test-converge-t2`` 56 passed runs and 27 listed misses at ``TAPS`` 2 and 3. The listed
-misses are the runs of ``tests/cases/converge.misses``, each with its cause where it is known, and
-a listed run that passes fails the bench. Every tight case passes at ``TAPS`` 2 and 3, and at
-``TAPS`` 1 all but ``tones_e_plus`` and ``tones_e_minus``, which cancel 44.7 dB. The seven broad
-cases of ``tests/cases/converge.cases`` pass at every ``TAPS``. Of the held-out cases 12, 16 and 11
-of 24 fail at ``TAPS`` 1, 2 and 3, and nine of the twelve narrow bands on one side of zero fail at
-every ``TAPS``. On the sources of commit 4312de8, before the centred correlation, the same bench
-failed 2, 3 and 5 of the seven broad cases of ``tests/cases/converge.cases`` and 16, 23 and 22 of
-the 31 broad runs at ``TAPS`` 1, 2 and 3.
+The bench reads each case's ``STEP`` from the case's own line. Before commit f914aab it kept the
+``STEP`` of the table's last line for every case of the table, 4 for ``converge.cases`` and 3 for
+the held-out table, and the figures of earlier commits rest on that.
+
+At commit f914aab ``make test-converge`` gave 35 passed runs and 8 listed misses at ``TAPS`` 1,
+and ``make test-converge-t2`` 82 passed runs and 3 listed misses at ``TAPS`` 2 and 3, with no
+other failure. The listed misses are the runs of ``tests/cases/converge.misses``, each with its
+cause, and a listed run that passes fails the bench.
+
+* ``TAPS`` 1: ``tones_e_plus`` and ``tones_e_minus`` cancel 44.7 dB against the 45 dB of the tight
+  criteria. Four cases with channel memory fail on depth, since one tap cannot represent memory:
+  ``narrow_memory`` (29.8 dB), and ``held_out_04``, ``held_out_13`` and ``held_out_22`` on a wide
+  band (11.9 to 18.1 dB). Two cases with channel memory on a narrow band, which one tap takes up as
+  an offset of the read position and a phase, leave a residual that biases the loop:
+  ``held_out_12`` cancels 36.6 dB with ``INTEG`` at -498 and -531 against -347 +/- 147, and
+  ``held_out_16`` cancels 34.0 and 21.6 dB with ``INTEG`` at -206 and -2,170 against -379 +/- 155.
+* ``TAPS`` 2 and 3: ``held_out_04`` cancels 28.1 dB at ``TAPS`` 2 and 29.0 dB at ``TAPS`` 3, and
+  ``held_out_22`` 29.8 dB on one branch at ``TAPS`` 3, both channel memory on a wide band whose
+  memory taps the leak pulls towards zero. Every memoryless case keeps each memory-tap word below
+  its bound.
+
+The same bench, with the same tables and list of misses, run on the sources of commit a9c1ad0
+(``pimc`` and the derivative's patch of that commit) gave 6 failed runs at ``TAPS`` 1
+(``held_out_03``, ``08``, ``15``, ``17``, ``18`` and ``20``, all narrow bands on one side of zero)
+and 24 at ``TAPS`` 2 and 3, ``narrow_memory`` at ``TAPS`` 2 among them.
+
+A leak of ``rnd(c24, STEP + 7)`` in place of ``rnd(c24, 11)``, the same leak at ``STEP`` 4 and
+one that holds the leak's pull in proportion to the step, was run on the derivative at commit
+f914aab's sources. It passed ``held_out_04`` at both ``TAPS`` (31.7 to 32.0 dB at ``TAPS`` 2, 30.4
+and 31.0 dB at ``TAPS`` 3), failed ``held_out_22`` at ``TAPS`` 3 as before (29.8 dB) and
+``held_out_20`` at ``TAPS`` 3 on a memory-tap word of 289,344. It would put a variable shift in the
+commit of stage 25, and it is not in the design. Fixed leaks of 2^-12 and 2^-13 failed 5 and 11
+runs.
 
 The leak costs depth on a channel with true memory. In case C, ``case_b`` with a tap-1 weight of
 ``0.3 h3`` on ``x|x|^2`` and the loop frozen, the derivative's reference model at commit 88d28df
@@ -1384,13 +1446,16 @@ Known gaps of the derivative
   segment compares the coefficients after the clear with the model, which drops such updates by
   construction.
 * The directed checks that a sample moves the loop registers depend on a non-zero correlation,
-  which the fixed traffic gives but no property guarantees.
+  which the fixed traffic gives but no property guarantees. The rate freezes of
+  ``freeze_directed`` run with large coefficients written and held, and the re-centring check
+  after them with ``NOMINAL_STEP`` written against branch 0's correction, so that the estimate is
+  strong and the lone samples read consecutive transmit samples.
 * N stays 20. Whether the four-product adder tree needs a stage of its own is decided by the
   derivative's placement, and no stage-balance figure of the derivative is given here.
-* Convergence was run only at ``KP`` 3, ``KI`` 12 and ``STEP`` 4, on three-tone signals with
-  ``h3`` and ``h5`` of one level. The ten cases pass with the filter centre too, so they do not
-  show the fault of the filter centre (design review, case D10).
-* No run reaches the saturation of the proportional term, which can occur only at ``KP`` 0. The
-  model's ``test_loop_filter_limits`` checks the rule, and the RTL's saturation arms are only read.
-* On a channel with true memory the leak pulls the taps that the channel needs towards zero, which
-  is not a bench run (case C, section Convergence).
+* Convergence is run only at ``KP`` 3 and ``KI`` 12, on three-tone signals, with ``STEP`` 3 to 6
+  and ``h3`` and ``h5`` of the levels of section Convergence.
+* The proportional term cannot saturate, since ``|r| <= 2^23``, and the RTL has no saturation for
+  it. The model keeps ``sat32`` there, and ``test_loop_filter_limits`` checks the rule.
+* On a channel with true memory on a wide band the leak pulls the taps that the channel needs
+  towards zero: ``held_out_04`` and ``held_out_22`` are listed misses at ``TAPS`` 2 and 3 (section
+  Convergence).
