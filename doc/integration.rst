@@ -13,11 +13,12 @@ run 10 did not produce are run 09's and are marked as such. The read-back of the
 models and the channel widths come from release 1.0's final database rebuilt at commit 84e4657,
 as stated where they are given.
 
-Releases 1.2 (run 17) and 1.3 (run 24) keep the outline, the pins, the macro placement and the
-power grid, which the same floorplan and grid scripts build from the frozen settings, and their
-views are written and read back by the same scripts. Their timing, clock-tree, scan and power
-figures differ from run 10's and are given in their run records, not repeated here. Release 1.3's
-16 scan chains hold 343 to 345 flip-flops, and its views read back within 4.05 ps (run 24).
+Releases 1.2 (run 17), 1.3 (run 24) and 1.4 (run 25) keep the outline, the pins, the macro
+placement and the power grid, which the same floorplan and grid scripts build from the frozen
+settings, and their views are written and read back by the same scripts. Their timing,
+clock-tree, scan and power figures differ from run 10's and are given in their run records, not
+repeated here. Release 1.4's 16 scan chains hold 345 or 346 flip-flops, and its views read back
+within 5.08 ps (run 25).
 
 Outline and pins
 ================

@@ -14,7 +14,8 @@ layout. It runs at 1.0 GHz on the ASAP7 kit and holds four ``fakeregfile_128x64`
 The requirements estimate about 50,000 cells. Release 1.0 synthesizes to 60,588 cells, and its
 routed database holds 71,041 placed cells in a die of 173.664 by 108.540 um (run 10). Release 1.2
 synthesized to 61,093 cells and held 71,599 in the same die (run 17), release 1.3 synthesized to
-61,694 cells and held 70,244 (run 24), and release 1.4 synthesizes to 61,228 cells (run 25). The
+61,694 cells and held 70,244 (run 24), and release 1.4 synthesizes to 61,228 cells and holds 70,456
+(run 25). The
 derivative ``pimc_t2`` of section Derivative pimc_t2, with two taps per term, synthesized to
 72,000 cells when its die of 187.056 by 116.910 um was derived and frozen (run 15), and its present
 source synthesizes to 73,518 cells (run 25).

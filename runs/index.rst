@@ -41,6 +41,8 @@ run    commit   stage         WNS ps     TNS ps      hold  overflow  DRC  cells 
 23     56a2425  ECO, routed   14.3       0.0         6.0   --        0    70,164      56.54%        ``23_area_recovery.rst``
 24     8d6ec0c  make signoff  17.5       0.0         9.9   0         0    70,244      56.88%        ``24_make_signoff.rst``
 24t2   ed6ee67  ECO, routed   -5.8       -5.8        6.4   0         0    85,672      57.93%        ``24_make_signoff.rst``
+25     f914aab  make signoff  16.8       0.0         8.2   0         0    70,456      56.99%        ``25_make_signoff.rst``
+25t2   f914aab  make signoff  7.9        0.0         3.6   0         0    85,603      57.91%        ``25_make_signoff.rst``
 =====  =======  ============  =========  ==========  ====  ========  ===  ==========  ============  ================================
 
 Runs 15 and 16 build the derivative ``pimc_t2``, with two memory taps per term, in its own outline.

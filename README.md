@@ -6,23 +6,22 @@ forms the `x|x|^2` and `x|x|^4` basis terms, filters each with an adaptive NLMS 
 subtracts the estimate from the received samples, while a rate loop tracks up to 100 ppm of drift
 between the converters. Two interleaved receive branches share every unit at one complex sample
 per cycle. The block `pimc` is taken from SystemVerilog RTL to an ASAP7 hard macro at 1.0 GHz with
-the project's own Yosys and OpenROAD scripts. It holds 61,694 cells after synthesis (run 24) and
+the project's own Yosys and OpenROAD scripts. It holds 61,228 cells after synthesis (run 25) and
 four `fakeregfile_128x64` SRAMs.
 
-![routed pimc, run 24, wires coloured by metal](runs/24_routed.png)
+![routed pimc, run 25, wires coloured by metal](runs/25_routed.png)
 
-The current source is release 1.3: release 1.2 with the rate loop's centred correlator, the
-coefficient update normalized by the power of both basis terms (specification, sections
-Coefficient update and Rate estimator), and branch copies of the saved residual's write enables.
-Run 24 (`runs/24_make_signoff.rst`), one `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of 8d6ec0c with an empty build folder, laid `pimc` out from synthesis with the area
-recovery at the start of the timing ECO. On its final database `signoff run signoff/pimc.toml`
-ended in **SIGNOFF PASS** with 28 checks passed, and every own script passed, utilization at
-56.88% among them. The same invocation failed for the derivative `pimc_t2`, whose global-route
-stage stopped on a tool error (section Derivative pimc_t2), so it ended with `7 failed`, and the
-design is not signed off as a whole: that needs one `make signoff` in which every level passes.
-The flow changes made since 8d6ec0c for the derivative act only where its settings select them,
-so `pimc`'s stages run as in run 24.
+The current source is release 1.4: release 1.3 with the rate loop's correlation taken on the
+direction of the estimate, so that a common phase error of the coefficients no longer moves the
+loop (specification, section Rate estimator). Run 25 (`runs/25_make_signoff.rst`), one `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of f914aab with an empty build folder, laid
+out both levels from synthesis. `signoff run signoff/pimc.toml` ended in **SIGNOFF PASS** with 28
+checks passed, and every own script passed on `pimc`'s final database, utilization at 56.99%
+among them. `signoff run signoff/pimc_t2.toml` also ended in **SIGNOFF PASS** with 28 checks, but
+the derivative's final-database checks failed on utilization (57.91%) and on fanout (two
+branch-tag copies of 38 and 32 sinks), so the invocation ended with `1 failed` and the design is
+not signed off as a whole: that needs one `make signoff` in which every level and every own
+script passes. Later commits change documents and run records only.
 
 Release 1.0 is commit 6ddaec9, signed off by run 10 with **SIGNOFF PASS** (28 passed, `--release`
 29 passed). Release 1.1 adds `BYPASS` (`CONTROL` bit 2) as a functional ECO on release 1.0's final
@@ -36,7 +35,8 @@ The RTL is frozen for closure. Release 1.2 took release 1.1's bypass into `rtl/`
 branch-tag copies as modules of their own for the fanout target (specification, section Pipeline
 timing), and stops elaboration at any `TAPS` but 1, since two and three taps need the
 derivative's rules. Release 1.3 changes only the rate loop's correlator, the normalization of the
-coefficient update and the write enables of the saved residual. The update pipeline has no freeze checks at stages 22 to 24, because they
+coefficient update and the write enables of the saved residual, and release 1.4 only the rate
+loop's correlation and its pipeline after the output (stages 21 to 26). The update pipeline has no freeze checks at stages 22 to 24, because they
 could change an outcome only for a `COEF_FREEZE` pulse of at most three `clk` cycles, while two
 register accesses are at least 80 cycles apart, at least 20 with a register port reset between
 them, or 10 when a core reset also holds the first access (specification, section Pipeline
@@ -54,7 +54,7 @@ run 10), and the floorplan check fails on any other die or core.
 
 ## Targets and results
 
-Figures are from run 24 (`runs/24_make_signoff.rst`), release 1.3: `signoff run
+Figures are from run 25 (`runs/25_make_signoff.rst`), release 1.4: `signoff run
 signoff/pimc.toml --record` on the final database, with extracted parasitics and 5% OCV, and the
 own scripts on that database, in one `make signoff` from a clean checkout, unless the row says
 otherwise. TAPS is 1, the value that brings synthesis nearest 50,000 cells (60,806 cells at 1,
@@ -62,24 +62,24 @@ otherwise. TAPS is 1, the value that brings synthesis nearest 50,000 cells (60,8
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +17.5 ps worst slack, func mode | met |
-| hold at SS, TT and FF, func and shift | 8 ps uncertainty | +12.4 ps SS, +13.1 ps TT, +9.9 ps FF | met |
+| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +16.8 ps worst slack, func mode | met |
+| hold at SS, TT and FF, func and shift | 8 ps uncertainty | +15.7 ps SS, +14.1 ps TT, +8.2 ps FF | met |
 | port budgets, drivers, loads, derates | as in the specification | `sdc`, `constrained`, `exceptions`, `clocks` pass | met |
-| clock tree | built, slew and skew within limits | clk 235.0 to 269.8 ps at SS, 34.8 ps across its flip-flops (`make clock-report`) | met |
-| SLVT share | at most 32% of cells | 3.7% of 70,244 cells on the final database | met |
+| clock tree | built, slew and skew within limits | clk 231.6 to 276.3 ps at SS, 44.7 ps across its flip-flops (`make clock-report`) | met |
+| SLVT share | at most 32% of cells | 4.2% of 70,456 cells on the final database | met |
 | latency, buffer read to output | at most 21 cycles, equal for both branches | 20 (22 port to port), every beat checked by the bench | met |
-| stage balance | 55% to 100% of the period at SS | 64.2% to 98.2% on the final database, extracted, propagated clocks | met |
+| stage balance | 55% to 100% of the period at SS | 62.5% to 98.2% on the final database, extracted, propagated clocks | met |
 | fanout | at most 24 sinks on the branch-tag, phase and coefficient nets | worst 24 (`u_basis.stage14_branch`), registers found by connectivity | met |
-| utilization | 56% | 56.88% of cells, taps and macros on the final database, within the check's 1 point; decap 18.21% apart | met |
-| static IR drop | 3% per rail, each SRAM at 2 mW | 1.77% (12.4 mV) at 59.80 mW | met |
+| utilization | 56% | 56.99% of cells, taps and macros on the final database, within the check's 1 point; decap 18.13% apart | met |
+| static IR drop | 3% per rail, each SRAM at 2 mW | 1.78% (12.4 mV) at 59.97 mW | met |
 | DRC and LVS | no marker beyond a stock block's | pass; LVS traced | met |
 | throughput | at least 1.0 sample per cycle | 1.0000 (`workload` run) | met |
-| scan | 16 chains within 5% | 16 chains of 343 to 345 flip-flops; `make scan-shift` passes on the final netlist | met |
-| coverage | 90% of lines and branches | 99.4% of lines, 97.9% of branches (sign-off's `coverage`) | met |
+| scan | 16 chains within 5% | 16 chains of 345 to 346 flip-flops; `make scan-shift` passes on the final netlist | met |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches (sign-off's `coverage`) | met |
 | mutants | as the sign-off command sets | 30 of 30 caught, 20 of 20 in control logic | met |
 | outline | 18,850 um2 at most, frozen | 18,849.5 um2, frozen die and core | met |
-| views | read back within 6 ps | every port of four instances within 4.05 ps, three broken models fail | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in one `make signoff` from a clean checkout (run 24) | met for `pimc`; the invocation failed for `pimc_t2` |
+| views | read back within 6 ps | every port of four instances within 5.08 ps, three broken models fail | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, in one `make signoff` from a clean checkout (run 25) | met for `pimc`; in the same invocation `pimc_t2` passed the sign-off and failed its utilization and fanout checks |
 
 ## Release 1.0
 
@@ -158,68 +158,71 @@ of its own for radio units that need them. Its source is `rtl/` with `derivative
 applied by `make t2-src`, and it builds with `make BUILD_DIR=build/pimc_t2 THREADS=7`. The patch
 holds the rules that memory taps need (specification, section Derivative pimc_t2): the correlator
 skip over the tap delay line, a leak of the memory taps, and updates normalized by the running
-power over every term and tap. The convergence bench, in CI, runs 41 cases on `pimc` at `TAPS` 1
-and on the derivative at `TAPS` 2 and 3 (verification document, section Convergence). At commit
-3666b5a every case of the earlier bench and the seven narrow, one-sided, wide and memory signals
-pass at `TAPS` 2 and 3, and at `TAPS` 1 all but the two `tones_e` cases, which cancel 44.7 dB
-against 45 dB. Of the 24 held-out cases 12, 16 and 11 fail at `TAPS` 1, 2 and 3, most of them
-narrow bands on one side of the centre. The failing runs stand in `tests/cases/converge.misses`
-as listed misses, and the bench fails on any other.
+power over every term and tap, and an update order taken from a 16-bit LFSR per branch (section
+Update order), since a fixed order diverged at two taps on legal signals. The convergence bench, in
+CI, runs 42 cases on `pimc` at `TAPS` 1 and on the derivative at `TAPS` 2 and 3 (verification
+document, section Convergence). At commit f914aab it passes 35 runs with 8 listed misses at `TAPS`
+1 and 82 runs with 3 listed misses at `TAPS` 2 and 3. The misses are channel memory at one tap
+(six), the two `tones_e` cases at 44.7 dB against 45 dB, and two channels with memory on a wide
+band whose memory taps the leak pulls towards zero (28.1 to 29.8 dB at `TAPS` 2 and 3). They
+stand in `tests/cases/converge.misses`, and the bench fails on any other.
 
 It is laid out in the outline frozen at run 15 (die 187.056 x 116.910 um, 21,868.7 um2, core
 184.356 x 114.210 um), with its own settings in `flow/settings/pimc_t2.tcl`: its global-route
 stage repairs on the placement estimate with a setup margin 24 ps higher and routes the whole
 design again afterwards, and its timing ECO routes every net again, without the incremental
-router, without the area recovery and with the decap cells free to move. These settings follow
-the errors of run 24, where the incremental router stopped the global-route repair (GRT-0229)
-and the resizer the ECO's setup repair (RSZ-0074), and a resized register found no site among
-locked cells (DPL-0036) (`runs/24_make_signoff.rst`).
+router, without the area recovery, with the decap cells free to move and with a setup margin of
+16 ps. These settings follow the errors and the last setup miss of run 24
+(`runs/24_make_signoff.rst`).
 
-In run 24 its source synthesized to 73,913 cells. The `make signoff` of that run stopped in the
-derivative's global-route stage. Resumed by hand from that stage with the settings above, global
-route gave 57.90% and setup -30.5 ps on global routes, detailed route 0 violations and setup
--6.5 ps and hold -4.9 ps extracted.
-The timing ECO, which routes the whole design again, stopped eight times on tool and script
-errors before it repaired, legalized and routed from ed6ee67 with 0 violations. The final
-database holds 85,672 cells at 57.93%, with hold +6.4 ps at FF and one endpoint 5.8 ps short of
-setup at SS in the flow's report (`scan_in[0]` to `u_csr.coef_index[0]_reg`). Its sign-off has
-no result in the run's record, so the derivative is not signed off from this source.
+In run 25 its source synthesized to 73,518 cells and every stage ran in the one `make signoff`.
+The final database holds 85,603 cells at 57.91%, with setup +7.9 ps at SS and hold +3.6 ps at FF.
+`signoff run signoff/pimc_t2.toml` gave **SIGNOFF PASS** with 28 checks; the view read-back (5.13
+ps), clock report, scan shift and reset run passed; the final-database checks failed on
+utilization, on the floorplan check through that utilization, and on fanout, where two branch-tag
+copies of the commit's coefficient read drive 38 and 32 sinks against 24. The derivative is
+therefore not signed off.
 
-![routed pimc_t2, run 24's resumed lane, not signed off, wires coloured by metal](runs/24_t2_routed.png)
+![routed pimc_t2, run 25, wires coloured by metal](runs/25_t2_routed.png)
 
 ## Open points
 
-- `pimc_t2` is not signed off: the `make signoff` of run 24 stopped in its global-route stage on
-  a tool error, and the lane resumed by hand is recorded in run 24's record. Its utilization
-  misses the target (57.90% at global route, against 56% within 1 point): the placer's buffers,
-  the clock tree and hold repair come on top of the synthesized area of its frozen outline, which
-  was derived from 72,000 cells where its source now synthesizes to 73,913 (57.93% on the final
-  database of the resumed lane). Its attempts were the
-  stage prefixes and centre-select copies of run 22 (57.70% to 57.24%) and, in run 24, the area
-  recovery of the timing ECO, which removed 113.2 um2 of its 294.5 um2 goal before the resizer
-  stopped the repair after it (RSZ-0074, which stopped it without the recovery too). The
+- `pimc_t2` is not signed off. In run 25 its utilization misses the target (57.91% against 56%
+  within 1 point): the placer's buffers, the clock tree and hold repair come on top of the
+  synthesized area of its frozen outline, which was derived from 72,000 cells where its source
+  now synthesizes to 73,518. Its recorded attempts are the stage prefixes and centre-select copies
+  of run 22 (57.70% to 57.24%) and, in run 24, the area recovery of the timing ECO, which removed
+  113.2 um2 of its 294.5 um2 goal before the resizer stopped the repair after it (RSZ-0074); the
   derivative's ECO now runs without the incremental router, inside whose session alone the
-  recovery has run, and without the recovery. Both rows stand in `signoff/pending`.
+  recovery has run. That is two attempts, not the three that the requirements ask for. Its fanout
+  check fails on two branch-tag copies of the commit's coefficient read (38 and 32 sinks), a
+  failure new in run 25 whose cause is not analysed. The rows stand in `signoff/pending`.
+- The convergence bench's listed misses: channel memory at one tap, which one tap cannot
+  represent or which biases the rate loop on a narrow band (six runs), `tones_e` at 44.7 dB at
+  one tap, and channel memory on a wide band at two and three taps, where the memory-tap leak costs
+  depth (`held_out_04` 28.1 and 29.0 dB, `held_out_22` 29.8 dB on one branch). A leak scaled with
+  `STEP` passed `held_out_04` and failed two other runs (verification document, section
+  Convergence); it is not in the design.
 - The flow's sessions read the SDC before the parasitics. On a port path whose input delay is
   referred to a clock pin this reads hold better than the sign-off: +6.2 ps against +0.3 ps on
   run 22's derivative. On run 24's `pimc` the worst hold path starts at a flip-flop and both read
-  +9.9 ps (run 24's record, section Hold at FF). The recorded figure is the sign-off's.
+  +9.9 ps (run 24's record, section Hold at FF). In run 25 the flow's report and the sign-off
+  read the same worst hold on both levels (+8.2 ps and +3.6 ps at FF). The recorded figure is the
+  sign-off's.
 - The fanout check by connectivity misses branch tags that pass through logic and phase or
   coefficient values more than one stage of logic from their loop state (verification document,
   section Fanout check). Outside its three kinds of net, select and operand registers drive
-  more than 24 sinks in run 24 (154, worst `u_buffer.stage00_bank_swap_reg`, 321), which the
+  more than 24 sinks in run 25 (156, worst `u_buffer.stage00_bank_swap_reg`, 321), which the
   specification does not limit.
-- The leak of the memory taps costs depth on a channel with true memory: 41 to 43 dB against 53
-  to 54 dB without it in the model's case C (verification document, section Convergence).
 - The ECO extracts with the via resistances of the technology LEF, while the sign-off command
-  sets its own. In run 24 the ECO's routed setup (+17.8 ps at SS, before its repair) and the
-  sign-off's (+17.5 ps) lie within 0.3 ps.
+  sets its own. In run 25 the ECO's routed setup (+16.2 ps at SS, before its repair) and the
+  sign-off's (+16.8 ps) lie within 0.6 ps.
 - The kit's RVT FF Liberty is a newer version than its SS one, and OpenSTA warns (STA-1111) on
   a few cells.
 - DRC runs on 40 of the die's 198 windows, as the sign-off command draws them.
 - The early timing models keep the late tables' slope against load and the late output slews,
   so they are exact only at the 10 fF load (integration notes, section Read-back of the views).
-- The integration notes give release 1.0's figures (run 10); release 1.3's are in run 24's record.
+- The integration notes give release 1.0's figures (run 10); release 1.4's are in run 25's record.
 - The bench's open points are listed in the verification document, section Known gaps.
 
 ## Layout of the repository
