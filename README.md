@@ -285,8 +285,9 @@ A check on a placement that failed is not run and counts as failed.
 | 14, once all of the above are done | `test-flow`, the seven placed checks of `pimc` at 2 threads each |
 
 The coverage runs build with 4 threads, and the model checks use one.
-`.ci/run` in a fresh clone at f59331e, with an empty HOME and the machine otherwise idle, took
-1021 s (17 minutes) against the aim of 20 and ended with 12 passed and 0 failed. At d846001 it
+`.ci/run` in a fresh clone at e33e636, with an empty HOME and the machine otherwise idle, took
+1241 s (21 minutes) against the aim of 20 and ended with 13 passed and 0 failed. At f59331e it
+took 1021 s and ended with 12 passed and 0 failed. At d846001 it
 took 964 s while the derivative's timing ECO ran beside it with 7 threads (CI at nice 10). `pimc`'s placement took 830 s of it and its placed checks 134 s,
 so `pimc`'s own chain sets the time; the derivative's flow through global placement took 434 s.
 `signoff run` found no `../shared` beside that clone, so its `lock` check was not applicable
